@@ -60,13 +60,13 @@ def dense_h(shift, columns=range(COLUMNS)):
 
 
 def syndrome(shift, bits):
-    """Parity of every check for a codeword of N bits."""
-    bits = np.asarray(bits, dtype=np.uint8).reshape(COLUMNS, Z)
-    parity = np.zeros((ROWS, Z), dtype=np.uint8)
-    for c in range(COLUMNS):
-        for r in range(ROWS):
-            parity[r] ^= np.roll(bits[c], -int(shift[r, c]))
-    return parity.reshape(-1)
+    """Parity of every check (..., CHECKS) for codewords of shape (..., N)."""
+    bits = np.asarray(bits, dtype=np.uint8)
+    blocks = bits.reshape(bits.shape[:-1] + (COLUMNS, Z))
+    lanes = (np.arange(Z)[None, None, :] + np.asarray(shift)[:, :, None]) % Z
+    gathered = blocks[..., np.arange(COLUMNS)[None, :, None], lanes]
+    parity = np.bitwise_xor.reduce(gathered, axis=-2)
+    return parity.reshape(bits.shape[:-1] + (CHECKS,))
 
 
 # GF(2) ELIMINATION
@@ -75,13 +75,17 @@ def pack_rows(matrix):
     return np.packbits(np.asarray(matrix, dtype=np.uint8), axis=1, bitorder="little")
 
 
-def gf2_reduce(matrix):
-    """Row-reduce a 0/1 matrix; return (reduced packed rows, pivot columns)."""
+def gf2_reduce(matrix, pivot_columns=None):
+    """Row-reduce a 0/1 matrix; return (reduced packed rows, pivot columns).
+
+    Pivots are searched only in the first pivot_columns columns, so an
+    identity appended on the right records the row operations.
+    """
     rows = pack_rows(matrix).view(np.uint8).copy()
     height, width = matrix.shape
     pivots = []
     top = 0
-    for column in range(width):
+    for column in range(width if pivot_columns is None else pivot_columns):
         if top == height:
             break
         byte, bit = divmod(column, 8)
