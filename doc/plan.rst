@@ -1,0 +1,645 @@
+===========================
+Junebug-LDPC plan of record
+===========================
+
+Junebug-LDPC is the soft-input LDPC decoder of a 400G coherent DSP. It decodes one 12,288-bit
+quasi-cyclic frame every 216 cycles of core_clk at the iteration ceiling and hands 11,520 payload
+bits of each frame to the outer hard-decision code. At 1.0 GHz that is 11,520 / 216 = 53.3 Gb/s of
+payload.
+
+The block has two levels. ``ldpc_slice`` holds 128 variable-node update lanes, their accumulator
+SRAMs and the cyclic shifters. It is hardened once and placed four times, as u_slice0 to u_slice3
+from west to east. The top ``ldpc_decoder`` holds the check-parity store, the controller, the LLR
+stager, the output packer and the APB registers. Ports and registers are specified in
+doc/interface.rst, and the review of this plan is kept in doc/design_review.rst.
+
+Targets come from the Junebug-LDPC requirements, section Targets. Where this document calls a
+figure an estimate, it rests on the SRAM's typical-only timing view or on cell counts before
+synthesis. Measured figures go into runs/.
+
+Code
+====
+
+The parity-check matrix H has 6 block rows (r = 0..5) and 96 block columns (c = 0..95) of
+circulants of size Z = 128, so H is 768 x 12,288 and every column has weight six.
+
+* Variable v = 128c + i sits in lane i of block column c. Check 128r + k is check k of block row r.
+* Block (r, c) is a circulant permutation with shift s(r, c) in 0..127. Check k of row r is
+  connected to variable i = (k + s) mod 128 of column c. Read the other way, variable i of column c
+  feeds check k = (i - s) mod 128 of row r.
+* Each block row sums to the all-ones vector, so H has rank at most 763 and the code has 11,525
+  information positions. The payload is variables 0 to 11,519 (block columns 0 to 89). The model's
+  encoder solves for the 768 bits of columns 90 to 95 with the five free bits set to zero. The
+  decoder does not depend on this.
+
+The shift table is drawn by the model from a fixed seed and must meet two rules:
+
+* No 4-cycles. For every r1 != r2 and c1 != c2,
+  s(r1,c1) - s(r1,c2) + s(r2,c2) - s(r2,c1) != 0 (mod 128).
+* The 768 x 768 submatrix of columns 90 to 95 has GF(2) rank 763, so the encoder can solve it.
+
+A committed generator writes the table into rtl/ldpc_shift_pkg.sv (package ldpc_shift_pkg,
+``SHIFT[r][c]``, 7 bits) and into the model's data. The controller is its only reader in RTL.
+
+Decoding rule
+=============
+
+We follow the differential binary scheme of Cushon, Larsson-Edefors and Andrekson,
+Energy-Efficient Soft-Decision LDPC FEC for Long-Haul Optical Communication (ECOC 2015), section
+Background. Each variable keeps a saturating accumulator and broadcasts only changes of its sign.
+Each check keeps only its parity. The rule below is bit exact, and the model and the RTL must agree
+on every bit of it.
+
+* The input LLR is 4-bit two's complement (-8 to +7). A positive LLR means that 0 is the more
+  likely bit.
+* Each variable holds ``acc`` (7-bit two's complement, -64 to +63) and ``sent`` (1 bit).
+  sign(x) is 1 for x < 0 and 0 otherwise, and the decision for a variable is its ``sent`` bit.
+* Each check holds its parity, the XOR of the ``sent`` bits of its 96 variables. The 768 parities
+  of a frame form its syndrome.
+
+Init visit of lane i of column c:
+
+* acc = 4 * llr (sign-extended, so -32 to +28), sent = sign(acc), flip = sent.
+* The frame's parity was cleared at frame start, so merging these flips leaves the syndrome of the
+  hard decisions.
+
+Iteration visit of lane i of column c:
+
+* p is the 768-bit parity of the frame's slot, taken once for the whole visit. The four columns
+  of a visit all read the same p.
+* For each row r, e_r = p[128r + ((i - s(r,c)) mod 128)] xor sent. This is the value that the
+  other 95 variables of that check ask for.
+* n1 = e_0 + ... + e_5, and acc' = saturate(acc + 6 - 2*n1) to -64..63. The vote moves acc one
+  step towards each e_r.
+* sent' = sign(acc') and flip = sent' xor sent.
+* After the visit every flip of lane i of column c toggles check (i - s(r,c)) mod 128 of each row
+  r, for the four columns of the visit together.
+
+Once every parity is zero, each e_r equals ``sent``, acc moves away from zero and no variable flips
+again. A zero syndrome is therefore stable, and an iteration on a zero syndrome changes nothing.
+
+A frame has one init pass (visits 0 to 23) and then iteration passes 1 to MAXIT, where MAXIT is
+CTRL.max_iter (8 after reset). The syndrome is tested for zero after every pass, the init pass
+included:
+
+* Zero after iteration pass n: converged, iterations = n. Zero right after the init pass gives
+  iterations = 0.
+* Not zero after pass MAXIT: iterations = MAXIT and converged = 0. If the syndrome after pass
+  MAXIT is zero, converged = 1 with iterations = MAXIT.
+
+The decoded payload is the ``sent`` bits of variables 0 to 11,519. Results depend only on the
+frame's LLRs and its MAXIT, never on its slot or on timing, so the model decodes each frame alone.
+
+Schedule
+========
+
+Passes, visits and slots
+------------------------
+
+A global counter t runs from core reset. tp = t mod 120 is the position in the pass, the slot is
+f = tp mod 5 and the visit is j = tp div 5. Five frames share the decoder, one per slot, and slot f
+is served in every fifth cycle. In visit j, slice s processes block column 4j + s with its 128
+lanes, so a pass of 24 visits covers all 96 columns in 120 cycles. The passes of all five slots
+are aligned to the same counter.
+
+A frame takes one init pass and up to eight iteration passes in its slot. The drain of a frame
+shares a pass with the init of the slot's next frame, so at the ceiling a slot turns over a frame
+every nine passes, and five slots give 9 x 120 / 5 = 216 cycles per frame.
+
+Pass decisions
+--------------
+
+The controller decides the mode of all five slots for pass n + 1 once, at the issue edge of
+tp = 100 of pass n. The modes are idle, init, iterate, drain and drain+init.
+
+* A frame is retired once its iteration count has reached its MAXIT or its zero test has been
+  seen. A retired frame drains in the next pass only if it is the oldest undrained frame in
+  arrival order and a decision buffer is free. The buffer is claimed by that decision.
+* At most one drain and at most one init are decided per pass. An init needs a complete LLR frame
+  in a frame buffer, and goes to the lowest-numbered slot that is empty or draining in that pass.
+* An active frame that is not retired iterates.
+* MAXIT is sampled for a frame when its init is decided, so a later CTRL write does not change it.
+
+The decision point is bounded on both sides. It must fall after tp = 6, when the last visit-0 zero
+test of the pass is known, and after the previous output frame has freed its decision buffer at
+the ceiling (a decision near the start of a pass slips every other drain by a pass and gives 240
+cycles per frame). It must also leave the LLR stager time to stage slot 0's visit 0 of the next
+pass (see LLR staging). tp = 100 meets all three.
+
+Zero test and retirement
+------------------------
+
+The syndrome after a pass is complete only when the flips of visit 23 have merged, which is at the
+issue edge of visit 0 of the next pass. The merged parity of slot f at that edge is reduced over two
+cycles, so the zero test is known from that issue edge + 2. Visit 0 has already issued by then. If
+the test is zero, visits 1 to 23 of that pass are idle for the slot, and the next decision sees the
+frame retired. The test is known one visit late, which costs an early-converged frame up to a
+pass of latency but costs no throughput at the ceiling, where the last pass is known in advance.
+
+Drain order
+-----------
+
+A drain pass reads the ``sent`` bits of the slot, four columns per visit. Visit j writes
+decision-buffer word 2j = {column 4j+1 lanes 127..0, column 4j lanes 127..0} and word 2j+1 =
+{column 4j+3, column 4j+2}, for words 0 to 44 only. These 45 words are the 11,520 payload bits.
+Visit 22's second word and visit 23 are not written.
+
+Frames leave in arrival order. A retired frame that is not the oldest holds its slot with its
+clocks gated and takes no new frame. Draining frames as they retire fails with two decision
+buffers (finding R2): with frame A iterating to the ceiling and B and C behind it converging early,
+B and C take both buffers, and either they leave before A or the packer waits for A forever. The
+payload carries only a 3-bit sequence number, so the order must be kept in the decoder.
+
+Throughput rule
+---------------
+
+Retirements fall in five of every nine passes, so output frames are unevenly spaced. The testbench
+measures ``frame_cycles`` = (t(k + 5m) - t(k)) / 5m, where t(k) is the cycle in which the first
+payload beat of output frame k is transferred, k = 5 after five warm-up frames, and m is the
+largest whole number that the run allows. The goal is 216 or less.
+
+Check-parity loop
+=================
+
+Five slots make the loop five cycles long. The parity that a visit reads must contain every flip
+of the previous visit of the same slot, five cycles earlier. The issue edge E of a visit is the
+edge at which the top's parity head register P0 and its visit-control register capture the values
+for that visit.
+
+===== ======= ================= ============================================================
+stage edge    place             work before the register
+===== ======= ================= ============================================================
+P0    E       top, parity store flips of both sides merged into the slot's parity, read out
+P1    E + 1   slice, inner edge first span of the strip, store to slice (768 bits and control)
+P2    E + 2   slice             inverse cyclic shift of six circulants, SRAM read data
+P3    E + 3   slice             e, vote, acc update and saturation or init load, flips
+P4    E + 4   slice, inner edge forward cyclic shift of the 128 flips into six circulants
+P0    E + 5   top               second span, slice to store, merge into the slot's parity
+===== ======= ================= ============================================================
+
+* P1 and P4 are the registers at each slice boundary, and both sit at the slice's inner edge.
+  Nothing else may be added inside the loop. A path that misses is fixed by placement, wiring or
+  logic, never by a sixth stage.
+* The store is a ring of five 768-bit registers. P0 takes the tail of the ring XOR the merged flip
+  buses, or zero at the first init visit of a frame.
+* flip_out of a slice is its P4 register XOR its flip_in, unregistered. u_slice0's flips pass
+  through u_slice1's XOR, so two 768-bit flip buses reach the store, not four.
+* P1 to P4 hold visits of four different slots. Each stage carries the visit's valid bit, and the
+  store merges a returning bus only when its own copy of the P4 valid (iter or init) is set.
+
+Slice pipeline and LLR staging
+==============================
+
+* P1 captures par_in and the ctl fields, clock-gated by iter, init or drain. The SRAMs of bank
+  ctl_bank capture the read address at E + 1 directly from the ctl ports (ce = iter | drain,
+  we = 0).
+* P2 registers the SRAM read data (8 bits per lane) and the inverse-shifted parity (6 x 128).
+* P3 registers the new acc and sent (8 x 128) and the flips (128). dec_data and dec_valid are
+  registered here for drains.
+* P4 registers the forward-shifted flips (768), gated by iter or init. At the same edge the SRAMs
+  of the visit's bank capture the write, with the address from the P3 copy of ctl_addr and
+  ce = we = iter | init.
+
+Each slice stages LLRs two visits deep in two 512-bit buffers. Beats fill the free buffer in arrival
+order, and an init visit consumes the older full buffer between E + 2 and E + 3, so that buffer
+takes a beat again from the edge E + 3. The stager must have all four beats of a visit captured by
+E + 2, and must never have more than two visits outstanding. It counts two credits per slice, spends
+one when it starts a visit's beats and gets one back at each init issue.
+
+The tightest case is an init in slot 4 of one pass followed by an init in slot 0 of the next. Visit
+23 of slot 4 issues at tp = 119 and visit 0 of slot 0 one cycle later. Slot 4's visit 22 frees its
+buffer for a beat captured at tp = 117, so slot 0's four beats are captured at tp = 117 to 120,
+two cycles before their deadline at tp = 122. The decision at tp = 100 tells the stager in time.
+
+Memories
+========
+
+All memories are the kit's single-port fakeram7_64x256 (64 words of 256 bits) behind the wrapper
+``ldpc_sram``. The kit ships no behavioural model for this size, so rtl/models holds our own.
+
+=================== =============== ===== ====================================================
+memory              where           count organisation
+=================== =============== ===== ====================================================
+accumulators        each slice      8     two banks of four, SRAM k of a bank holds lanes 32k
+                                          to 32k + 31
+LLR frame buffers   top             8     two frames, one SRAM per slice and frame, a word
+                                          holds 64 LLRs (half a column), 48 words per frame
+decision buffers    top             2     one frame each, word w holds payload bits 256w to
+                                          256w + 255, 45 words per frame
+=================== =============== ===== ====================================================
+
+Accumulator SRAMs
+-----------------
+
+* Lane 32k + m is in bits [8m+7:8m] of SRAM k, with bit 8m+7 = sent and bits [8m+6:8m] = acc, so one
+  word holds one circulant's worth of a lane group.
+* A visit (f, j) uses bank (f + j) mod 2, which equals tp mod 2, and word 12f + (j div 2). Visits
+  j and j + 1 of a slot share a word address in different banks, and 60 of the 64 words are used.
+* A visit reads its bank at E + 1 and writes the same word at E + 4. At any edge, the read belongs
+  to the visit issued one cycle earlier and the write to the visit issued four cycles earlier.
+  Their tp differ by 3, which is odd, and 120 is even, so the read and the write of one edge always
+  fall in different banks and no SRAM is asked for both.
+* A drain+init visit reads the old frame's bits at E + 1 and writes the new frame's init at E + 4
+  to the same word.
+
+LLR frame buffers
+-----------------
+
+Beat b of an input frame carries 64 LLRs of column b div 2, lanes 64(b mod 2) to 64(b mod 2) + 63.
+It is written to the SRAM of slice (b div 2) mod 4 at word 2((b div 2) div 4) + (b mod 2), one
+write per accepted beat. The stager reads one word per two beats on the init bus of that slice. An
+incoming frame writes one buffer while the stager reads the other, so no SRAM is asked for both in
+one cycle. A buffer is freed when the stager has sent the last beat of visit 23.
+
+Decision buffers
+----------------
+
+The four slices deliver 512 decision bits in the same cycle, one drain visit every five cycles.
+The top writes them as two words in two cycles, so three of every five cycles are free for the
+packer's reads. Writes have priority. The packer needs one word for every four payload beats and
+starts a frame as soon as its first word is written, so it never overtakes the drain. A buffer is
+freed when the frame's last payload beat is accepted.
+
+Resets
+======
+
+There are two reset domains, one per clock. Each reset is asserted asynchronously and released
+through a synchronizer in its own domain (``ldpc_reset_sync``, two edges). Every other flop resets
+synchronously from the synchronizer output or has no reset.
+
+* rst_core_n alone clears the core domain, which includes the slots, the LLR and decision buffers,
+  the counters and the sequence number. Frames in flight are lost. The APB registers keep their
+  values.
+* rst_apb_n alone clears CTRL to its reset value and any APB handshake in progress. Decoding goes
+  on with CTRL at its reset value.
+* llr_ready and pay_valid are forced low by the core synchronizer output, and apb_pready by the
+  APB one, so no port accepts a transfer while its logic is in reset.
+* Each reset must stay asserted for at least two edges of its clock, with the clock running.
+
+doc/interface.rst gives what each port and register shows during and after each reset.
+
+Scan
+====
+
+Scan is muxed-D with ASAP7's SDFHx1, which has no reset pin. Synthesis maps registers to
+DFFHQNx1, whose output is inverted like the scan flop's, so the swap to SDFHx1 after floorplanning
+keeps the polarity of every net. A chain therefore inverts the shifted data at every flop, and the
+scan shift simulation expects each bit inverted once per flop it passes.
+
+============= ======================== ================================================
+chains        clock                    ports
+============= ======================== ================================================
+4 per slice   core_clk                 slice scan_in[3:0], scan_out[3:0], top [4s+3:4s]
+4 at the top  core_clk                 top scan_in[19:16], scan_out[19:16]
+1 at the top  apb_clk                  top scan_in[20], scan_out[20]
+============= ======================== ================================================
+
+* Chains are stitched by location after the first global placement, each within one clock
+  domain. The RTL ties scan_out to zero.
+* The two reset synchronizers are the only flops with an asynchronous reset, since ASAP7 has no
+  scan flop with one. They stay off the chains, and scan_mode bypasses them so that the reset pins
+  act directly in test.
+* scan_en is also the test enable of every clock gate, so all gated clocks run during shift.
+* Shift mode runs both clocks at 100 MHz.
+* Each chain's first SI is fed through an AND with scan_en placed at the west end, and each chain's
+  last flop drives scan_out through an AND with scan_en placed beside it. The functional mode sets
+  scan_en to 0 by case analysis, so the scan ports carry no timed path at 1 GHz. Without this, the
+  chains of u_slice3 would need a 1 mm path to the west-end pins inside the functional port budget
+  (finding R15).
+
+Clock gating
+============
+
+Each pipeline stage has its own gate (``ldpc_clock_gate`` around ICGx1_ASAP7_75t_R) that follows
+the valid bit of the visit the stage holds. SRAM chip and write enables follow the valid bit of the
+stage they serve. Gating a slice by one slot's state would stall the other three visits in its
+pipeline, so the store would merge stale flips and writes would move into cycles where the bank
+rule no longer holds (finding R4). A retired frame waiting for its drain and an empty slot simply
+issue no valid visit.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The block is a strip between the demapper to the north and the outer decoder to the south. From
+west to east it holds u_slice0, u_slice1, the top's core region, u_slice2 and u_slice3. u_slice2
+and u_slice3 are mirrored (MY), so every slice's inner (east) edge faces the store. Slice edges in
+this document are in the slice's own unmirrored frame.
+
+Slice area
+----------
+
+============================= ======= ============== ===========================================
+group                         cells   area (um2)     basis
+============================= ======= ============== ===========================================
+registers P1 to P4, staging   5,835   2,127          SDFHx1 at 0.3645 um2
+cyclic shifters               10,752  1,411          2 x 6 x 128 x 7 AO22x1 at 0.1312 um2
+update lanes                  7,680   768            128 lanes of about 60 cells at 0.10 um2
+bank and staging multiplexers 2,048   269            AO22x1
+feedthrough repeaters         3,694   377            two BUFx4 per crossing wire at 0.1021 um2
+clock tree, gates, taps       500     300            estimate
+total                         30,509  5,252
+SRAMs                         8       12,449         33.25 x 46.8 um each
+============================= ======= ============== ===========================================
+
+At 46% utilization (cells, taps and macros over the core) the core needs
+(5,252 + 12,449) / 0.46 = 38,480 um2. The SRAM rows fix the width. Each row is two facing pairs,
+each pair an MY SRAM, a 30 um logic column and an R0 SRAM, so a row is
+2 x (33.25 + 30 + 33.25) = 193 um, and 195 um with the edge margin. The height is then 197 um, and
+we plan with 195 x 200 um, which keeps the macro-free band at 200 - 2 x 46.8 = 106.4 um. The
+height is trimmed after the first synthesis so that utilization is 46%.
+
+Slice floorplan
+---------------
+
+The SRAM blocks M1 to M4 over its whole outline and has all its signal pins on its west edge on M4
+(east when mirrored). No SRAM may stand across the east-west path, and no SRAM's pins may face
+another SRAM. A 90 degree turn would put the M4 pins on a north or south edge against the layer's
+direction, so SRAMs are placed R0 or MY only.
+
+* The eight SRAMs stand in two rows of four, along the north and south edges.
+* In each row, each pair faces a logic column that holds one lane group's update logic, bank
+  multiplexers, SRAM registers and staging buffer. The two SRAMs of a pair are the two banks of
+  the same 32 lanes.
+* The 106 um band between the rows is free of macros. It holds the shifters, P1 and P4 at the
+  inner edge, and all east-west traffic, with M6 over the SRAM rows as extra capacity.
+* The shifters keep their bits in the north-south direction next to the inner edge, as the pins
+  arrive there, so the permutations run on the vertical layers and only the lane traffic of the
+  outer lane groups crosses the slice.
+
+Core region and strip
+---------------------
+
+The core region is 195 um wide. Its eight LLR buffers stand in two rows of two facing pairs under
+its north edge, below the LLR pins, and the two decision buffers are one facing pair on its south
+edge, above the payload pins. The parity store, the controller and the merge logic sit in the band
+between them, level with the slices' band.
+
+Channels of at most 12 um separate the five regions. A north channel carries the clock trunk and a
+south channel carries APB, reset and scan from the west end. The top has only M7 over a slice, and
+M7 runs north-south, so the east-west buses pass through the inner slices as feedthrough and the
+channels carry only the clock and the slow west-end signals.
+
+===================== ==================================================== ==========
+dimension             derivation                                           um
+===================== ==================================================== ==========
+length                5 x 195 + 4 x 12                                     1,023
+height                200 + 12 (north channel) + 12 (south channel)        224
+aspect ratio          1,023 / 224                                          4.57
+===================== ==================================================== ==========
+
+East-west track budget of u_slice1
+----------------------------------
+
+Pitches are those of the kit's technology LEF ($FLOW_HOME/platforms/asap7/lef/
+asap7_tech_1x_201209.lef): M2 0.036 um, M4 0.048 um, M6 0.064 um, all horizontal. M2 follows the
+kit's track grid of 7 tracks per 0.27 um cell row, because the followpin rails take the eighth.
+
+Demand at two cuts of u_slice1:
+
+======================================= ============ ==========
+wires                                   inner edge   mid cut
+======================================= ============ ==========
+par feedthrough                         768          768
+flips (flip_in to the XOR at the edge)  768          768
+thru_ctl, thru_init, thru_dec           311          311
+own ctl, init, dec buses                311          205
+shifted parity to the outer lane groups              384
+flips from the outer lane groups                     64
+total                                   2,158        2,500
+======================================= ============ ==========
+
+At the mid cut the own buses are the init beat bus (130), the decisions of the outer lane groups
+(65) and about ten SRAM control wires.
+
+Capacity of a cut through the 200 um height:
+
+===== ================ ========== ======= ============================================ ==========
+layer where            span (um)  tracks  lost                                         usable
+===== ================ ========== ======= ============================================ ==========
+M2    band             106.4      2,758   75% to cell pins and local wiring            690
+M4    band             106.4      2,216   18% to the via stacks from rails to M5        1,817
+M6    full height      200        3,125   18% to the VDD/VSS strap pairs, clock         2,562
+total                                                                                  5,069
+===== ================ ========== ======= ============================================ ==========
+
+The M6 straps are pairs of 0.288 um with 0.096 um between them every 4.32 um, which with spacing
+takes 11.5 of every 67.5 tracks. The mid cut uses 2,500 / 5,069 = 49% of the usable tracks, and 57%
+without M2. The first plan, with two columns of four SRAMs, put about 3,900 wires on M6 alone
+against about 2,900 tracks (finding R1). The slice's global route must show zero overflow with
+this budget beside it (runs/slice_place.rst).
+
+Pins
+----
+
+Slice pins per edge:
+
+====== ======================================================================== =====
+edge   ports                                                                    pins
+====== ======================================================================== =====
+north  core_clk                                                                 1
+south  rst_n, scan_en, scan_in[3:0], scan_out[3:0]                              10
+inner  par_in, flip_out, ctl_*, init_*, dec_*, thru_ctl_in, thru_init_in,       2,158
+       thru_dec_out
+outer  par_out, flip_in, thru_ctl_out, thru_init_out, thru_dec_in               1,847
+====== ======================================================================== =====
+
+The inner edge has 2,216 M4 tracks in the band and 2,562 free M6 tracks over its height, so the
+2,158 pins fit at one pin every other track (2,389 places). Each outer-edge pin is placed at the
+same height as the inner-edge pin it connects to in the neighbour, so the wires across the channel
+run straight. MY keeps the heights.
+
+Top pins per edge:
+
+====== ============================================================== =====
+edge   ports                                                          pins
+====== ============================================================== =====
+north  llr_data[255:0], llr_first, llr_valid, llr_ready over the core 260
+       region, core_clk at mid-north
+south  pay_data[63:0], pay_first, pay_last, pay_status[7:0],          76
+       pay_valid, pay_ready over the core region
+west   APB (81), scan_en, scan_mode, scan_in[20:0], scan_out[20:0],   128
+       rst_core_n, rst_apb_n, apb_clk
+east   none                                                           0
+====== ============================================================== =====
+
+Timing budgets
+==============
+
+Values used
+-----------
+
+Delays are read from the kit's SS Liberty (0.63 V, 100 C) in $FLOW_HOME/platforms/asap7/lib/NLDM,
+LVT flavour. The derived Liberty only lowers maximum transition, so the values are the same. Gates
+and flops are read at an input transition of 40 ps and a load of 5.76 fF, repeaters at 40 ps and
+23.04 fF (each the table's own index point, no interpolation).
+
+============================= ============================== ========
+cell and arc                  file                           ps
+============================= ============================== ========
+SDFHx1 CLK to QN              SEQ_LVT_SS                     94.3
+SDFHx1 setup on D             SEQ_LVT_SS                     25.0
+DFFHQNx1 CLK to QN            SEQ_LVT_SS                     92.6
+AO22x1, worst arc             AO_LVT_SS                      59.8
+XOR2x1, worst arc             SIMPLE_LVT_SS                  52.2
+INVx4                         INVBUF_LVT_SS                  20.3
+BUFx12f, repeater             INVBUF_LVT_SS                  35.4
+fakeram7_64x256 clk to rd_out fakeram7_64x256.lib            218
+fakeram7_64x256 setup         fakeram7_64x256.lib            50
+============================= ============================== ========
+
+The SRAM view is typical only (0.7 V, 25 C, in ns), so every figure that uses it is an estimate.
+Wires use the kit's layer values (M4 20.3 ohm/um and 0.189 fF/um, M6 11.9 ohm/um and 0.176 fF/um),
+taken as 0.5RC per buffered 100 um segment, which is 19.2 ps on M4 and 10.4 ps on M6.
+
+Derates at the slow corner are 1.11 late on cells (5% OCV and 6% aging), 1.05 on nets and 1.16 on
+the SRAM (finding R9). Setup uncertainty is 30 ps. The budgets also carry the clock skew that a
+path can see, 100 ps across the hierarchy and 60 ps inside a slice.
+
+Loop stages at SS
+-----------------
+
+Each row is one cycle of 1,000 ps. Cells = (clock-to-output + logic + repeaters) x 1.11, or the
+SRAM's arc x 1.16. Wire is x 1.05.
+
+========== ============================================ ======= ====== ===== ===== ===== ======
+path       content                                      cells   wire   setup unc.  skew  slack
+========== ============================================ ======= ====== ===== ===== ===== ======
+P0 to P1   4 repeaters over 305 um of M6 to u_slice0    261.8   33.3   25    30    100   550
+P1 to P2   7 AO22 levels, 3 repeaters, 190 um M4        687.2   38.3   25    30    60    160
+P2 to P3   XOR, one-hot count (4 AO22), 7:1 select (3   751.6   6.0    25    30    60    127
+           AO22), flip XOR, init AO22
+P3 to P4   3 repeaters over 190 um M6, 7 AO22 levels    687.2   59.1   25    30    60    139
+           with 190 um M4
+P4 to P0   XOR in u_slice1, 4 repeaters over 305 um,    502.1   33.3   25    30    100   310
+           valid AO22 and two XORs in the merge
+E, address visit control to the SRAM address pins of    379.7   60.6   50    30    100   380
+           u_slice0, 7 repeaters over 555 um
+E+1, read  SRAM clk to rd_out, bank AO22                319.3   6.0    25    30    60    560
+E+4, write P3 to the SRAM data and address pins         222.6   27.3   50    30    60    610
+========== ============================================ ======= ====== ===== ===== ===== ======
+
+The worst span runs from the store at the middle of the core region to P1 at u_slice0's inner edge:
+about 98 um in the core region and channel, 195 um through u_slice1 and a 12 um channel. The update
+stage P2 to P3 is the tightest. It reaches 127 ps only because the seven candidates acc + 6,
+acc + 4, ... acc - 6 are formed and saturated from acc in parallel with the vote count, which is
+decoded one-hot and selects among them. A binary popcount followed by a 7-bit adder needs about
+1,020 ps of logic and does not fit. SLVT cells on the three slice stages are the reserve, within
+the 25% cap.
+
+Slice port budgets
+------------------
+
+The slice is hardened once, so each port budget covers the worse of its roles. For par_in that
+is u_slice0, whose parity first crosses u_slice1. Budgets count from the mean clock arrival at
+the slice's registers.
+
+================================ =============== ====== ======================================
+ports                            constraint      ps     derivation
+================================ =============== ====== ======================================
+par_in, ctl_*, init_*            input, max      450    P0 and two repeaters 195, skew 100,
+                                                        u_slice1's crossing 150, channel 5
+flip_out, dec_*                  output, max     620    u_slice1's crossing 200, top repeaters
+                                                        and merge 273, P0 setup 25, skew 100,
+                                                        margin 22
+flip_in, thru_dec_in             input, max      360    the neighbour's register to its flip_out
+                                                        (1,000 - 620 - 30 = 350), channel 10
+par_in to par_out, thru_*_in to  max delay       150    two BUFx12f and 195 um of M6 = 100
+thru_*_out
+flip_in to flip_out              max delay       200    the same plus one XOR2x1 = 158
+all inputs and outputs           min             0      hold is closed at the registers
+================================ =============== ====== ======================================
+
+Inside the slice this leaves 1,000 - 450 - 30 = 520 ps from par_in to P1 (one repeater and setup,
+about 65 ps) and from ctl_addr to the SRAM address pins (three repeaters, 250 um and the SRAM
+setup, about 195 ps). From P4 to flip_out it leaves 350 ps for the register, the XOR and a repeater
+(about 204 ps). Along the worst flip path, 350 + 10 + 200 + 398 + 30 = 988 ps, which fits the
+cycle. With one pair of port delays and no max delay on the feedthrough, the flip_in to flip_out
+path would be charged both the input and the output delay and could not close (finding R17).
+
+Clocking
+========
+
+core_clk enters at mid-north and runs on M6 and M7 through the north channel to a pin on each
+slice's north edge. Inside a slice, clock wiring above the last buffer level stays on M5 and M6.
+apb_clk enters at the west end and serves only the APB registers and their synchronizers.
+
+=============================================== ========= ========================================
+budget                                          ps        derivation
+=============================================== ========= ========================================
+insertion, top pin to any core_clk sink         595       requirement
+insertion, top pin to a slice clock pin         250       about 414 um of M7 to u_slice0, five
+                                                          BUFx12f (177) and wire (40) = 217
+insertion, slice pin to a sink                  345       595 - 250, planned about 245 (trunk,
+                                                          two H levels, ICG, two leaf levels)
+skew over every core_clk sink, SRAMs included   100       requirement
+skew inside a slice                             60        requirement
+spread of the four slice pins and top sinks     40        100 - 60
+=============================================== ========= ========================================
+
+The branches to u_slice1 and u_slice2 are padded to match those to the outer slices. The top's
+own sinks are balanced to the mean slice sink latency. These budgets close at SS only with LVT
+clock buffers.
+
+Power grid and IR drop
+======================
+
+The static IR limit is 3% per rail, shared as 1.0% inside a slice and 2.0% at the top, because the
+drops of the two levels add. At the typical 0.70 V these are 7 mV and 14 mV. Each SRAM counts
+2.5 mW.
+
+* Power enters on M8 and M9 from a bump array on a 50 um pitch for each rail, which puts about 16
+  bumps of each rail over a slice.
+* The top carries M7 straps down to each slice's M6 strap pins.
+* The slice grid is M1 and M2 rails under the cell rows, M5 straps north-south, connected to the
+  SRAMs' M4 supply pins, and M6 strap pairs east-west.
+* One slice's SRAMs alone draw 8 x 2.5 mW / 0.70 V = 28.6 mA. The logic current comes from the
+  workload's power run, so the drop is judged there.
+
+Frame error rate at the workload's operating point
+===================================================
+
+The workload cases are drawn at Eb/N0 = 4.5 dB, where no frame converges within eight iterations.
+This table is filled from the model's FER run (python3 model/fer.py) and is empty until that run is
+recorded.
+
+========== ======== ============ ===== ===== ================
+Eb/N0 (dB) frames   frame errors FER   BER   mean iterations
+========== ======== ============ ===== ===== ================
+4.5        not run  not run      -     -     -
+========== ======== ============ ===== ===== ================
+
+Verification
+============
+
+The Python model in model/ (code construction, encoder, channel, bit-exact decoder, schedule)
+comes first and writes the testbench's case sets into tests/cases/ with their expected payload and
+status. The self-checking testbench tb/ldpc_decoder_tb.sv is written from this document and
+doc/interface.rst and compares every payload beat and status word with the model.
+
+================== ===========================================================================
+run                covers
+================== ===========================================================================
++test=workload     frames streamed at the iteration ceiling, prints FIGURE frame_cycles by the
+                   throughput rule, gives the activity for power
++test=mixed        early-converging frames right behind non-converging ones, frames converged
+                   after the init pass, payload back-pressure (R2, R4)
++test=startup      beats offered during core reset, all five slots filled in consecutive
+                   passes, the slot 4 to slot 0 init boundary (R7, R11)
++test=clean        frames without channel errors, converged after the init pass
++test=stall        back-pressure on both the LLR and the payload port
++test=core_reset   rst_core_n alone in mid-traffic, counter reads across it, a beat offered in
+                   the first cycle after release (R3, R13)
++test=apb_reset    rst_apb_n alone in mid-traffic, a counter read cut off by it, an access in the
+                   first cycle after release (R3, R18)
++test=apb          register map, error responses, counters and CLEAR during traffic, enable = 0
+                   in mid-frame (R14)
++test=max_iter     max_iter changed between frames, values 0 and 9 to 15 acting as 8 (R16)
++test=framing      llr_first early and late, stray beats, framing error counts
+================== ===========================================================================
+
+Outside the testbench, the scan shift simulation shifts through every chain, a four-state
+simulation checks that no control output is unknown after reset, and flat timing is run across the
+hierarchy. What each run showed goes into runs/.
