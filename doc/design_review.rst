@@ -1,0 +1,194 @@
+==========================
+Junebug-LDPC design review
+==========================
+
+R1 to R10 are the findings of the review of the architecture plan, made before any design work
+from the requirements and the plan alone. R11 to R18 were found by working concrete cases through
+the schedule, the interfaces and the budgets of doc/plan.rst and doc/interface.rst. Every fix is now
+part of those two documents, and no requirement was eased. Tests are named by their testbench run
+and layout checks by the run record that will hold them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 16 30 7 28 14
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - SRAM columns block the east-west cut of the inner slices
+     - With two columns of four SRAMs covering 187 of the slice's 200 um towards the outer edge,
+       u_slice1 carries about 1,840 feedthrough wires plus the back bank's 2,080 pins across the
+       front column on M6 alone, about 3,900 wires against about 2,900 tracks (131%).
+     - high
+     - Two rows of four SRAMs along the north and south edges, in R0/MY pairs facing a lane-group
+       logic column, leave a 106 um macro-free band for the shifters and all east-west traffic.
+       The core region follows the same rule. The track budget in doc/plan.rst puts the worst cut
+       at 49% of the usable tracks.
+     - slice global route at zero overflow with the budget beside it, runs/slice_place.rst
+   * - R2
+     - Draining frames as they retire breaks the output order or deadlocks
+     - Frame A in slot 0 runs all eight iterations while B and C behind it converge early and take
+       both decision buffers. Either B and C leave first, and the payload has no frame number to
+       reorder by, or the packer waits for A forever.
+     - high
+     - Drain strictly in arrival order. A retired frame holds its slot, gated, until it is the
+       oldest undrained frame and a decision buffer is free. At most one drain per pass, and the
+       buffer is claimed at the decision.
+     - +test=mixed with payload back-pressure, +test=stall
+   * - R3
+     - Flops with an asynchronous reset cannot be scanned in ASAP7
+     - The only ASAP7 flop with a reset pin (DFFASRHQNx1) has no scan version, and the scan flops
+       have no reset, so asynchronously reset control flops fall out of the chains.
+     - high
+     - Synchronous reset everywhere except the two reset synchronizers, which stay off the chains
+       and are bypassed by scan_mode. llr_ready, pay_valid and apb_pready are forced low by the
+       synchronizer outputs.
+     - scan shift simulation through every chain with the list of flops left out,
+       runs/scan_shift.rst. +test=core_reset, +test=apb_reset
+   * - R4
+     - Gating a slice by one slot's state corrupts the other slots in its pipeline
+     - In the first frame after reset, with four slots empty, a slice gated by the active slot's
+       state stalls P1 to P4, which hold visits of four slots. The store merges stale flips, and
+       SRAM writes move into cycles where the bank rule no longer keeps them from the reads.
+     - medium
+     - Each stage's clock gate, SRAM chip enable and write enable follow the valid bit of the
+       visit that stage holds. The store merges only returns whose P4 valid is set.
+     - +test=startup, +test=mixed
+   * - R5
+     - The throughput figure depends on the run length and has no margin
+     - Retirements fall in five of every nine passes, so output frames are spaced 240, 240, 240,
+       180 and 180 cycles. A plain mean over 19 gaps reads 214.7 to 217.9 on correct hardware,
+       against a limit of 216.
+     - medium
+     - frame_cycles is measured between output frames k and k + 5m and divided by 5m, after five
+       warm-up frames.
+     - +test=workload prints FIGURE frame_cycles, sign-off goal check
+   * - R6
+     - The payload rate goal divides by the first listed clock's period
+     - With apb_clk listed first, the goal divides by 10 ns and reports a tenth of the rate.
+     - low
+     - The goal uses the period of core_clk by name, and core_clk is listed first in design.json.
+     - sign-off goal check
+   * - R7
+     - The LLR bus to a slice is late when an init in slot 4 is followed by one in slot 0
+     - Visit 23 of slot 4 and visit 0 of slot 0 in the next pass are one cycle apart, so two sets
+       of 512 LLR bits are due together. A one-visit staging register gets the second set three
+       cycles late.
+     - low
+     - Two visits of staging in each slice, with the stager running ahead.
+     - +test=startup
+   * - R8
+     - Some inputs of the outermost slices had no driver
+     - u_slice0's inner-edge thru inputs face u_slice1's outputs only through its own ports, so a
+       rule that tied only the outer inputs left them undriven.
+     - low
+     - Every undriven input of u_slice0 and u_slice3 is tied to 0, on both edges.
+     - sign-off structure check at the top, four-state reset simulation
+   * - R9
+     - The SRAM derate left out the aging term
+     - A derate on a library cell replaces the design-wide one, so 10% on the SRAM gave it 1.10 at
+       SS, below the 1.11 of every standard cell. The 218 ps read was timed 13 ps short.
+     - low
+     - 1.16 late and 0.90 early on the SRAM at the slow corner, 1.10 and 0.90 at the others.
+     - sign-off sdc check, SRAM arc with its derate in runs/slice_timing.rst
+   * - R10
+     - Cell ceilings are twice the estimates
+     - The ceilings of 54,000 cells (slice) and 34,000 (top) read as three times the estimates
+       once sign-off's margin is applied.
+     - low
+     - Not changed. Synthesis settings alone move the count by half, so each ceiling is twice its
+       level's estimate. The real size is held by the planned size corrected at first synthesis,
+       the 46% slice utilization and the die-area goal added at RTL freeze.
+     - first synthesis record, runs/slice_synth.rst
+   * - R11
+     - The LLR stager needs credits at the slot 4 to slot 0 boundary
+     - A stager that sends each visit's four beats just before they are due must deliver visit 23
+       of slot 4 (due by tp = 121) and visit 0 of slot 0 (due by tp = 122), eight beats in the
+       five cycles from tp = 118 to 122 on a bus that carries one beat per cycle. A stager that
+       instead runs ahead without counting writes a third visit into the buffer that visit 22
+       still holds.
+     - high
+     - The stager keeps two credits per slice, spends one when it starts a visit's beats and gets
+       one back at each init issue. Slot 0's beats are then captured at tp = 117 to 120, two
+       cycles before their deadline, and the decision at tp = 100 tells the stager in time.
+     - +test=startup, +test=workload
+   * - R12
+     - A pass decision taken too early loses the ceiling throughput
+     - Worked at pass level at the ceiling, with two decision buffers and 180 payload beats per
+       frame, a decision at the start of the preceding pass still finds the previous frame's
+       decision buffer held whenever retirements fall in consecutive passes. The drain slips a
+       pass, and output frames settle at 240 cycles apart instead of 216.
+     - high
+     - Decisions for pass n + 1 are taken at tp = 100 of pass n. That is after the buffer is
+       released at the ceiling (from about tp = 72 on, the same calculation gives 216) and before
+       tp = 115, which the stager needs for R11.
+     - +test=workload, FIGURE frame_cycles against the goal of 216
+   * - R13
+     - A counter read that meets a core reset can hang or return a mixture of bits
+     - A read of FRAMES_OUT is waiting when rst_core_n asserts. If core_ready is checked only at
+       the start, the acknowledge never comes and the APB bus stalls for the whole reset. If the
+       hold register reloads while the core is in reset, it changes from the count to 0 about
+       2 ns after the assertion, while the APB side may still see the old acknowledge and sample
+       it. The read then returns some bits of each with pslverr = 0.
+     - medium
+     - core_ready is sampled at every edge while the access waits, and 0 ends it with
+       pslverr = 1. The hold register has no reset and is not loaded while the core domain is in
+       reset. A read returns the value from before the reset or an error, never a mixture.
+     - +test=core_reset, counter read cut off by the reset
+   * - R14
+     - CLEAR can race an increment
+     - The last payload beat of a frame transfers in the core cycle in which the clear request is
+       seen. If each counter decides for itself whether the increment or the clear wins,
+       FRAMES_OUT can read 1 while ITERATIONS reads 0 for the same frame.
+     - low
+     - The clear wins for all five counters in that cycle and the increments of that cycle are
+       lost. The CLEAR completes only after the acknowledge, so later reads see no value from
+       before it.
+     - +test=apb, CLEAR during traffic
+   * - R15
+     - The scan ports cannot meet the functional port budget across the strip
+     - The last flop of a u_slice3 chain drives scan_out at the west end, about 1 mm away. In the
+       functional mode every port is held to a 450 ps output delay at 1 GHz. The register and ten
+       BUFx12f repeaters at 1.11 take 498 ps and the wire about 109 ps, against
+       1,000 - 450 - 30 = 520 ps, so the path fails by about 90 ps. scan_in into the same chain
+       is marginal the other way.
+     - medium
+     - Each chain's scan_in passes an AND with scan_en at the west end and its scan_out an AND
+       with scan_en beside the last flop. The functional mode sets scan_en to 0 by case analysis,
+       and the shift mode times the ports against 3 ns at 100 MHz.
+     - top sign-off timing in both modes, runs/top_timing.rst, scan shift simulation
+   * - R16
+     - max_iter can reach a frame as a mixture of old and new bits
+     - max_iter changes from 4 (0100) to 3 (0011). The per-bit synchronizers can resolve the bits
+       at different core_clk edges. A decision in the cycle between them gives the frame 0111 (7)
+       or 0000 (which acts as 8), neither of which the testbench expects.
+     - medium
+     - The core takes a new max_iter only after the synchronized field has been equal at two
+       consecutive edges. A frame gets the old or the new value, and every frame whose first beat
+       is accepted after the write gets the new one.
+     - +test=max_iter
+   * - R17
+     - One set of flip port delays cannot serve both slice roles
+     - u_slice0's flip_out feeds u_slice1's flip_in, and u_slice1's flip_out feeds the store. An
+       output delay of about 600 ps on flip_out and an input delay of 360 ps on flip_in charge
+       u_slice1's combinational flip_in to flip_out path 360 + 600 + 30 = 990 ps before any
+       logic, so it cannot close. A 400 ps output delay, right for u_slice1's own register,
+       leaves u_slice0's register path unchecked by up to 220 ps.
+     - medium
+     - flip_out gets 620 ps and flip_in 360 ps, and a 200 ps max delay from flip_in to flip_out
+       replaces the clock-based check on that path (150 ps on the par and thru feedthrough). The
+       worst flip path then sums to 988 ps.
+     - slice sign-off timing, flat timing across the hierarchy in runs/flat_timing.rst
+   * - R18
+     - A core reset cuts a payload frame short
+     - A core reset during payload beat 100 of a frame forces pay_valid low. The frame never gets
+       its pay_last, and a sink that counts 180 beats would join its first 100 beats to the next
+       frame.
+     - low
+     - Specified in doc/interface.rst. The frame ends without pay_last, the next frame after the
+       release starts with pay_first and sequence number 0, and the sink restarts on pay_first.
+     - +test=core_reset
