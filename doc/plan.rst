@@ -122,8 +122,8 @@ tp = 100 of pass n. The modes are idle, init, iterate, drain and drain+init.
 
 The decision point is bounded on both sides. It must fall after tp = 6, when the last visit-0 zero
 test of the pass is known, and after the previous output frame has freed its decision buffer at
-the ceiling (a decision near the start of a pass slips every other drain by a pass and gives 240
-cycles per frame). It must also leave the LLR stager time to stage slot 0's visit 0 of the next
+the ceiling. A decision early in the preceding pass finds that buffer still held, the drain slips
+a pass and output frames settle at 240 cycles apart (finding R12). It must also leave the LLR stager time to stage slot 0's visit 0 of the next
 pass (see LLR staging). tp = 100 meets all three.
 
 Zero test and retirement
@@ -623,17 +623,17 @@ doc/interface.rst and compares every payload beat and status word with the model
 run                covers
 ================== ===========================================================================
 +test=workload     frames streamed at the iteration ceiling, prints FIGURE frame_cycles by the
-                   throughput rule, gives the activity for power
+                   throughput rule, gives the activity for power (R5, R12)
 +test=mixed        early-converging frames right behind non-converging ones, frames converged
                    after the init pass, payload back-pressure (R2, R4)
 +test=startup      beats offered during core reset, all five slots filled in consecutive
                    passes, the slot 4 to slot 0 init boundary (R7, R11)
 +test=clean        frames without channel errors, converged after the init pass
 +test=stall        back-pressure on both the LLR and the payload port
-+test=core_reset   rst_core_n alone in mid-traffic, counter reads across it, a beat offered in
-                   the first cycle after release (R3, R13)
++test=core_reset   rst_core_n alone in mid-traffic, counter reads across it, a payload frame cut
+                   short, a beat offered in the first cycle after release (R3, R13, R18)
 +test=apb_reset    rst_apb_n alone in mid-traffic, a counter read cut off by it, an access in the
-                   first cycle after release (R3, R18)
+                   first cycle after release (R3)
 +test=apb          register map, error responses, counters and CLEAR during traffic, enable = 0
                    in mid-frame (R14)
 +test=max_iter     max_iter changed between frames, values 0 and 9 to 15 acting as 8 (R16)
