@@ -21,7 +21,7 @@ Code
 ====
 
 The parity-check matrix H has 6 block rows (r = 0..5) and 96 block columns (c = 0..95) of
-circulants of size Z = 128, so H is 768 x 12,288 and every column has weight six.
+circulants of size Z = 128, so H is 768 x 12,288 and each column has weight six.
 
 * Variable v = 128c + i sits in lane i of block column c. Check 128r + k is check k of block row r.
 * Block (r, c) is a circulant permutation with shift s(r, c) in 0..127. Check k of row r is
@@ -48,7 +48,7 @@ We follow the differential binary scheme of Cushon, Larsson-Edefors and Andrekso
 Energy-Efficient Soft-Decision LDPC FEC for Long-Haul Optical Communication (ECOC 2015), section
 Background. Each variable keeps a saturating accumulator and broadcasts only changes of its sign.
 Each check keeps only its parity. The rule below is bit exact, and the model and the RTL must agree
-on every bit of it.
+on it bit for bit.
 
 * The input LLR is 4-bit two's complement (-8 to +7). A positive LLR means that 0 is the more
   likely bit.
@@ -72,14 +72,14 @@ Iteration visit of lane i of column c:
 * n1 = e_0 + ... + e_5, and acc' = saturate(acc + 6 - 2*n1) to -64..63. The vote moves acc one
   step towards each e_r.
 * sent' = sign(acc') and flip = sent' xor sent.
-* After the visit every flip of lane i of column c toggles check (i - s(r,c)) mod 128 of each row
+* After the visit each flip of lane i of column c toggles check (i - s(r,c)) mod 128 of each row
   r, for the four columns of the visit together.
 
-Once every parity is zero, each e_r equals ``sent``, acc moves away from zero and no variable flips
+Once all parities are zero, each e_r equals ``sent``, acc moves away from zero and no variable flips
 again. A zero syndrome is therefore stable, and an iteration on a zero syndrome changes nothing.
 
 A frame has one init pass (visits 0 to 23) and then iteration passes 1 to MAXIT, where MAXIT is
-CTRL.max_iter (8 after reset). The syndrome is tested for zero after every pass, the init pass
+CTRL.max_iter (8 after reset). The syndrome is tested for zero after each pass, the init pass
 included:
 
 * Zero after iteration pass n: converged, iterations = n. Zero right after the init pass gives
@@ -88,7 +88,7 @@ included:
   MAXIT is zero, converged = 1 with iterations = MAXIT.
 
 The decoded payload is the ``sent`` bits of variables 0 to 11,519. Results depend only on the
-frame's LLRs and its MAXIT, never on its slot or on timing, so the model decodes each frame alone.
+frame's LLRs and its MAXIT, not on its slot or on timing, so the model decodes each frame alone.
 
 Schedule
 ========
@@ -161,7 +161,7 @@ largest whole number that the run allows. The goal is 216 or less.
 Check-parity loop
 =================
 
-Five slots make the loop five cycles long. The parity that a visit reads must contain every flip
+Five slots make the loop five cycles long. The parity that a visit reads must contain all flips
 of the previous visit of the same slot, five cycles earlier. The issue edge E of a visit is the
 edge at which the top's parity head register P0 and its visit-control register capture the values
 for that visit.
@@ -179,7 +179,7 @@ P0    E + 5   top               second span, slice to store, merge into the slot
 
 * P1 and P4 are the registers at each slice boundary, and both sit at the slice's inner edge.
   Nothing else may be added inside the loop. A path that misses is fixed by placement, wiring or
-  logic, never by a sixth stage.
+  logic, not by a sixth stage.
 * The store is a ring of five 768-bit registers. P0 takes the tail of the ring XOR the merged flip
   buses, or zero at the first init visit of a frame.
 * flip_out of a slice is its P4 register XOR its flip_in, unregistered. u_slice0's flips pass
@@ -203,7 +203,7 @@ Slice pipeline and LLR staging
 Each slice stages LLRs two visits deep in two 512-bit buffers. Beats fill the free buffer in arrival
 order, and an init visit consumes the older full buffer between E + 2 and E + 3, so that buffer
 takes a beat again from the edge E + 3. The stager must have all four beats of a visit captured by
-E + 2, and must never have more than two visits outstanding. It counts two credits per slice, spends
+E + 2, and must not have more than two visits outstanding. It counts two credits per slice, spends
 one when it starts a visit's beats and gets one back at each init issue.
 
 The tightest case is an init in slot 4 of one pass followed by an init in slot 0 of the next. Visit
@@ -257,7 +257,7 @@ Decision buffers
 The four slices deliver 512 decision bits in the same cycle, one drain visit every five cycles.
 The top writes them as two words in two cycles, so three of every five cycles are free for the
 packer's reads. Writes have priority. The packer needs one word for every four payload beats and
-starts a frame as soon as its first word is written, so it never overtakes the drain. A buffer is
+starts a frame as soon as its first word is written, and it cannot overtake the drain. A buffer is
 freed when the frame's last payload beat is accepted.
 
 Resets
@@ -283,7 +283,7 @@ Scan
 
 Scan is muxed-D with ASAP7's SDFHx1, which has no reset pin. Synthesis maps registers to
 DFFHQNx1, whose output is inverted like the scan flop's, so the swap to SDFHx1 after floorplanning
-keeps the polarity of every net. A chain therefore inverts the shifted data at every flop, and the
+keeps the polarity of all nets. A chain therefore inverts the shifted data at each flop, and the
 scan shift simulation expects each bit inverted once per flop it passes.
 
 ============= ======================== ================================================
@@ -299,7 +299,7 @@ chains        clock                    ports
 * The two reset synchronizers are the only flops with an asynchronous reset, since ASAP7 has no
   scan flop with one. They stay off the chains, and scan_mode bypasses them so that the reset pins
   act directly in test.
-* scan_en is also the test enable of every clock gate, so all gated clocks run during shift.
+* scan_en is also the test enable of all clock gates, so all gated clocks run during shift.
 * Shift mode runs both clocks at 100 MHz.
 * Each chain's first SI is fed through an AND with scan_en placed at the west end, and each chain's
   last flop drives scan_out through an AND with scan_en placed beside it. The functional mode sets
@@ -325,7 +325,7 @@ Outline
 
 The block is a strip between the demapper to the north and the outer decoder to the south. From
 west to east it holds u_slice0, u_slice1, the top's core region, u_slice2 and u_slice3. u_slice2
-and u_slice3 are mirrored (MY), so every slice's inner (east) edge faces the store. Slice edges in
+and u_slice3 are mirrored (MY), so the inner (east) edges of all slices face the store. Slice edges in
 this document are in the slice's own unmirrored frame.
 
 Slice area
@@ -411,7 +411,7 @@ flips from the outer lane groups                     64
 total                                   2,158        2,500
 ======================================= ============ ==========
 
-At the mid cut the own buses are the init beat bus (130), the decisions of the outer lane groups
+At the mid cut the slice's own buses are the init beat bus (130), the decisions of the outer lane groups
 (65) and about ten SRAM control wires.
 
 Capacity of a cut through the 200 um height:
@@ -474,7 +474,7 @@ Values used
 Delays are read from the kit's SS Liberty (0.63 V, 100 C) in $FLOW_HOME/platforms/asap7/lib/NLDM,
 LVT flavour. The derived Liberty only lowers maximum transition, so the values are the same. Gates
 and flops are read at an input transition of 40 ps and a load of 5.76 fF, repeaters at 40 ps and
-23.04 fF (each the table's own index point, no interpolation).
+23.04 fF (index points of the tables, so no interpolation).
 
 ============================= ============================== ========
 cell and arc                  file                           ps
@@ -490,7 +490,7 @@ fakeram7_64x256 clk to rd_out fakeram7_64x256.lib            218
 fakeram7_64x256 setup         fakeram7_64x256.lib            50
 ============================= ============================== ========
 
-The SRAM view is typical only (0.7 V, 25 C, in ns), so every figure that uses it is an estimate.
+The SRAM view is typical only (0.7 V, 25 C, in ns), so all figures that use it are estimates.
 Wires use the kit's layer values (M4 20.3 ohm/um and 0.189 fF/um, M6 11.9 ohm/um and 0.176 fF/um),
 taken as 0.5RC per buffered 100 um segment, which is 19.2 ps on M4 and 10.4 ps on M6.
 
@@ -574,7 +574,7 @@ insertion, top pin to a slice clock pin         250       about 414 um of M7 to 
                                                           BUFx12f (177) and wire (40) = 217
 insertion, slice pin to a sink                  345       595 - 250, planned about 245 (trunk,
                                                           two H levels, ICG, two leaf levels)
-skew over every core_clk sink, SRAMs included   100       requirement
+skew over all core_clk sinks, SRAMs included    100       requirement
 skew inside a slice                             60        requirement
 spread of the four slice pins and top sinks     40        100 - 60
 =============================================== ========= ========================================
@@ -586,7 +586,7 @@ clock buffers.
 Power grid and IR drop
 ======================
 
-The static IR limit is 3% per rail, shared as 1.0% inside a slice and 2.0% at the top, because the
+The static IR limit is 3% per rail, split as 1.0% inside a slice and 2.0% at the top, because the
 drops of the two levels add. At the typical 0.70 V these are 7 mV and 14 mV. Each SRAM counts
 2.5 mW.
 
@@ -617,7 +617,7 @@ Verification
 The Python model in model/ (code construction, encoder, channel, bit-exact decoder, schedule)
 comes first and writes the testbench's case sets into tests/cases/ with their expected payload and
 status. The self-checking testbench tb/ldpc_decoder_tb.sv is written from this document and
-doc/interface.rst and compares every payload beat and status word with the model.
+doc/interface.rst and compares each payload beat and status word with the model.
 
 ================== ===========================================================================
 run                covers
@@ -640,6 +640,6 @@ run                covers
 +test=framing      llr_first early and late, stray beats, framing error counts
 ================== ===========================================================================
 
-Outside the testbench, the scan shift simulation shifts through every chain, a four-state
+Outside the testbench, the scan shift simulation shifts through all chains, a four-state
 simulation checks that no control output is unknown after reset, and flat timing is run across the
 hierarchy. What each run showed goes into runs/.
