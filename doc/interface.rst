@@ -8,8 +8,8 @@ the schedule behind these ports are in doc/plan.rst.
 
 The decoder has two clock domains. The core domain runs on core_clk (1.0 GHz) and owns the LLR
 and payload ports, the decoding state and the counters. The APB domain runs on apb_clk (100 MHz,
-asynchronous to core_clk) and owns the APB port and the CTRL register. Every port other than the
-resets is sampled or driven on the rising edge of its own clock.
+asynchronous to core_clk) and owns the APB port and the CTRL register. All ports other than the
+resets are sampled or driven on the rising edge of their domain's clock.
 
 Top ports
 =========
@@ -100,7 +100,7 @@ llr_first late (missing on the intended beat   every beat before it is dropped a
 0, present on a later one)                     above, and the frame starts at the llr_first beat
 ============================================== ==================================================
 
-A discarded or dropped beat never reaches a slot and takes no sequence number.
+A discarded or dropped beat does not reach a slot and takes no sequence number.
 
 Payload output
 ==============
@@ -143,7 +143,7 @@ The port is an APB3 completer. An access is a setup phase (psel = 1, penable = 0
 access phase (psel = 1, penable = 1) that lasts until apb_pready is 1. apb_prdata and apb_pslverr
 are valid in the cycle where apb_pready is 1. A write returns prdata = 0.
 
-* ID, CTRL and STATUS accesses, and every error response, complete in the first cycle of the
+* ID, CTRL and STATUS accesses, and all error responses, complete in the first cycle of the
   access phase, without wait states.
 * Counter reads and CLEAR writes with bit 0 = 1 cross into the core domain and insert wait states
   until the core acknowledges. There are at least two, and the count depends on the phase of the
@@ -207,12 +207,12 @@ only when the synchronized acknowledge of the previous one is 0.
   after that cycle are not included.
 * Reads of different counters are separate accesses and are not atomic with each other. For
   example, FRAMES_OUT and ITERATIONS read back to back can straddle an output frame.
-* A read never returns a mixture of bits of two values.
+* A read does not return a mixture of bits of two values.
 
 Scan
 ====
 
-Scan is muxed-D. In shift mode (scan_en = 1, scan_mode = 1) both clocks run at 100 MHz and every
+Scan is muxed-D. In shift mode (scan_en = 1, scan_mode = 1) both clocks run at 100 MHz and each
 chain shifts one bit per edge of its clock, with scan_out[n] the last flop of chain n. The scan
 flop's output is inverted, so a bit arrives at scan_out inverted once for each flop it passed. The
 reset synchronizers are not on any chain, and with scan_mode = 1 rst_core_n and rst_apb_n act
@@ -288,9 +288,9 @@ it. The ctl fields and par_in of the visit are stable at the slice's ports from 
   init_data[4m+3:4m] and belongs to lane 32b + m. The four beats of a visit arrive in order,
   beat 0 with init_first = 1, not necessarily in consecutive cycles.
 * The slice stages two visits of beats. The top must have all four beats of a visit captured by
-  E + 2 and must never have more than two visits outstanding. A staging buffer consumed by an init
+  E + 2 and must not have more than two visits outstanding. A staging buffer consumed by an init
   visit takes a beat again from E + 3.
-* The top ties every slice input that has no driver to 0 (flip_in and thru_dec_in of u_slice0 and
+* The top ties each slice input that has no driver to 0 (flip_in and thru_dec_in of u_slice0 and
   u_slice3, and thru_ctl_in and thru_init_in of u_slice0 and u_slice3) and leaves unused outputs
   open.
 
@@ -310,7 +310,7 @@ two counter reads in a row               each is its own snapshot, not atomic to
 CLEAR during traffic                     all five counters become 0 in the core cycle in
                                          which the request is seen. An increment in that
                                          cycle is lost, and later events count from 0.
-counter read after a CLEAR write         never sees a value from before the clear, because
+counter read after a CLEAR write         sees no value from before the clear, because
 completes                                the CLEAR completes only after the acknowledge
 CLEAR and a counter read                 cannot overlap, as APB has one access at a time
 ======================================== =================================================
@@ -327,7 +327,7 @@ cycles after the write completes.
 * max_iter. MAXIT is sampled for each frame when its init pass is decided, so frames already
   decided keep their value. The core takes a new max_iter only once the synchronized field has
   been equal at two consecutive core_clk edges, so a frame gets either the old or the new value,
-  never a mixture of their bits. Every frame whose first LLR beat is accepted after the write
+  not a mixture of their bits. Each frame whose first LLR beat is accepted after the write
   completes gets the new value. A frame accepted before the write and not yet decided may get
   either.
 
@@ -391,7 +391,7 @@ rst_apb_n clears CTRL to 0x0000_0081 and any APB handshake in progress. Decoding
 After the release, apb_pready stays 0 until the APB reset synchronizer releases (two apb_clk
 edges). An access started in the first cycle after the release is held in wait states until then
 and completes normally. A counter read or CLEAR started then also waits until the acknowledge of a
-handshake cut off by the reset has returned to 0, so it never completes with an old value.
+handshake cut off by the reset has returned to 0, so it cannot complete with an old value.
 
 Outputs during reset
 --------------------
