@@ -47,7 +47,7 @@ and layout checks by the run record that will hold them.
      - Synchronous reset everywhere except the two reset synchronizers, which stay off the chains
        and are bypassed by scan_mode. llr_ready, pay_valid and apb_pready are forced low by the
        synchronizer outputs.
-     - scan shift simulation through every chain with the list of flops left out,
+     - scan shift simulation through all chains with the list of flops left out,
        runs/scan_shift.rst. +test=core_reset, +test=apb_reset
    * - R4
      - Gating a slice by one slot's state corrupts the other slots in its pipeline
@@ -86,12 +86,12 @@ and layout checks by the run record that will hold them.
      - u_slice0's inner-edge thru inputs face u_slice1's outputs only through its own ports, so a
        rule that tied only the outer inputs left them undriven.
      - low
-     - Every undriven input of u_slice0 and u_slice3 is tied to 0, on both edges.
+     - All undriven inputs of u_slice0 and u_slice3 are tied to 0, on both edges.
      - sign-off structure check at the top, four-state reset simulation
    * - R9
      - The SRAM derate left out the aging term
      - A derate on a library cell replaces the design-wide one, so 10% on the SRAM gave it 1.10 at
-       SS, below the 1.11 of every standard cell. The 218 ps read was timed 13 ps short.
+       SS, below the 1.11 of the standard cells. The 218 ps read was timed 13 ps short.
      - low
      - 1.16 late and 0.90 early on the SRAM at the slow corner, 1.10 and 0.90 at the others.
      - sign-off sdc check, SRAM arc with its derate in runs/slice_timing.rst
@@ -130,14 +130,14 @@ and layout checks by the run record that will hold them.
    * - R13
      - A counter read that meets a core reset can hang or return a mixture of bits
      - A read of FRAMES_OUT is waiting when rst_core_n asserts. If core_ready is checked only at
-       the start, the acknowledge never comes and the APB bus stalls for the whole reset. If the
+       the start, the acknowledge does not come and the APB bus stalls for the whole reset. If the
        hold register reloads while the core is in reset, it changes from the count to 0 about
        2 ns after the assertion, while the APB side may still see the old acknowledge and sample
        it. The read then returns some bits of each with pslverr = 0.
      - medium
-     - core_ready is sampled at every edge while the access waits, and 0 ends it with
+     - core_ready is sampled at each edge while the access waits, and 0 ends it with
        pslverr = 1. The hold register has no reset and is not loaded while the core domain is in
-       reset. A read returns the value from before the reset or an error, never a mixture.
+       reset. A read returns the value from before the reset or an error, not a mixture.
      - +test=core_reset, counter read cut off by the reset
    * - R14
      - CLEAR can race an increment
@@ -152,7 +152,7 @@ and layout checks by the run record that will hold them.
    * - R15
      - The scan ports cannot meet the functional port budget across the strip
      - The last flop of a u_slice3 chain drives scan_out at the west end, about 1 mm away. In the
-       functional mode every port is held to a 450 ps output delay at 1 GHz. The register and ten
+       functional mode each port is held to a 450 ps output delay at 1 GHz. The register and ten
        BUFx12f repeaters at 1.11 take 498 ps and the wire about 109 ps, against
        1,000 - 450 - 30 = 520 ps, so the path fails by about 90 ps. scan_in into the same chain
        is marginal the other way.
@@ -168,7 +168,7 @@ and layout checks by the run record that will hold them.
        or 0000 (which acts as 8), neither of which the testbench expects.
      - medium
      - The core takes a new max_iter only after the synchronized field has been equal at two
-       consecutive edges. A frame gets the old or the new value, and every frame whose first beat
+       consecutive edges. A frame gets the old or the new value, and each frame whose first beat
        is accepted after the write gets the new one.
      - +test=max_iter
    * - R17
