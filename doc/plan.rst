@@ -123,8 +123,9 @@ tp = 100 of pass n. The modes are idle, init, iterate, drain and drain+init.
 The decision point is bounded on both sides. It must fall after tp = 6, when the last visit-0 zero
 test of the pass is known, and after the previous output frame has freed its decision buffer at
 the ceiling. A decision early in the preceding pass finds that buffer still held, the drain slips
-a pass and output frames settle at 240 cycles apart (finding R12). It must also leave the LLR stager time to stage slot 0's visit 0 of the next
-pass (see LLR staging). tp = 100 meets all three.
+a pass and output frames settle at 240 cycles apart (finding R12). It must also leave the LLR
+stager time to stage slot 0's visit 0 of the next pass (see Slice pipeline and LLR staging).
+tp = 100 meets all three.
 
 Zero test and retirement
 ------------------------
@@ -156,7 +157,8 @@ Throughput rule
 Retirements fall in five of every nine passes, so output frames are unevenly spaced. The testbench
 measures ``frame_cycles`` = (t(k + 5m) - t(k)) / 5m, where t(k) is the cycle in which the first
 payload beat of output frame k is transferred, k = 5 after five warm-up frames, and m is the
-largest whole number that the run allows. The goal is 216 or less.
+largest whole number that the run allows. The goal is 216 or less. A plain mean over all gaps
+moves with the run length by more than the margin (finding R5).
 
 Check-parity loop
 =================
