@@ -48,6 +48,9 @@ module ldpc_controller
   logic                  pass_end;
   logic                  decide;
 
+  logic [SLOTS-1:0]      slot_select;
+
+  assign slot_select = SLOTS'(1) << slot;
   assign pass_end = slot == LAST_SLOT && visit == LAST_VISIT;
   assign decide = slot == '0 && visit == DECIDE_VISIT;
 
@@ -126,11 +129,11 @@ module ldpc_controller
   logic [1:0][SLOT_BITS-1:0]   test_slot_delay;
   logic [SLOT_BITS-1:0]        issue_slot;
   logic                        zero_event;
-  logic [SLOT_BITS-1:0]        zero_slot;
+  logic [SLOTS-1:0]            zero_select;
 
   assign zero_event = test_delay[1] && parity_zero;
-  assign zero_slot = test_slot_delay[1];
-  assign drain_converged = zero_event && mode_drain[zero_slot];
+  assign zero_select = SLOTS'(1) << test_slot_delay[1];
+  assign drain_converged = zero_event && |(mode_drain & zero_select);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,8 +172,8 @@ module ldpc_controller
         occupied <= plan_init | (occupied & ~plan_drain);
         zero_seen <= zero_seen & ~plan_init;
       end
-      if (zero_event && !mode_drain[zero_slot] && !mode_init[zero_slot] && occupied[zero_slot]) begin
-        zero_seen[zero_slot] <= 1'b1;
+      if (zero_event) begin
+        zero_seen <= zero_seen | (zero_select & occupied & ~mode_drain & ~mode_init);
       end
     end
   end
@@ -203,9 +206,9 @@ module ldpc_controller
   logic [SRAM_ADDR_BITS-1:0] ctl_addr;
 
   // An iterating slot whose syndrome tested zero at visit 0 idles for the rest of the pass.
-  assign next_iterate = mode_iterate[slot] && !(zero_seen[slot] && visit != '0);
-  assign next_init = mode_init[slot];
-  assign next_drain = mode_drain[slot];
+  assign next_iterate = |(mode_iterate & slot_select) && !(|(zero_seen & slot_select) && visit != '0);
+  assign next_init = |(mode_init & slot_select);
+  assign next_drain = |(mode_drain & slot_select);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,8 +248,13 @@ module ldpc_controller
     logic [SHIFT_FIELD-1:0] table_shifts;
 
     always_comb begin
-      for (int row = 0; row < BLOCK_ROWS; row++) begin
-        table_shifts[row*SHIFT_BITS +: SHIFT_BITS] = SHIFT[row][SLICES*int'(visit) + slice];
+      table_shifts = '0;
+      for (int index = 0; index < VISITS; index++) begin
+        if (visit == VISIT_BITS'(index)) begin
+          for (int row = 0; row < BLOCK_ROWS; row++) begin
+            table_shifts[row*SHIFT_BITS +: SHIFT_BITS] = SHIFT[row][SLICES*index + slice];
+          end
+        end
       end
     end
 

@@ -46,15 +46,39 @@ module ldpc_counters (
     end
   end
 
+  // EVENT REGISTERS
+  // Events are counted one cycle late to keep the packer's status mux off the adder path.
+  logic       frame_in_seen;
+  logic       framing_error_seen;
+  logic       frame_out_seen;
+  logic       unconverged_seen;
+  logic [3:0] iterations_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_in_seen <= 1'b0;
+      framing_error_seen <= 1'b0;
+      frame_out_seen <= 1'b0;
+      unconverged_seen <= 1'b0;
+      iterations_seen <= '0;
+    end else begin
+      frame_in_seen <= frame_in;
+      framing_error_seen <= framing_error;
+      frame_out_seen <= frame_out;
+      unconverged_seen <= frame_out && frame_unconverged;
+      iterations_seen <= frame_out ? frame_iterations : '0;
+    end
+  end
+
   // COUNTERS
   logic [COUNTERS-1:0][31:0] count;
   logic [COUNTERS-1:0][31:0] increment;
 
-  assign increment[FRAMES_IN] = 32'(frame_in);
-  assign increment[FRAMES_OUT] = 32'(frame_out);
-  assign increment[UNCONVERGED] = 32'(frame_out && frame_unconverged);
-  assign increment[ITERATIONS] = frame_out ? 32'(frame_iterations) : '0;
-  assign increment[FRAMING_ERRORS] = 32'(framing_error);
+  assign increment[FRAMES_IN] = 32'(frame_in_seen);
+  assign increment[FRAMES_OUT] = 32'(frame_out_seen);
+  assign increment[UNCONVERGED] = 32'(unconverged_seen);
+  assign increment[ITERATIONS] = 32'(iterations_seen);
+  assign increment[FRAMING_ERRORS] = 32'(framing_error_seen);
 
   always_ff @(posedge clk) begin
     if (!rst_n || (serve && clear)) begin
