@@ -220,18 +220,26 @@ module ldpc_output_packer
     word <= read_data[read_buffer];
   end
 
+  // The port registers are reset so that the payload outputs are never unknown.
   ldpc_clock_gate u_pay_gate (
     .clk         (clk),
-    .enable      (beat_load),
+    .enable      (beat_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pay_clk)
   );
 
   always_ff @(posedge pay_clk) begin
-    pay_data <= word[quarter*BEAT_BITS +: BEAT_BITS];
-    pay_first <= beat == '0;
-    pay_last <= beat == BEAT_COUNT_BITS'(FRAME_BEATS - 1);
-    pay_status <= status[read_buffer];
+    if (!rst_n) begin
+      pay_data <= '0;
+      pay_first <= 1'b0;
+      pay_last <= 1'b0;
+      pay_status <= '0;
+    end else begin
+      pay_data <= word[quarter*BEAT_BITS +: BEAT_BITS];
+      pay_first <= beat == '0;
+      pay_last <= beat == BEAT_COUNT_BITS'(FRAME_BEATS - 1);
+      pay_status <= status[read_buffer];
+    end
   end
 
   assign frame_sent = frame_end;
