@@ -141,6 +141,8 @@ module ldpc_decoder_tb;
   int    pending_beat;
   bit    pending_first;
   int    llr_gap_percent;
+  int    llr_wait;
+  int    llr_wait_longest;
 
   // FRAMING MODEL
   int receive_count;
@@ -153,6 +155,7 @@ module ldpc_decoder_tb;
   expect_t expect_queue [$];
   int      output_beat;
   int      frame_mismatches;
+  bit      status_mismatch;
   int      frame_start_cycles [$];
   int      frames_accepted_total;
   int      frames_lost_total;
@@ -206,7 +209,18 @@ module ldpc_decoder_tb;
     $finish;
   endfunction
 
+  // Nothing is printed once the result line is out, because a process can still run on
+  // after $finish in the same time step.
+  function automatic void note(input string message);
+    if (!run_ended) begin
+      $display("%s", message);
+    end
+  endfunction
+
   function automatic void fail(input string message);
+    if (run_ended) begin
+      return;
+    end
     error_count++;
     if (error_count <= 10) begin
       $display("ERROR at %0.3f ns: %s", now_ns(), message);
@@ -251,6 +265,7 @@ module ldpc_decoder_tb;
     if (set_frames < 1 || set_frames > MAX_FRAMES) begin
       fail($sformatf("set %s: frame count %0d is not in 1..%0d", name, set_frames, MAX_FRAMES));
       end_run();
+      return;
     end
 
     llr_file[set_frames*LLR_BEATS-1] = LLR_SENTINEL;
@@ -272,8 +287,9 @@ module ldpc_decoder_tb;
     end
     if (error_count != 0) begin
       end_run();
+      return;
     end
-    $display("set %s: %0d frames", name, set_frames);
+    note($sformatf("set %s: %0d frames", name, set_frames));
   endtask
 
   // FRAMING AND EXPECTED OUTPUT
@@ -339,6 +355,15 @@ module ldpc_decoder_tb;
     if (rst_core_n === 1'b1 && llr_valid === 1'b1 && llr_ready === 1'b1) begin
       take_beat(pending_frame, pending_beat, pending_first);
       beat_pending = 1'b0;
+    end
+
+    if (rst_core_n === 1'b1 && llr_valid === 1'b1 && llr_ready !== 1'b1) begin
+      llr_wait++;
+      if (llr_wait > llr_wait_longest) begin
+        llr_wait_longest = llr_wait;
+      end
+    end else begin
+      llr_wait = 0;
     end
 
     if (!beat_pending && send_queue.size() != 0 && $urandom_range(99) >= llr_gap_percent) begin
@@ -408,7 +433,10 @@ module ldpc_decoder_tb;
       fail($sformatf("output frame %0d (set frame %0d) beat %0d: pay_last is %b", frames_out_total, entry.frame, output_beat, pay_last));
     end
     if (pay_status !== entry.status) begin
-      fail($sformatf("output frame %0d (set frame %0d) beat %0d: status expected %02h got %02h", frames_out_total, entry.frame, output_beat, entry.status, pay_status));
+      if (!status_mismatch) begin
+        fail($sformatf("output frame %0d (set frame %0d) beat %0d: status expected %02h got %02h", frames_out_total, entry.frame, output_beat, entry.status, pay_status));
+      end
+      status_mismatch = 1'b1;
     end
     if (entry.check_payload && pay_data !== expected) begin
       if (frame_mismatches == 0) begin
@@ -426,11 +454,12 @@ module ldpc_decoder_tb;
     output_beat++;
     if (output_beat == PAYLOAD_BEATS) begin
       if (frame_mismatches > 1) begin
-        $display("output frame %0d (set frame %0d): %0d of %0d payload beats differ", frames_out_total, entry.frame, frame_mismatches, PAYLOAD_BEATS);
+        note($sformatf("output frame %0d (set frame %0d): %0d of %0d payload beats differ", frames_out_total, entry.frame, frame_mismatches, PAYLOAD_BEATS));
       end
       void'(expect_queue.pop_front());
       output_beat = 0;
       frame_mismatches = 0;
+      status_mismatch = 1'b0;
       frames_out_total++;
       counter_late[FRAMES_OUT]++;
       counter_early[FRAMES_OUT]++;
@@ -468,7 +497,7 @@ module ldpc_decoder_tb;
       core_edges_since_release = 0;
       payload_stalled = 1'b0;
     end else begin
-      if (core_edges_since_release < 2 && (llr_ready !== 1'b0 || pay_valid !== 1'b0)) begin
+      if (core_edges_since_release < 2 && !scan_mode && (llr_ready !== 1'b0 || pay_valid !== 1'b0)) begin
         fail($sformatf("edge %0d after core reset release: llr_ready %b pay_valid %b before the synchronizer released",
                        core_edges_since_release + 1, llr_ready, pay_valid));
       end
@@ -518,7 +547,7 @@ module ldpc_decoder_tb;
       end
       apb_edges_since_release = 0;
     end else begin
-      if (apb_edges_since_release < 2 && apb_pready !== 1'b0) begin
+      if (apb_edges_since_release < 2 && !scan_mode && apb_pready !== 1'b0) begin
         fail($sformatf("edge %0d after APB reset release: apb_pready high before the synchronizer released", apb_edges_since_release + 1));
       end
       if (apb_edges_since_release >= 3 && $isunknown({apb_pready, apb_pslverr, apb_prdata})) begin
@@ -673,6 +702,7 @@ module ldpc_decoder_tb;
     expect_queue.delete();
     output_beat = 0;
     frame_mismatches = 0;
+    status_mismatch = 1'b0;
     receive_count = 0;
     sequence_model = 0;
     for (int index = 0; index < COUNTERS; index++) begin
@@ -685,13 +715,6 @@ module ldpc_decoder_tb;
     send_position = 0;
     beat_pending = 1'b0;
   endfunction
-
-  task automatic assert_core_reset();
-    @(posedge core_clk);
-    #(core_period_ns * 0.37ns);
-    rst_core_n = 1'b0;
-    core_domain_lost();
-  endtask
 
   task automatic release_core_reset();
     @(posedge core_clk);
@@ -778,9 +801,9 @@ module ldpc_decoder_tb;
       fail($sformatf("workload set has %0d frames, too few for the frame interval", set_frames));
     end else begin
       span = frame_start_cycles[first+5*rotations] - frame_start_cycles[first];
-      $display("FIGURE frame_cycles %0d", span / (5 * rotations));
-      $display("frame_cycles %0.2f exactly, from output frame %0d to %0d over %0d cycles",
-               real'(span) / real'(5 * rotations), first, first + 5 * rotations, span);
+      note($sformatf("FIGURE frame_cycles %0d", span / (5 * rotations)));
+      note($sformatf("frame_cycles %0.2f exactly, from output frame %0d to %0d over %0d cycles",
+               real'(span) / real'(5 * rotations), first, first + 5 * rotations, span));
     end
 
     check_counters();
@@ -789,10 +812,15 @@ module ldpc_decoder_tb;
 
   task automatic run_mixed();
     load_set("mixed");
-    start_watchdog(set_frames * 2500 + 20000);
     llr_gap_percent = 30;
     ready_mode = READY_RANDOM;
     ready_percent = 60;
+    void'($value$plusargs("gap=%d", llr_gap_percent));
+    void'($value$plusargs("ready=%d", ready_percent));
+    if (llr_gap_percent > 80 || ready_percent < 20) begin
+      fail($sformatf("gap %0d%% and ready %0d%% leave too little traffic for the watchdog", llr_gap_percent, ready_percent));
+    end
+    start_watchdog(set_frames * 4000 + 20000);
     start_bench();
     send_set(set_frames);
     wait_drained();
@@ -820,6 +848,20 @@ module ldpc_decoder_tb;
     check_counters();
   endtask
 
+  // The reset synchronizers are bypassed, so the outputs may rise in the first cycle after release.
+  task automatic run_scan_mode();
+    load_set("clean");
+    start_watchdog(set_frames * 1000 + 20000);
+    scan_mode = 1'b1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    start_bench();
+    send_set(set_frames);
+    wait_drained();
+    check_counters();
+    expect_read(REG_STATUS, STATUS_IDLE, "STATUS");
+  endtask
+
   task automatic run_stall();
     load_set("workload");
     start_watchdog(12 * 3000 + 20000);
@@ -838,6 +880,9 @@ module ldpc_decoder_tb;
 
   task automatic run_core_reset();
     int requeued;
+    logic [31:0] value;
+    logic error;
+    bit done;
     load_set("mixed");
     start_watchdog(set_frames * 2000 + 40000);
     llr_gap_percent = 10;
@@ -852,8 +897,25 @@ module ldpc_decoder_tb;
     while (!(output_beat > 10 && output_beat < 170 && receive_count > 10 && receive_count < 180) && frames_out_total < set_frames - 2) begin
       @(posedge core_clk);
     end
-    $display("core reset with %0d frames out, output beat %0d, input beat %0d", frames_out_total, output_beat, receive_count);
-    assert_core_reset();
+    note($sformatf("core reset with %0d frames out, output beat %0d, input beat %0d", frames_out_total, output_beat, receive_count));
+
+    // The reset falls while a counter read waits for the core, so the read must end with an error.
+    fork
+      apb_access(1'b0, REG_COUNTERS + 12'(4 * ITERATIONS), '0, value, error, done);
+      begin
+        repeat (2) @(posedge apb_clk);
+        #(APB_PERIOD_NS * 0.33ns);
+        rst_core_n = 1'b0;
+        core_domain_lost();
+      end
+    join
+    if (!done) begin
+      fail("counter read cut by the core reset did not complete");
+    end else if (error === 1'b1 && value !== '0) begin
+      fail($sformatf("counter read cut by the core reset returned %08h with pslverr", value));
+    end else if (error !== 1'b1) begin
+      note("counter read completed before the core reset reached it");
+    end
     requeued = set_frames < 8 ? set_frames : 8;
     send_set(requeued);
 
@@ -900,9 +962,9 @@ module ldpc_decoder_tb;
       end
     join
     if (done) begin
-      $display("APB reset with %0d frames out, after the counter read had completed", frames_out_total);
+      note($sformatf("APB reset with %0d frames out, after the counter read had completed", frames_out_total));
     end else begin
-      $display("APB reset with %0d frames out, during a counter read", frames_out_total);
+      note($sformatf("APB reset with %0d frames out, during a counter read", frames_out_total));
     end
     repeat (30) @(posedge apb_clk);
 
@@ -989,7 +1051,7 @@ module ldpc_decoder_tb;
 
     // ENABLE LOW IN MID-FRAME
     wait_mid_frame(30, 90, 4000);
-    $display("enable cleared at input beat %0d with %0d frames accepted", receive_count, frames_accepted_total);
+    note($sformatf("enable cleared at input beat %0d with %0d frames accepted", receive_count, frames_accepted_total));
     write_register(REG_CTRL, 32'h0000_0080, "CTRL");
     #(core_period_ns * 6ns);
     enable_off_check = 1'b1;
@@ -1000,7 +1062,7 @@ module ldpc_decoder_tb;
       fail("bench sequence error: no beat was offered while enable was 0");
     end
     enable_off_check = 1'b0;
-    $display("%0d frames came out while enable was 0", frames_out_total - waited);
+    note($sformatf("%0d frames came out while enable was 0", frames_out_total - waited));
     write_register(REG_CTRL, CTRL_RESET, "CTRL");
 
     wait_drained();
@@ -1095,6 +1157,8 @@ module ldpc_decoder_tb;
     pending_beat = 0;
     pending_first = 1'b0;
     llr_gap_percent = 0;
+    llr_wait = 0;
+    llr_wait_longest = 0;
     receive_count = 0;
     receive_frame = 0;
     receive_clean = 1'b0;
@@ -1102,6 +1166,7 @@ module ldpc_decoder_tb;
     max_iter_model = FULL_ITERATIONS;
     output_beat = 0;
     frame_mismatches = 0;
+    status_mismatch = 1'b0;
     frames_accepted_total = 0;
     frames_lost_total = 0;
     frames_out_total = 0;
@@ -1137,7 +1202,7 @@ module ldpc_decoder_tb;
     end
     void'($urandom(seed));
     #(0.01ns);
-    $display("run %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period_ns);
+    note($sformatf("run %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period_ns));
 
     case (test_name)
       "workload": run_workload();
@@ -1145,6 +1210,7 @@ module ldpc_decoder_tb;
       "startup": run_startup();
       "clean": run_clean();
       "stall": run_stall();
+      "scan_mode": run_scan_mode();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "apb": run_apb();
@@ -1159,7 +1225,8 @@ module ldpc_decoder_tb;
     if (frames_out_total != frames_accepted_total - frames_lost_total) begin
       fail($sformatf("%0d frames out, expected %0d", frames_out_total, frames_accepted_total - frames_lost_total));
     end
-    $display("%0d frames accepted, %0d lost in resets, %0d out, %0d core cycles", frames_accepted_total, frames_lost_total, frames_out_total, core_cycle);
+    note($sformatf("%0d frames accepted, %0d lost in resets, %0d out, %0d core cycles, longest LLR wait %0d cycles",
+                   frames_accepted_total, frames_lost_total, frames_out_total, core_cycle, llr_wait_longest));
     end_run();
   end
 
