@@ -95,8 +95,8 @@ module ldpc_llr_stager
 
   // INIT BEAT ENGINE
   // A visit starts with the read of its first word and sends four beats on the next four edges.
-  // The slice frees a staging buffer two edges after the init visit issues, which is also the
-  // lag from a start to the slice capturing beat 0, so a start may coincide with that issue.
+  // The slice frees a staging buffer at E+3 of an init visit and captures beat 0 two edges after
+  // a start, so a start is allowed from E+1, while the visit sits in the control register.
   logic                  running;
   logic [1:0]            phase;
   logic [1:0]            outstanding;
