@@ -105,7 +105,7 @@ run                                                       WNS (ps)  TNS (ns)  ut
 ========================================================= ========= ========= =========
 interim constraints, one repair pass                      -224.2    -60.0     50.3%
 interim constraints, second pass after legalization       -97.2     -55.0     50.3%
-ldpc_slice.sdc, sdc.tcl not read in synthesis              -93.7     -8.1      50.7%
+ldpc_slice.sdc, sdc.tcl not read in synthesis             -93.7     -8.1      50.7%
 ldpc_slice.sdc, read in full                              -41.4     -1.70     50.5%
 ========================================================= ========= ========= =========
 
