@@ -1,5 +1,9 @@
 module ldpc_decoder_tb;
 
+  // Delays are in nanoseconds with picosecond steps whatever the simulator's default timescale.
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // SIZES
   localparam int LLR_BEATS = 192;
   localparam int PAYLOAD_BEATS = 180;
