@@ -1,0 +1,108 @@
+# MODE AND CORNER
+# Sign-off sets SIGNOFF_MODE and SIGNOFF_ROLE. A flow that sets neither gets the functional clock
+# with scan_en left free, so that shift paths also get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} elseif {![info exists mode]} {
+    set mode flow
+}
+set role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set role $::env(SIGNOFF_ROLE)
+}
+if {$mode ni {func shift flow}} {
+    error "unknown mode $mode"
+}
+
+# CORE_CLK
+set core_period [expr {$mode eq "shift" ? 10000 : 1000}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# CASE ANALYSIS
+# scan_en selects the scan path of every flop and holds the clock gates open.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+# Timing views are written with no_driving_cells set, because the clock driver would
+# otherwise be counted into every arc of the view.
+if {![info exists no_driving_cells] || !$no_driving_cells} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+    set data_inputs [lsearch -inline -all -not -exact [all_inputs] [get_ports core_clk]]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+}
+set_load 5 [all_outputs]
+set_max_transition 100 [current_design]
+set_max_transition 50 -clock_path [get_clocks core_clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+if {$role eq "slow"} {
+    set_timing_derate -late -cell_delay 1.11
+} elseif {$role eq "fast"} {
+    set_timing_derate -late -cell_delay -clock 1.09
+}
+# The SRAM view is typical only, and a library-cell derate replaces the design-wide one, so the
+# aging term is repeated here.
+set sram [get_lib_cells */fakeram7_64x256]
+if {$role eq "slow"} {
+    set_timing_derate -late -cell_delay 1.16 $sram
+} else {
+    set_timing_derate -late -cell_delay 1.10 $sram
+}
+set_timing_derate -early -cell_delay 0.90 $sram
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# INNER EDGE: PARITY, VISIT CONTROL, LLR BEATS
+# These leave top registers at the issue edge and cross u_slice1 or u_slice2 before reaching an
+# outer slice. ctl_addr and ctl_bank reach the SRAM address pins without a register.
+set from_store [get_ports {par_in[*] ctl_* init_*}]
+set_input_delay {*}$core -max 550 $from_store
+set_input_delay {*}$core -min 0 $from_store
+
+# INNER EDGE: FLIPS AND DECISIONS
+set_output_delay {*}$core -max 350 [get_ports {flip_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {flip_out[*]}]
+set_output_delay {*}$core -max 450 [get_ports {dec_*}]
+set_output_delay {*}$core -min 0 [get_ports {dec_*}]
+
+# OUTER EDGE: NEIGHBOUR FLIPS
+set_input_delay {*}$core -max 300 [get_ports {flip_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {flip_in[*]}]
+
+# The outer neighbour's flip_out must arrive by 300 ps, which its 350 ps output delay alone
+# does not ensure, so the P4 registers get 200 ps to the pin.
+set flip_registers [get_cells {g_forward*.p4_flip*}]
+set_max_delay 550 -ignore_clock_latency -from $flip_registers -to [get_ports {flip_out[*]}]
+
+# FEEDTHROUGH
+# Each feedthrough gets 250 ps across the slice. par_in carries its 550 ps input delay into the
+# bound, and the thru_ ports are timed from 0.
+set_output_delay {*}$core 0 [get_ports {par_out[*]}]
+# The parity snapshot for the outer neighbour crosses unregistered.
+set_max_delay 800 -from [get_ports {par_in[*]}] -to [get_ports {par_out[*]}]
+
+set_input_delay {*}$core 0 [get_ports {thru_*_in[*]}]
+set_output_delay {*}$core 0 [get_ports {thru_*_out[*]}]
+# Visit control for the outer neighbour crosses unregistered.
+set_max_delay 250 -from [get_ports {thru_ctl_in[*]}] -to [get_ports {thru_ctl_out[*]}]
+# LLR beats for the outer neighbour cross unregistered.
+set_max_delay 250 -from [get_ports {thru_init_in[*]}] -to [get_ports {thru_init_out[*]}]
+# The outer neighbour's decisions cross unregistered.
+set_max_delay 250 -from [get_ports {thru_dec_in[*]}] -to [get_ports {thru_dec_out[*]}]
+
+# RESET AND SCAN
+set_input_delay {*}$core -max 400 [get_ports {rst_n scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en}]
+set_input_delay {*}$core -max 660 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
