@@ -1,0 +1,114 @@
+include = "signoff/ldpc_slice.limits.toml"
+design = "designs/ldpc_slice.json"
+
+[files]
+synth = "build/ldpc_slice/synth/ldpc_slice.v"
+def = "build/ldpc_slice/final/ldpc_slice.def"
+gds = "build/ldpc_slice/final/ldpc_slice.gds"
+
+# CORNERS
+[[corner]]
+name = "SS"
+lib = "build/lib/SS/asap7sc7p5t_*.lib"
+
+[[corner]]
+name = "TT"
+lib = "build/lib/TT/asap7sc7p5t_*.lib"
+
+[[corner]]
+name = "FF"
+lib = "build/lib/FF/asap7sc7p5t_*.lib"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_slice.sdc"]
+
+# PORT BUDGETS
+# Derived from the check-parity loop in the plan of record; the SDC writes the same figures in ps.
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "par_in*"
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "init_*"
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "flip_in*"
+input_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "flip_out*"
+output_ns = [0.0, 0.35]
+load_ff = 5
+
+[[timing.port]]
+name = "dec_*"
+output_ns = [0.0, 0.45]
+load_ff = 5
+
+[[timing.port]]
+name = "par_out*"
+output_ns = [0.0, 0.0]
+load_ff = 5
+
+[[timing.port]]
+name = "thru_*_in*"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "thru_*_out*"
+output_ns = [0.0, 0.0]
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.66]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.625]
+load_ff = 5
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { SS = "build/lib/SS/fakeram7_64x256.lib", TT = "build/lib/TT/fakeram7_64x256.lib", FF = "build/lib/FF/fakeram7_64x256.lib" }
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
