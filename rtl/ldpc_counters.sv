@@ -27,6 +27,7 @@ module ldpc_counters (
 
   // REQUEST SYNCHRONIZER
   logic request_sync;
+  logic answered;                     // no reset
   logic serve;
 
   ldpc_sync u_request_sync (
@@ -36,7 +37,14 @@ module ldpc_counters (
   );
 
   // select and clear are read only in the cycle a new request is served.
-  assign serve = request_sync && !acknowledge;
+  assign serve = rst_n && request_sync && !answered;
+
+  // A request served before a short core reset is acknowledged again after it, without a reload,
+  // because the APB side may still sample hold under the first acknowledge. answered therefore
+  // has no reset.
+  always_ff @(posedge clk) begin
+    answered <= request_sync && (answered || serve);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,6 +99,7 @@ module ldpc_counters (
   end
 
   // HOLD REGISTER
+  // No reset and no load in reset, so a read cut by a core reset never sees a cleared value.
   always_ff @(posedge clk) begin
     if (serve && !clear) begin
       hold <= select < 3'(COUNTERS) ? count[select] : '0;
