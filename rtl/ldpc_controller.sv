@@ -81,6 +81,19 @@ module ldpc_controller
   logic [SEQUENCE_BITS-1:0]            next_sequence;
   logic [SEQUENCE_BITS-1:0]            drain_sequence;
 
+  // MAX_ITER FILTER
+  // The bits of the field are synchronized one by one and can change at different edges, so a new
+  // value is taken only once two consecutive samples agree.
+  logic [COUNT_BITS-1:0] max_iterations_last;
+  logic [COUNT_BITS-1:0] max_iterations_taken;
+
+  always_ff @(posedge clk) begin
+    max_iterations_last <= max_iterations;
+    if (max_iterations == max_iterations_last) begin
+      max_iterations_taken <= max_iterations;
+    end
+  end
+
   // PASS DECISION
   logic [SLOTS-1:0][COUNT_BITS-1:0] iterations_after;
   logic [SLOTS-1:0]                 retired;
@@ -110,7 +123,7 @@ module ldpc_controller
     end
   end
 
-  assign new_limit = max_iterations == '0 || max_iterations > COUNT_BITS'(MAX_ITERATIONS) ? COUNT_BITS'(MAX_ITERATIONS) : max_iterations;
+  assign new_limit = max_iterations_taken == '0 || max_iterations_taken > COUNT_BITS'(MAX_ITERATIONS) ? COUNT_BITS'(MAX_ITERATIONS) : max_iterations_taken;
 
   always_comb begin
     drain_status = '0;
