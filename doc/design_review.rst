@@ -112,9 +112,10 @@ and layout checks by the run record that will hold them.
        instead runs ahead without counting writes a third visit into the buffer that visit 22
        still holds.
      - high
-     - The stager keeps two credits per slice, spends one when it starts a visit's beats and gets
-       one back at each init issue. Slot 0's beats are then captured at tp = 117 to 120, two
-       cycles before their deadline, and the decision at tp = 100 tells the stager in time.
+     - The stager keeps two credits for the four slices, which are staged in step. It spends one
+       when it starts a visit's beats and gets one back at each init issue. Slot 0's beats are
+       then captured at tp = 117 to 120, two cycles before their deadline, and the decision at
+       tp = 100 tells the stager in time.
      - +test=startup, +test=workload
    * - R12
      - A pass decision taken too early loses the ceiling throughput
@@ -137,7 +138,9 @@ and layout checks by the run record that will hold them.
      - medium
      - core_ready is sampled at each edge while the access waits, and 0 ends it with
        pslverr = 1. The hold register has no reset and is not loaded while the core domain is in
-       reset. A read returns the value from before the reset or an error, not a mixture.
+       reset. A request answered before the reset is acknowledged again after the release without
+       a reload, because after a short reset the APB side can still act on the first acknowledge.
+       A read returns the value from before the reset or an error, not a mixture.
      - +test=core_reset, counter read cut off by the reset
    * - R14
      - CLEAR can race an increment

@@ -209,6 +209,12 @@ only when the synchronized acknowledge of the previous one is 0.
   example, FRAMES_OUT and ITERATIONS read back to back can straddle an output frame.
 * A read does not return a mixture of bits of two values.
 
+The core also keeps a flag, without reset, that marks the current request as answered. The
+acknowledge falls in a core reset, but a request answered before the reset is acknowledged again
+after the release and the hold register is not reloaded. After a short reset the APB side can still
+act on the first acknowledge, which is then in its synchronizer, and take the hold register while
+the core is already out of reset. The flag clears when the request falls.
+
 Scan
 ====
 
@@ -352,7 +358,8 @@ Core reset alone
 ----------------
 
 rst_core_n clears the whole core domain: the slots, the LLR and decision buffers, the partial frame
-in progress, the counters, the sequence number and the handshake state of the core side.
+in progress, the counters, the sequence number and the acknowledge of the core side. The counter
+hold register and its answered flag are not reset (see Counter reads).
 
 * Frames in flight are lost. A payload frame being sent ends without its pay_last beat.
 * llr_ready and pay_valid are 0 from the assertion of rst_core_n, without waiting for a clock

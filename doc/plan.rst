@@ -60,8 +60,8 @@ on it bit for bit.
 Init visit of lane i of column c:
 
 * acc = 4 * llr (sign-extended, so -32 to +28), sent = sign(acc), flip = sent.
-* The frame's parity was cleared at frame start, so merging these flips leaves the syndrome of the
-  hard decisions.
+* The frame's parity starts from zero, so merging these flips leaves the syndrome of the hard
+  decisions.
 
 Iteration visit of lane i of column c:
 
@@ -134,8 +134,9 @@ The syndrome after a pass is complete only when the flips of visit 23 have merge
 issue edge of visit 0 of the next pass. The merged parity of slot f at that edge is reduced over two
 cycles, so the zero test is known from that issue edge + 2. Visit 0 has already issued by then. If
 the test is zero, visits 1 to 23 of that pass are idle for the slot, and the next decision sees the
-frame retired. The test is known one visit late, which costs an early-converged frame up to a
-pass of latency but costs no throughput at the ceiling, where the last pass is known in advance.
+frame retired. In a drain pass the test gives the drained frame's converged bit. The test is known
+one visit late, which costs an early-converged frame up to a pass of latency but costs no
+throughput at the ceiling, where the last pass is known in advance.
 
 Drain order
 -----------
@@ -183,7 +184,11 @@ P0    E + 5   top               second span, slice to store, merge into the slot
   Nothing else may be added inside the loop. A path that misses is fixed by placement, wiring or
   logic, not by a sixth stage.
 * The store is a ring of five 768-bit registers. P0 takes the tail of the ring XOR the merged flip
-  buses, or zero at the first init visit of a frame.
+  buses.
+* A new frame's parity is cleared when the flips of its init visit 0 return, at the issue edge of
+  its visit 1, where P0 takes those flips alone instead of the tail. At the issue of init visit 0
+  P0 still takes the tail XOR the merged flips. In a drain+init pass that head is the retiring
+  frame's syndrome after its visit-23 flips, and its zero test gives that frame's converged bit.
 * flip_out of a slice is its P4 register XOR its flip_in, unregistered. u_slice0's flips pass
   through u_slice1's XOR, so two 768-bit flip buses reach the store, not four.
 * P1 to P4 hold visits of four different slots. Each stage carries the visit's valid bit, and the
@@ -205,8 +210,10 @@ Slice pipeline and LLR staging
 Each slice stages LLRs two visits deep in two 512-bit buffers. Beats fill the free buffer in arrival
 order, and an init visit consumes the older full buffer between E + 2 and E + 3, so that buffer
 takes a beat again from the edge E + 3. The stager must have all four beats of a visit captured by
-E + 2, and must not have more than two visits outstanding. It counts two credits per slice, spends
-one when it starts a visit's beats and gets one back at each init issue.
+E + 2, and must not have more than two visits outstanding. The four slices are staged in step,
+so the stager keeps one count of two credits for all of them. It spends a credit when it starts a
+visit's beats and gets one back at each init issue, and it can start a visit in the cycle in which
+the credit returns. Beat 0 of a visit started in the cycle after E is captured at E + 3.
 
 The tightest case is an init in slot 4 of one pass followed by an init in slot 0 of the next. Visit
 23 of slot 4 issues at tp = 119 and visit 0 of slot 0 one cycle later. Slot 4's visit 22 frees its
