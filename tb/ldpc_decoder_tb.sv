@@ -570,10 +570,18 @@ module ldpc_decoder_tb;
   end
 
   // APB MASTER
+  // The bus is driven a quarter period after the edge with blocking assignments. A nonblocking
+  // assignment made by a task at the edge was seen by the design's registers at that same edge
+  // in Verilator.
+  task automatic apb_settle();
+    #(APB_PERIOD_NS * 0.25ns);
+  endtask
+
   task automatic apb_idle();
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite <= 1'b0;
+    apb_settle();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
   endtask
 
   task automatic apb_complete(output logic [31:0] read_data, output logic error, output bit done);
@@ -607,13 +615,15 @@ module ldpc_decoder_tb;
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output logic error, output bit done);
     @(posedge apb_clk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= write ? write_data : $urandom();
+    apb_settle();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? write_data : $urandom();
     @(posedge apb_clk);
-    apb_penable <= 1'b1;
+    apb_settle();
+    apb_penable = 1'b1;
     apb_complete(read_data, error, done);
   endtask
 
@@ -980,7 +990,8 @@ module ldpc_decoder_tb;
     apb_pwrite = 1'b0;
     apb_paddr = REG_CTRL;
     @(posedge apb_clk);
-    apb_penable <= 1'b1;
+    apb_settle();
+    apb_penable = 1'b1;
     apb_complete(value, error, done);
     if (!done || error !== 1'b0 || value !== CTRL_RESET) begin
       fail($sformatf("first read of CTRL after APB reset: expected %08h, got %08h pslverr %b completed %0b", CTRL_RESET, value, error, done));
