@@ -1,0 +1,93 @@
+# FLOORPLAN
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set die_margin 1.08                 ;# 20 sites, 4 rows
+set south_channel 11.52             ;# die edge to the slices, APB, reset and scan
+set north_channel 11.52             ;# clock trunk, at least this and under 12 um
+set slice_gap 10.8                  ;# between u_slice0 and u_slice1, u_slice2 and u_slice3
+set macro_x_grid 0.048              ;# M5 pitch, keeps the slices' north and south pins on track
+set macro_y_grid 0.192              ;# M4 and M6 pitches together, for the east and west pins
+
+# SLICES
+# West to east. The eastern pair is mirrored so that every inner edge faces the core region.
+set slice_master ldpc_slice
+set slice_order {
+  u_slice0 R0
+  u_slice1 R0
+  core {}
+  u_slice2 MY
+  u_slice3 MY
+}
+
+# SRAM ROWS
+set sram_master fakeram7_64x256
+set sram_width 33.25
+set sram_height 46.8
+set sram_y_grid 0.048               ;# M4 pitch, puts the SRAM pins on track
+set sram_pin_halo 1.512
+set sram_row_halo 0.54
+set column_width 18.36              ;# leaves 15.3 um rows between the pin halos
+# LLR buffers of slice s face each other across column s of the north row, west to east.
+set llr_pattern {u_llr_stager.g_slice\[(\d)\].g_buffer\[(\d)\].u_sram.u_macro}
+set decision_pattern {u_output_packer.g_buffer\[(\d)\].u_sram.u_macro}
+
+# PLACEMENT REGIONS
+set store_pattern {u_parity_store.*}
+set store_width 60.0                ;# column at the middle of the core region, across the band
+
+# PINS
+set pin_length 0.24
+set pin_layer_vertical M5
+set pin_layers_west {M4 M6}
+set pin_track_step 2
+set pin_spacing_north 1.008         ;# 21 M5 tracks
+set pin_spacing_south 1.008
+set clock_pin_keepout 2.0
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M6-M7
+set top_supply_layer M9
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 4.32
+set m5_strap_offset 1.0
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 8.64
+set m6_strap_offset 4.0
+set m7_strap_width 0.544
+set m7_strap_spacing 0.544
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.0
+set m8_strap_width 1.6
+set m8_strap_spacing 1.6
+set m8_strap_pitch 25.0
+set m8_strap_offset 4.0
+set m9_strap_width 1.6
+set m9_strap_spacing 1.6
+set m9_strap_pitch 25.0
+set m9_strap_offset 4.0
+set strap_pin_keepout 0.1
+
+# SCAN
+set scan_pairs {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_exclude {u_core_reset_sync.* u_apb_reset_sync.*}
+
+# PLACEMENT
+set place_density 0.55
+set dont_use_cells {DFFHQx4_* DFFLQ* SDF* ICG* HB* *_ASAP7_75t_SL *_ASAP7_75t_SRAM}
+set setup_margin 0.0
+set area_per_period 20             ;# the core region has room to spare
