@@ -89,3 +89,5 @@ runs/$(LEVEL)_place.png: $(B)/place/place.odb flow/common/picture.tcl
 
 clean:
 	rm -rf $(B)
+
+include flow/ldpc_decoder/rules.mk
