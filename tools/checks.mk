@@ -1,0 +1,107 @@
+# OWN CHECKS: SIMULATION AND FLAT TIMING
+# The root Makefile holds the checks that need no tool. Outputs go to $(CHECKS_DIR).
+CHECKS_DIR := $(BUILD)/checks
+CHECK_TIMEOUT := 1800
+CHECK_THREADS := 3
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODEL := rtl/models/fakeram7_64x256.sv
+
+.PHONY: check-reset check-reset-rtl check-reset-netlist check-scan check-scan-slice check-scan-top \
+  check-flat-session
+
+# Fails unless the run exits 0 and prints the PASS line; $(1) log, $(2) PASS line.
+define judge_log
+	status=$$?; grep -E '^(PASS|FAIL|unknown|chain|error)' $(1) | tail -n 24; \
+	if [ $$status -ne 0 ] || ! grep -q '^$(2)' $(1); then echo "FAIL: see $(1)"; exit 1; fi
+endef
+
+# KIT CELL MODELS
+$(CHECKS_DIR)/cells/files.f: scripts/checks/cell_models.py
+	python3 scripts/checks/cell_models.py --kit $(KIT_MODELS) --out $(@D)
+
+# RESET SIMULATION
+# Four states, with every flop starting unknown. The netlist run takes the slices as RTL.
+RESET_RTL_DIR ?= rtl
+RESET_NETLIST ?= $(BUILD)/ldpc_decoder/synth/netlist.v
+RESET_OUT ?= $(CHECKS_DIR)/reset
+RESET_RTL_FILES = $(RESET_RTL_DIR)/ldpc_pkg.sv $(RESET_RTL_DIR)/ldpc_shift_pkg.sv \
+  $(filter-out %_pkg.sv,$(wildcard $(RESET_RTL_DIR)/*.sv))
+
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl:
+	@mkdir -p $(RESET_OUT)
+	@printf '%s\n' $(RESET_RTL_FILES) $(SRAM_MODEL) tb/cells/ICGx1_ASAP7_75t_R.sv tests/reset/ldpc_reset_tb.sv > $(RESET_OUT)/rtl.f
+	@echo "reset simulation, RTL"
+	@timeout $(CHECK_TIMEOUT) $(SIM) sim -f $(RESET_OUT)/rtl.f --top ldpc_reset_tb > $(RESET_OUT)/rtl.log 2>&1; \
+	$(call judge_log,$(RESET_OUT)/rtl.log,PASS reset)
+
+check-reset-netlist: $(CHECKS_DIR)/cells/files.f
+	@for file in $(RESET_NETLIST); do test -f $$file || { echo "FAIL reset: missing netlist $$file"; exit 1; }; done
+	@mkdir -p $(RESET_OUT)
+	@printf '%s\n' $(RESET_NETLIST) $(filter-out %/ldpc_decoder.sv,$(RESET_RTL_FILES)) $(SRAM_MODEL) \
+	  tests/reset/ldpc_reset_tb.sv > $(RESET_OUT)/netlist.f
+	@echo "reset simulation, netlist $(RESET_NETLIST)"
+	@timeout $(CHECK_TIMEOUT) $(SIM) sim -nospecify -f $(CHECKS_DIR)/cells/files.f -f $(RESET_OUT)/netlist.f \
+	  --top ldpc_reset_tb > $(RESET_OUT)/netlist.log 2>&1; \
+	$(call judge_log,$(RESET_OUT)/netlist.log,PASS reset)
+
+# NETLIST FROM A DEF
+# For stages that write only a DEF. NETLIST_LEF names extra LEFs, such as the slice abstract.
+$(CHECKS_DIR)/netlists/%.v: FORCE
+	@test -f $(NETLIST_DEF) || { echo "FAIL: missing $(NETLIST_DEF)"; exit 1; }
+	@mkdir -p $(@D)
+	DEF=$(NETLIST_DEF) EXTRA_LEF="$(NETLIST_LEF)" NETLIST=$@ \
+	  $(PNR) -threads $(CHECK_THREADS) -exit scripts/checks/write_netlist.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+# SCAN SHIFT SIMULATION
+# SCAN_NETLISTS lists the level's netlist first, then those of its blocks. SCAN_RECORDS gives
+# MODULE=chains.txt for each level.
+SCAN_OUT ?= $(CHECKS_DIR)/scan
+SCAN_OFF_CHAIN ?=
+
+check-scan: $(CHECKS_DIR)/cells/files.f
+	@for file in $(SCAN_NETLISTS); do test -f $$file || { echo "FAIL scan: missing netlist $$file"; exit 1; }; done
+	@mkdir -p $(SCAN_OUT)
+	python3 scripts/checks/scan_chains.py --netlist $(SCAN_NETLISTS) --top $(SCAN_TOP) \
+	  $(addprefix --record ,$(SCAN_RECORDS)) $(addprefix --off-chain ,$(SCAN_OFF_CHAIN)) \
+	  --bench $(SCAN_OUT)/scan_shift_tb.sv --report $(SCAN_OUT)/chains.rpt
+	@echo "scan shift simulation, $(SCAN_TOP)"
+	@timeout $(CHECK_TIMEOUT) $(SIM) sim -nospecify -f $(CHECKS_DIR)/cells/files.f $(SRAM_MODEL) $(SCAN_NETLISTS) \
+	  $(SCAN_OUT)/scan_shift_tb.sv --top scan_shift_tb > $(SCAN_OUT)/sim.log 2>&1; \
+	$(call judge_log,$(SCAN_OUT)/sim.log,PASS scan shift)
+
+SLICE_NETLIST ?= $(BUILD)/ldpc_slice/final/ldpc_slice.v
+TOP_NETLIST ?= $(BUILD)/ldpc_decoder/final/ldpc_decoder.v
+SLICE_CHAINS ?= $(BUILD)/ldpc_slice/scan/chains.txt
+TOP_CHAINS ?= $(BUILD)/ldpc_decoder/scan/chains.txt
+
+check-scan-slice:
+	$(MAKE) --no-print-directory check-scan SCAN_TOP=ldpc_slice SCAN_NETLISTS=$(SLICE_NETLIST) \
+	  SCAN_RECORDS=ldpc_slice=$(SLICE_CHAINS) SCAN_OUT=$(CHECKS_DIR)/scan_slice
+
+check-scan-top:
+	$(MAKE) --no-print-directory check-scan SCAN_TOP=ldpc_decoder SCAN_NETLISTS="$(TOP_NETLIST) $(SLICE_NETLIST)" \
+	  SCAN_RECORDS="ldpc_decoder=$(TOP_CHAINS) ldpc_slice=$(SLICE_CHAINS)" SCAN_OUT=$(CHECKS_DIR)/scan_top \
+	  SCAN_OFF_CHAIN="u_core_reset_sync.* u_apb_reset_sync.*"
+
+# FLAT TIMING SESSION
+# One session a corner. FLAT_STAGE=final reads the sign-off run's netlists and parasitics of both
+# levels; early reads placed netlists with ideal clocks and no parasitics.
+FLAT_STAGE ?= final
+FLAT_CORNER ?= SS
+FLAT_OUT = $(CHECKS_DIR)/flat_$(FLAT_STAGE)/$(FLAT_CORNER)
+FLAT_TOP_NETLIST ?= $(BUILD)/signoff/ldpc_decoder/layout/final.v
+FLAT_SLICE_NETLIST ?= $(BUILD)/signoff/ldpc_slice/layout/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/signoff/ldpc_decoder/parasitics/$(FLAT_CORNER).spef
+FLAT_SLICE_SPEF ?= $(BUILD)/signoff/ldpc_slice/parasitics/$(FLAT_CORNER).spef
+
+check-flat-session:
+	@mkdir -p $(FLAT_OUT)
+	@rm -f $(FLAT_OUT)/timing.txt $(FLAT_OUT)/arrivals.txt
+	@CORNER=$(FLAT_CORNER) STAGE=$(FLAT_STAGE) OUT=$(FLAT_OUT) LIB_DIR=$(LIB_DIR) SDC=constraints/ldpc_decoder.sdc \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	  TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	  timeout $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/checks/flat_timing.tcl \
+	  > $(FLAT_OUT)/session.log 2>&1; status=$$?; grep -E '^(FAIL|flat timing)' $(FLAT_OUT)/session.log; \
+	  if [ $$status -ne 0 ] || [ ! -s $(FLAT_OUT)/arrivals.txt ]; then echo "FAIL flat timing: see $(FLAT_OUT)/session.log"; exit 1; fi
