@@ -91,3 +91,70 @@ clean:
 	rm -rf $(B)
 
 include flow/ldpc_decoder/rules.mk
+
+# OWN CHECKS
+# Targets of the requirements that the sign-off command does not judge. Each exits 1 on a miss
+# and on a missing input. checks-early runs them on the placed or scan-stitched DEFs.
+include tools/checks.mk
+
+CHECK_CORNERS := SS FF
+KIT_LEF := $(PLATFORM_DIR)/lef
+SLICE_DEF ?= $(BUILD)/ldpc_slice/final/ldpc_slice.def
+TOP_DEF ?= $(BUILD)/ldpc_decoder/final/ldpc_decoder.def
+SLICE_LEF ?= $(BUILD)/ldpc_slice/final/ldpc_slice.lef
+CHECK_TARGETS := check-reset check-scan-slice check-scan-top check-flat check-slvt check-floorplan-targets check-ir
+
+.PHONY: checks checks-early flat-sessions check-flat check-clock check-flat-slack check-slvt \
+  check-floorplan-targets check-ir
+
+checks:
+	@failed=""; for target in $(CHECK_TARGETS); do \
+	  echo "== $$target"; $(MAKE) -k --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
+
+flat-sessions:
+	@for corner in $(CHECK_CORNERS); do $(MAKE) --no-print-directory check-flat-session FLAT_CORNER=$$corner || exit 1; done
+
+check-flat: check-clock check-flat-slack
+
+# Insertion from the top pin, the share up to a slice pin and skew over all core_clk sinks.
+check-clock: flat-sessions
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  python3 scripts/checks/flat_clock.py --dir $(CHECKS_DIR)/flat_$(FLAT_STAGE)/$$corner \
+	    --insertion-ps 595 --slice-pin-ps 250 --skew-ps 100 || status=1; done; exit $$status
+
+check-flat-slack: flat-sessions
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  python3 scripts/checks/flat_slack.py --dir $(CHECKS_DIR)/flat_$(FLAT_STAGE)/$$corner || status=1; done; exit $$status
+
+check-slvt:
+	python3 scripts/checks/slvt_share.py --limit-pct 25 $(SLICE_DEF) $(TOP_DEF)
+
+check-floorplan-targets:
+	python3 scripts/checks/floorplan_targets.py --slice-def $(SLICE_DEF) --top-def $(TOP_DEF) \
+	  --lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram7_64x256.lef $(SLICE_LEF) \
+	  --settings flow/ldpc_slice/settings.tcl --channel-um 12
+
+# The levels' shares of the 3% are 1.0% in the slice and 2.0% at the top.
+check-ir:
+	python3 scripts/checks/ir_levels.py --total-pct 3.0 \
+	  --level ldpc_slice=$(BUILD)/signoff/ldpc_slice/report.json=1.0 \
+	  --level ldpc_decoder=$(BUILD)/signoff/ldpc_decoder/report.json=2.0
+
+# EARLY CHECKS
+EARLY_SLICE_DEF ?= $(BUILD)/ldpc_slice/scan/scan.def
+EARLY_TOP_DEF ?= $(BUILD)/ldpc_decoder/place/place.def
+EARLY_SLICE_NETLIST := $(CHECKS_DIR)/netlists/ldpc_slice_early.v
+EARLY_TOP_NETLIST := $(CHECKS_DIR)/netlists/ldpc_decoder_early.v
+EARLY_SETTINGS := SLICE_DEF=$(EARLY_SLICE_DEF) TOP_DEF=$(EARLY_TOP_DEF) FLAT_STAGE=early \
+  SLICE_NETLIST=$(EARLY_SLICE_NETLIST) FLAT_SLICE_NETLIST=$(EARLY_SLICE_NETLIST) FLAT_TOP_NETLIST=$(EARLY_TOP_NETLIST)
+
+$(EARLY_SLICE_NETLIST): NETLIST_DEF = $(EARLY_SLICE_DEF)
+$(EARLY_TOP_NETLIST): NETLIST_DEF = $(EARLY_TOP_DEF)
+$(EARLY_TOP_NETLIST): NETLIST_LEF = $(SLICE_LEF)
+
+checks-early: $(EARLY_SLICE_NETLIST) $(EARLY_TOP_NETLIST)
+	@failed=""; for target in check-reset check-scan-slice check-flat check-slvt check-floorplan-targets; do \
+	  echo "== $$target (early)"; $(MAKE) -k --no-print-directory $$target $(EARLY_SETTINGS) || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "early checks failed:$$failed"; exit 1; fi; echo "early checks passed"
