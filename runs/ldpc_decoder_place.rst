@@ -118,6 +118,10 @@ release, would end it; we leave the RTL as it is and report it. The second loses
 net from the store column to u_slice2's inner edge for a bit at the top of the slice, and 187 ps
 in u_slice2's feedthrough.
 
+The early sign-off run on the placed DEF, with ``constraints/ldpc_decoder.sdc``, gave SIGNOFF PARTIAL
+with lock, placement (taps), exceptions, constrained and sdc passed, and 16 scan pins without a driver
+yet, as an early run allows.
+
 Cells and run times
 -------------------
 
