@@ -193,6 +193,7 @@ module ldpc_decoder_tb;
   logic         held_last;
   logic [7:0]   held_status;
   bit           enable_off_check;
+  bit           checks_armed;     // set once the resets have reached the design at time zero
 
   // REPORTING
   function automatic real now_ns();
@@ -538,7 +539,7 @@ module ldpc_decoder_tb;
   end
 
   always @(llr_ready or pay_valid) begin
-    if (rst_core_n === 1'b0 && (llr_ready === 1'b1 || pay_valid === 1'b1)) begin
+    if (checks_armed && rst_core_n === 1'b0 && (llr_ready === 1'b1 || pay_valid === 1'b1)) begin
       fail($sformatf("llr_ready %b pay_valid %b rose during core reset", llr_ready, pay_valid));
     end
   end
@@ -564,7 +565,7 @@ module ldpc_decoder_tb;
   end
 
   always @(apb_pready) begin
-    if (rst_apb_n === 1'b0 && apb_pready === 1'b1) begin
+    if (checks_armed && rst_apb_n === 1'b0 && apb_pready === 1'b1) begin
       fail("apb_pready rose during APB reset");
     end
   end
@@ -894,6 +895,7 @@ module ldpc_decoder_tb;
 
   task automatic run_core_reset();
     int requeued;
+    int edges;
     logic [31:0] value;
     logic error;
     bit done;
@@ -939,6 +941,14 @@ module ldpc_decoder_tb;
     expect_error(1'b0, REG_COUNTERS + 12'(4 * ITERATIONS), "read ITERATIONS during core reset");
     expect_read(REG_CTRL, 32'h0000_00F1, "CTRL during core reset");
     release_core_reset();
+    edges = 0;
+    while (llr_ready !== 1'b1 && edges < 16) begin
+      @(posedge core_clk);
+      edges++;
+    end
+    if (llr_ready !== 1'b1) begin
+      fail("llr_ready still low 16 core cycles after the core reset was released with enable set");
+    end
 
     wait_drained();
     if (frames_accepted_total - frames_lost_total != frames_out_total) begin
@@ -1202,6 +1212,7 @@ module ldpc_decoder_tb;
     held_last = 1'b0;
     held_status = '0;
     enable_off_check = 1'b0;
+    checks_armed = 1'b0;
     for (int index = 0; index < COUNTERS; index++) begin
       counter_late[index] = 0;
       counter_early[index] = 0;
@@ -1217,6 +1228,7 @@ module ldpc_decoder_tb;
     end
     void'($urandom(seed));
     #(0.01ns);
+    checks_armed = 1'b1;
     note($sformatf("run %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period_ns));
 
     case (test_name)
