@@ -39,8 +39,8 @@ module ldpc_decoder_tb;
   localparam int READY_STALLS = 2;
 
   // FILE SENTINELS
-  localparam logic [255:0] LLR_SENTINEL = {4{64'hD1E5_0C0F_FEE1_600D}};
-  localparam logic [63:0] PAYLOAD_SENTINEL = 64'hDEAD_BEEF_0BAD_F00D;
+  localparam logic [255:0] LLR_SENTINEL = {16{16'hA5C3}};
+  localparam logic [63:0] PAYLOAD_SENTINEL = 64'h5A5A_C3C3_A5A5_3C3C;
   localparam logic [7:0] STATUS_SENTINEL = 8'hFF;
 
   // TYPES
@@ -353,7 +353,7 @@ module ldpc_decoder_tb;
   endfunction
 
   // LLR DRIVER
-  // A beat is held on the port until it is taken; gaps fall only between beats, and the data and
+  // A beat is held on the port until it is taken and gaps fall only between beats. The data and
   // llr_first carry random values while llr_valid is low.
   always @(posedge core_clk) begin
     send_t item;
@@ -668,7 +668,7 @@ module ldpc_decoder_tb;
     endcase
   endfunction
 
-  // The value is taken in some core cycle between the start and the end of the access, so it is
+  // The value is taken in some core cycle between the start and the end of the access. It is
   // checked against the bench's counts at both ends, less the count removed by the last CLEAR.
   task automatic check_counter(input int index);
     int low;
@@ -816,9 +816,8 @@ module ldpc_decoder_tb;
       fail($sformatf("workload set has %0d frames, too few for the frame interval", set_frames));
     end else begin
       span = frame_start_cycles[first+5*rotations] - frame_start_cycles[first];
-      note($sformatf("FIGURE frame_cycles %0d", span / (5 * rotations)));
-      note($sformatf("frame_cycles %0.2f exactly, from output frame %0d to %0d over %0d cycles",
-               real'(span) / real'(5 * rotations), first, first + 5 * rotations, span));
+      note($sformatf("FIGURE frame_cycles %0.2f", real'(span) / real'(5 * rotations)));
+      note($sformatf("output frames %0d to %0d started %0d cycles apart", first, first + 5 * rotations, span));
     end
 
     check_counters();
@@ -843,8 +842,8 @@ module ldpc_decoder_tb;
     expect_read(REG_STATUS, STATUS_IDLE, "STATUS");
   endtask
 
-  // Beat 0 is already offered while the core is in reset, so the first frames fill the slots in
-  // the first passes after release.
+  // Beat 0 is already offered during the core reset and the first frames fill the slots in the
+  // first passes after release.
   task automatic run_startup();
     load_set("mixed");
     start_watchdog(set_frames * 1500 + 20000);
@@ -863,7 +862,7 @@ module ldpc_decoder_tb;
     check_counters();
   endtask
 
-  // The reset synchronizers are bypassed, so the outputs may rise in the first cycle after release.
+  // With the reset synchronizers bypassed the outputs may rise in the first cycle after release.
   task automatic run_scan_mode();
     load_set("clean");
     start_watchdog(set_frames * 1000 + 20000);
@@ -915,7 +914,7 @@ module ldpc_decoder_tb;
     end
     note($sformatf("core reset with %0d frames out, output beat %0d, input beat %0d", frames_out_total, output_beat, receive_count));
 
-    // The reset falls while a counter read waits for the core, so the read must end with an error.
+    // The reset falls while a counter read waits for the core. The read must then end with an error.
     fork
       apb_access(1'b0, REG_COUNTERS + 12'(4 * ITERATIONS), '0, value, error, done);
       begin
