@@ -23,8 +23,7 @@ module ldpc_lane_group
   input  logic [LANES_PER_SRAM*LLR_BITS-1:0]     llr,
 
   // SRAM WRITE (E+4)
-  input  logic                                   p3_write,
-  input  logic                                   p3_bank,
+  input  logic [1:0]                             p3_write_bank,
   input  logic [SRAM_ADDR_BITS-1:0]              p3_address,
 
   output logic [LANES_PER_SRAM-1:0]              p3_flip,
@@ -42,8 +41,8 @@ module ldpc_lane_group
   logic                  bank0_read;
   logic                  bank1_read;
 
-  assign bank0_write = p3_write & ~p3_bank;
-  assign bank1_write = p3_write & p3_bank;
+  assign bank0_write = p3_write_bank[0];
+  assign bank1_write = p3_write_bank[1];
   assign bank0_read = read_request & ~read_bank;
   assign bank1_read = read_request & read_bank;
 

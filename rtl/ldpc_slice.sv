@@ -59,8 +59,8 @@ module ldpc_slice
   logic                                 p2_load;
   logic                                 update_enable;
   logic                                 decision_enable;
-  logic                                 p3_write;
-  logic                                 p3_bank;
+  logic [1:0]                           p3_write_bank;
+  logic                                 flip_enable;
   logic [SRAM_ADDR_BITS-1:0]            p3_address;
   logic [BLOCK_ROWS*SHIFT_BITS-1:0]     p3_shift;
 
@@ -81,8 +81,8 @@ module ldpc_slice
     .p2_load         (p2_load),
     .update_enable   (update_enable),
     .decision_enable (decision_enable),
-    .p3_write        (p3_write),
-    .p3_bank         (p3_bank),
+    .p3_write_bank   (p3_write_bank),
+    .flip_enable     (flip_enable),
     .p3_address      (p3_address),
     .p3_shift        (p3_shift),
     .p3_drain        (dec_valid)
@@ -156,8 +156,7 @@ module ldpc_slice
     .decision_enable (decision_enable),
     .p2_load         (p2_load),
     .llr             (staged_llr[0*LANES_PER_SRAM*LLR_BITS +: LANES_PER_SRAM*LLR_BITS]),
-    .p3_write        (p3_write),
-    .p3_bank         (p3_bank),
+    .p3_write_bank   (p3_write_bank),
     .p3_address      (p3_address),
     .p3_flip         (p3_flip[0*LANES_PER_SRAM +: LANES_PER_SRAM]),
     .p3_decision     (dec_data[0*LANES_PER_SRAM +: LANES_PER_SRAM])
@@ -177,8 +176,7 @@ module ldpc_slice
     .decision_enable (decision_enable),
     .p2_load         (p2_load),
     .llr             (staged_llr[1*LANES_PER_SRAM*LLR_BITS +: LANES_PER_SRAM*LLR_BITS]),
-    .p3_write        (p3_write),
-    .p3_bank         (p3_bank),
+    .p3_write_bank   (p3_write_bank),
     .p3_address      (p3_address),
     .p3_flip         (p3_flip[1*LANES_PER_SRAM +: LANES_PER_SRAM]),
     .p3_decision     (dec_data[1*LANES_PER_SRAM +: LANES_PER_SRAM])
@@ -198,8 +196,7 @@ module ldpc_slice
     .decision_enable (decision_enable),
     .p2_load         (p2_load),
     .llr             (staged_llr[2*LANES_PER_SRAM*LLR_BITS +: LANES_PER_SRAM*LLR_BITS]),
-    .p3_write        (p3_write),
-    .p3_bank         (p3_bank),
+    .p3_write_bank   (p3_write_bank),
     .p3_address      (p3_address),
     .p3_flip         (p3_flip[2*LANES_PER_SRAM +: LANES_PER_SRAM]),
     .p3_decision     (dec_data[2*LANES_PER_SRAM +: LANES_PER_SRAM])
@@ -219,8 +216,7 @@ module ldpc_slice
     .decision_enable (decision_enable),
     .p2_load         (p2_load),
     .llr             (staged_llr[3*LANES_PER_SRAM*LLR_BITS +: LANES_PER_SRAM*LLR_BITS]),
-    .p3_write        (p3_write),
-    .p3_bank         (p3_bank),
+    .p3_write_bank   (p3_write_bank),
     .p3_address      (p3_address),
     .p3_flip         (p3_flip[3*LANES_PER_SRAM +: LANES_PER_SRAM]),
     .p3_decision     (dec_data[3*LANES_PER_SRAM +: LANES_PER_SRAM])
@@ -242,7 +238,7 @@ module ldpc_slice
 
     ldpc_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (p3_write),
+      .enable      (flip_enable),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );

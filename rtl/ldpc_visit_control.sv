@@ -25,8 +25,8 @@ module ldpc_visit_control
   output logic                               decision_enable,  // P3 decision capture
 
   // P3
-  output logic                               p3_write,
-  output logic                               p3_bank,
+  output logic [1:0]                         p3_write_bank,    // bit b: the visit in P3 writes bank b
+  output logic                               flip_enable,      // P4 flip capture
   output logic [SRAM_ADDR_BITS-1:0]          p3_address,
   output logic [BLOCK_ROWS*SHIFT_BITS-1:0]   p3_shift,
   output logic                               p3_drain
@@ -39,6 +39,7 @@ module ldpc_visit_control
   logic p2_iter;
   logic p2_init;
   logic p2_drain;
+  logic p2_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,7 +49,7 @@ module ldpc_visit_control
       p2_iter <= 1'b0;
       p2_init <= 1'b0;
       p2_drain <= 1'b0;
-      p3_write <= 1'b0;
+      p3_write_bank <= 2'b00;
       p3_drain <= 1'b0;
     end else begin
       p1_iter <= ctl_iter;
@@ -57,7 +58,9 @@ module ldpc_visit_control
       p2_iter <= p1_iter;
       p2_init <= p1_init;
       p2_drain <= p1_drain;
-      p3_write <= p2_iter | p2_init;
+      // The write valid is split by bank here so that the SRAM enables and address selects come straight from flops.
+      p3_write_bank[0] <= (p2_iter | p2_init) & ~p2_bank;
+      p3_write_bank[1] <= (p2_iter | p2_init) & p2_bank;
       p3_drain <= p2_drain;
     end
   end
@@ -67,6 +70,7 @@ module ldpc_visit_control
   assign p2_load = p2_init;
   assign update_enable = p2_iter | p2_init;
   assign decision_enable = p2_drain;
+  assign flip_enable = p3_write_bank[0] | p3_write_bank[1];
 
   // P1 FIELDS
   logic                     p1_clk;
@@ -87,7 +91,6 @@ module ldpc_visit_control
 
   // P2 FIELDS
   logic                              p2_clk;
-  logic                              p2_bank;
   logic [SRAM_ADDR_BITS-1:0]         p2_address;
   logic [BLOCK_ROWS*SHIFT_BITS-1:0]  p2_shift;
 
@@ -115,7 +118,6 @@ module ldpc_visit_control
   );
 
   always_ff @(posedge p3_clk) begin
-    p3_bank <= p2_bank;
     p3_address <= p2_address;
     p3_shift <= p2_shift;
   end
