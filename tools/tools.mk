@@ -24,10 +24,23 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sha
 	grep -h "FLOW-040" $(@D)/synth.log
 
 # LAYOUT STAGES
-# The target is $(BUILD)/LEVEL/STAGE/STAGE.odb and the script flow/LEVEL/STAGE.tcl.
+# The target is $(BUILD)/LEVEL/STAGE/STAGE.odb and the script flow/LEVEL/STAGE.tcl, unless
+# STAGE_SCRIPT_STAGE names another script of the level.
 $(BUILD)/%.odb: $(BUILD)/%.sha
 	@start=$$(date +%s); \
 	STAGE_DIR=$(@D) THREADS=$(PNR_THREADS) \
-	  $(PNR) -threads $(PNR_THREADS) -exit flow/$(firstword $(subst /, ,$*))/$(notdir $*).tcl \
+	  $(PNR) -threads $(PNR_THREADS) -exit \
+	  flow/$(firstword $(subst /, ,$*))/$(or $(STAGE_SCRIPT_$(notdir $*)),$(notdir $*)).tcl \
 	  > $(@D)/$(notdir $*).log 2>&1 || { tail -n 30 $(@D)/$(notdir $*).log; exit 1; }; \
 	echo "$(notdir $*) $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
+
+# SLICE VIEWS
+# One session a corner, so that each view keeps its own corner's clock-to-output.
+$(BUILD)/%/final/views.done: $(BUILD)/%/final/views.sha
+	@start=$$(date +%s); \
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner THREADS=$(PNR_THREADS) $(PNR) -threads $(PNR_THREADS) -exit flow/$*/abstract.tcl \
+	    > $(@D)/abstract_$$corner.log 2>&1 || { tail -n 30 $(@D)/abstract_$$corner.log; exit 1; }; \
+	done; \
+	echo "views $$(( $$(date +%s) - start )) s" > $(@D)/views_runtime.txt
+	touch $@
