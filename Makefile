@@ -34,7 +34,7 @@ LIB_FILES = $(LIB_DIR)/$(SLOW_CORNER)/*
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 FLOW_SETTINGS := $(wildcard flow/$(LEVEL)/settings.tcl)
 
-.PHONY: FORCE lib synth floorplan pdn place check picture early clean
+.PHONY: FORCE lib synth floorplan pdn place scan cts route finish views gds clock-layers signoff slack check picture early clean
 FORCE:
 
 # LIBERTY
@@ -71,6 +71,54 @@ $(B)/pdn/pdn.sha: $(B)/floorplan/floorplan.odb flow/$(LEVEL)/pdn.tcl $(LAYOUT_IN
 
 $(B)/place/place.sha: $(B)/pdn/pdn.odb flow/$(LEVEL)/place.tcl $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),,$(LIB_FILES))
+
+# Scan chains are stitched by location on the placed design.
+STAGE_SCRIPT_scan := scan_stitch
+scan: $(B)/scan/scan.odb
+cts: $(B)/cts/cts.odb
+route: $(B)/route/route.odb
+finish: $(B)/finish/finish.odb
+
+$(B)/scan/scan.sha: $(B)/place/place.odb flow/$(LEVEL)/scan_stitch.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),,$(LIB_FILES))
+
+CORNER_LIB_FILES = $(LIB_DIR)/SS/* $(LIB_DIR)/TT/* $(LIB_DIR)/FF/*
+
+$(B)/cts/cts.sha: $(B)/scan/scan.odb flow/$(LEVEL)/cts.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),,$(CORNER_LIB_FILES))
+
+$(B)/route/route.sha: $(B)/cts/cts.odb flow/$(LEVEL)/route.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),,$(CORNER_LIB_FILES))
+
+$(B)/finish/finish.sha: $(B)/route/route.odb flow/$(LEVEL)/finish.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),,$(CORNER_LIB_FILES))
+
+# HAND-OFF VIEWS
+# The finish stage also writes final/LEVEL.def, .odb and .v. The abstract and one Liberty view
+# per corner are written from it, and the GDS merges the kit's cell layouts into its DEF.
+VIEW_CORNERS := SS TT FF
+FINAL := $(B)/final
+views: $(FINAL)/views.done
+gds: $(FINAL)/$(LEVEL).gds
+
+$(FINAL)/views.sha: $(B)/finish/finish.odb flow/$(LEVEL)/abstract.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VIEW_CORNERS),$(CORNER_LIB_FILES))
+
+$(FINAL)/$(LEVEL).gds: $(B)/finish/finish.odb scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd design=$(FINAL)/$(LEVEL).def -rd top=$(LEVEL) \
+	  -rd platform=$(PLATFORM_DIR) -rd out=$@ > $(FINAL)/gds.log 2>&1 || { tail -n 20 $(FINAL)/gds.log; exit 1; }
+
+# CLOCK LAYERS
+# Exits 1 if a clock net above the last buffer level has wire below M5.
+clock-layers: $(B)/finish/finish.odb
+	python3 scripts/clock_layers.py --def $(FINAL)/$(LEVEL).def --lowest M5 --report $(FINAL)/clock_layers.rpt
+
+# SIGN-OFF
+signoff: $(FINAL)/$(LEVEL).gds $(FINAL)/views.done
+	signoff run signoff/$(LEVEL).toml -j 6
+
+slack: $(B)/finish/finish.odb
+	signoff run signoff/$(LEVEL).toml --only slack,electrical --out $(BUILD)/signoff/$(LEVEL).slack -j 6
 
 # CHECKS
 check: $(B)/place/place.odb
