@@ -1161,8 +1161,8 @@ module ldpc_decoder_tb;
     int seed;
     error_count = 0;
     run_ended = 1'b0;
-    rst_core_n = 1'b0;
-    rst_apb_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_apb_n = 1'b1;
     llr_data = '0;
     llr_first = 1'b0;
     llr_valid = 1'b0;
@@ -1226,7 +1226,13 @@ module ldpc_decoder_tb;
       seed = 1;
     end
     void'($urandom(seed));
-    #(0.01ns);
+
+    // Both resets fall just after time zero. A reset that starts low from a random initial value
+    // gives no edge, and the synchronizers would then hold their start state until the first clock.
+    #(0.005ns);
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    #(0.005ns);
     checks_armed = 1'b1;
     note($sformatf("run %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period_ns));
 
