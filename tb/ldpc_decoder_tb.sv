@@ -48,6 +48,9 @@ module ldpc_decoder_tb;
     logic [15:0] frame;
     logic [7:0]  status;
     logic        check_payload;
+    logic        either_limit;     // init pass may fall before or after an iteration limit change
+    logic [7:0]  other_status;
+    logic        other_check_payload;
   } expect_t;
 
   typedef struct packed {
@@ -154,6 +157,9 @@ module ldpc_decoder_tb;
   bit receive_clean;
   int sequence_model;
   int max_iter_model;
+  int max_iter_next;
+  bit max_iter_changing;
+  bit max_iter_change_seen;
 
   // OUTPUT MODEL
   expect_t expect_queue [$];
@@ -298,17 +304,26 @@ module ldpc_decoder_tb;
   endtask
 
   // FRAMING AND EXPECTED OUTPUT
-  function automatic logic [7:0] predicted_status(input int frame);
+  function automatic logic [7:0] predicted_status(input int frame, input int limit, input int sequence_number);
     logic [7:0] status;
     status = status_file[frame];
     // A lower iteration limit repeats the first passes of the full decoding, so only frames
     // that converged within the limit keep their status and payload.
-    if (max_iter_model < FULL_ITERATIONS && !(status[0] && int'(status[4:1]) <= max_iter_model)) begin
-      status[4:1] = 4'(max_iter_model);
+    if (limit < FULL_ITERATIONS && !(status[0] && int'(status[4:1]) <= limit)) begin
+      status[4:1] = 4'(limit);
       status[0] = 1'b0;
     end
-    status[7:5] = 3'(sequence_model);
+    status[7:5] = 3'(sequence_number);
     return status;
+  endfunction
+
+  function automatic expect_t allow_other_limit(input expect_t entry);
+    expect_t result;
+    result = entry;
+    result.either_limit = 1'b1;
+    result.other_status = predicted_status(int'(entry.frame), max_iter_next, int'(entry.status[7:5]));
+    result.other_check_payload = result.other_status[0] || max_iter_next >= FULL_ITERATIONS;
+    return result;
   endfunction
 
   function automatic void count_event(input int index, input int amount);
@@ -322,8 +337,14 @@ module ldpc_decoder_tb;
       fail($sformatf("bench sequence error: an accepted frame does not hold beats 0..191 of set frame %0d", receive_frame));
     end
     entry.frame = 16'(receive_frame);
-    entry.status = predicted_status(receive_frame);
+    entry.status = predicted_status(receive_frame, max_iter_model, sequence_model);
     entry.check_payload = entry.status[0] || max_iter_model >= FULL_ITERATIONS;
+    entry.either_limit = 1'b0;
+    entry.other_status = entry.status;
+    entry.other_check_payload = entry.check_payload;
+    if (max_iter_changing) begin
+      entry = allow_other_limit(entry);
+    end
     expect_queue.push_back(entry);
     sequence_model++;
     frames_accepted_total++;
@@ -430,6 +451,21 @@ module ldpc_decoder_tb;
     end
     entry = expect_queue[0];
     expected = payload_file[int'(entry.frame)*PAYLOAD_BEATS+output_beat];
+
+    // Frames take the limit in arrival order, so once one frame shows the new limit every
+    // later frame must show it too.
+    if (output_beat == 0 && entry.either_limit) begin
+      if (pay_status === entry.other_status && pay_status !== entry.status) begin
+        entry.status = entry.other_status;
+        entry.check_payload = entry.other_check_payload;
+        max_iter_change_seen = 1'b1;
+      end else if (pay_status === entry.status && pay_status !== entry.other_status && max_iter_change_seen) begin
+        fail($sformatf("output frame %0d (set frame %0d) used the old iteration limit after an earlier frame used the new one",
+                       frames_out_total, entry.frame));
+      end
+      entry.either_limit = 1'b0;
+      expect_queue[0] = entry;
+    end
 
     if (pay_first !== (output_beat == 0)) begin
       fail($sformatf("output frame %0d (set frame %0d) beat %0d: pay_first is %b", frames_out_total, entry.frame, output_beat, pay_first));
@@ -1124,6 +1160,26 @@ module ldpc_decoder_tb;
       fail($sformatf("%0d frames out, %0d sent", frames_out_total, set_frames + phase_two));
     end
     check_counters();
+
+    // LIMIT CHANGE IN FLIGHT
+    // Frames accepted before the change may have had their init pass on either side of it.
+    send_set(set_frames);
+    wait_frames_out(set_frames + phase_two + 4);
+    max_iter_next = 1;
+    max_iter_changing = 1'b1;
+    for (int index = output_beat == 0 ? 0 : 1; index < expect_queue.size(); index++) begin
+      expect_queue[index] = allow_other_limit(expect_queue[index]);
+    end
+    note($sformatf("iteration limit lowered to 1 with %0d frames in flight", expect_queue.size()));
+    write_register(REG_CTRL, 32'h0000_0011, "CTRL");
+    wait_core_cycles(10);
+    max_iter_model = 1;
+    max_iter_changing = 1'b0;
+    wait_drained();
+    if (!max_iter_change_seen) begin
+      fail("no frame showed the lowered iteration limit");
+    end
+    check_counters();
   endtask
 
   task automatic run_framing();
@@ -1188,6 +1244,9 @@ module ldpc_decoder_tb;
     receive_clean = 1'b0;
     sequence_model = 0;
     max_iter_model = FULL_ITERATIONS;
+    max_iter_next = FULL_ITERATIONS;
+    max_iter_changing = 1'b0;
+    max_iter_change_seen = 1'b0;
     output_beat = 0;
     frame_mismatches = 0;
     status_mismatch = 1'b0;
