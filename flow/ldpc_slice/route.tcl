@@ -1,0 +1,108 @@
+source flow/common/kit.tcl
+source flow/common/pins.tcl
+source flow/$::env(LEVEL)/settings.tcl
+set_thread_count $::env(THREADS)
+
+read_kit_lef
+
+# CORNERS
+set corners {SS TT FF}
+define_corners {*}$corners
+foreach corner $corners {
+  set views [lsort [glob -directory $::env(LIB_DIR)/$corner *.lib*]]
+  foreach view [concat [lsearch -all -inline -not $views *fakeram*] [lsearch -all -inline $views *fakeram*]] {
+    read_liberty -corner $corner $view
+  }
+}
+
+read_db [stage_database cts]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+# The scan_en to scan_out path through the output gates exists only while scan_en is free, as in
+# the flow. Sign-off's func mode holds scan_en at 0 and shift runs at 100 MHz, so it is left out here.
+set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+set reports $::env(BUILD_DIR)/route
+
+# ROUTING LAYERS
+# M1 carries the cell pins and rails, so routing starts on M2. Leaf clock nets route like signals,
+# and the nets above them stay on M5 and M6.
+set_routing_layers -signal M2-$top_signal_layer -clock M2-$top_signal_layer
+set listing [open $::env(BUILD_DIR)/cts/upper_clock_nets.txt]
+set upper [split [string trim [read $listing]] \n]
+close $listing
+set_net_routing -layers M5-M6 [get_nets $upper]
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer M4
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# East-west demand at the middle of the slice, against the tracks of each horizontal layer.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set crossing {}
+foreach net [$block getNets] {
+  set seen {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set layer [[$guide getLayer] getName]
+    if {[$box xMin] < $middle && [$box xMax] > $middle && $layer ni $seen} {
+      lappend seen $layer
+      dict incr crossing $layer
+    }
+  }
+}
+set cut [open $reports/middle_cut.txt w]
+puts $cut [format "%-6s %8s %8s" layer wires tracks]
+foreach layer {M2 M3 M4 M5 M6} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  if {[$tech_layer getDirection] ne "HORIZONTAL"} {
+    continue
+  }
+  set tracks [llength [[$block findTrackGrid $tech_layer] getGridY]]
+  set wires [expr {[dict exists $crossing $layer] ? [dict get $crossing $layer] : 0}]
+  puts $cut [format "%-6s %8d %8d" $layer $wires $tracks]
+}
+close $cut
+puts [read [open $reports/middle_cut.txt]]
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+# Detailed routing took up to 12 ps of hold from the global-route estimate, so hold is repaired
+# to 15 ps here.
+repair_timing -hold -hold_margin 15
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ANTENNAS
+# The kit's LEF has no antenna rules, so this is expected to find nothing.
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+puts "antenna violations after global route: $antennas"
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -or_seed 0 -droute_time_limit 3600 -verbose 1
+check_antennas -report_file $reports/antenna_final.rpt
+save_stage route
+
+# POST-ROUTE TIMING
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_tns
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay max -format slack_only
+  report_checks -scenes $corner -path_delay min -format slack_only
+}
+report_clock_latency
+report_clock_skew
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -scenes FF -digits 1 > $reports/hold_paths.rpt
