@@ -71,10 +71,11 @@ if {[info exists option(sdc_dir)]} {
   read_sdc $option(sdc)
 }
 
-synthesize
+# The inner stages only guide the equivalence checker and leave the netlist as it is.
+file mkdir $out
+synthesize -stages $out/stages
 
 # RESULTS
-file mkdir $out
 write_netlist $out/netlist.v
 report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt
