@@ -93,7 +93,7 @@ module ldpc_lane_group
   end
 
   // UPDATE LANES
-  logic [GROUP_WORD-1:0]     lane_word;
+  logic [LANES_PER_SRAM*ACC_BITS-1:0] lane_acc;
   logic [LANES_PER_SRAM-1:0] lane_flip;
   logic [LANES_PER_SRAM-1:0] lane_sent;
 
@@ -111,14 +111,15 @@ module ldpc_lane_group
       .word_in  (p2_word[lane*WORD_BITS +: WORD_BITS]),
       .llr      (llr[lane*LLR_BITS +: LLR_BITS]),
       .load     (p2_load),
-      .word_out (lane_word[lane*WORD_BITS +: WORD_BITS]),
+      .acc_out  (lane_acc[lane*ACC_BITS +: ACC_BITS]),
       .flip     (lane_flip[lane])
     );
   end
 
   // P3 REGISTERS
-  logic update_clk;
-  logic decision_clk;
+  logic                               update_clk;
+  logic                               decision_clk;
+  logic [LANES_PER_SRAM*ACC_BITS-1:0] p3_acc;
 
   ldpc_clock_gate u_update_gate (
     .clk         (clk),
@@ -135,12 +136,18 @@ module ldpc_lane_group
   );
 
   always_ff @(posedge update_clk) begin
-    write_word <= lane_word;
+    p3_acc <= lane_acc;
     p3_flip <= lane_flip;
   end
 
   always_ff @(posedge decision_clk) begin
     p3_decision <= lane_sent;
+  end
+
+  // WRITE WORD
+  // The stored sent bit is always the sign of the new acc, so it is taken from the acc register.
+  for (genvar lane = 0; lane < LANES_PER_SRAM; lane++) begin : g_word
+    assign write_word[lane*WORD_BITS +: WORD_BITS] = {p3_acc[lane*ACC_BITS+ACC_BITS-1], p3_acc[lane*ACC_BITS +: ACC_BITS]};
   end
 
 endmodule

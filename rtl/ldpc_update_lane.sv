@@ -6,7 +6,7 @@ module ldpc_update_lane
   input  logic [WORD_BITS-1:0]  word_in,    // {sent, acc} read from the SRAM
   input  logic [LLR_BITS-1:0]   llr,
   input  logic                  load,       // init visit
-  output logic [WORD_BITS-1:0]  word_out,
+  output logic [ACC_BITS-1:0]   acc_out,    // sent' is its sign bit
   output logic                  flip
 );
 
@@ -52,10 +52,10 @@ module ldpc_update_lane
   // RESULT
   always_comb begin
     if (load) begin
-      word_out = {acc_load[ACC_BITS-1], acc_load};
+      acc_out = acc_load;
       flip = acc_load[ACC_BITS-1];
     end else begin
-      word_out = {acc_next[ACC_BITS-1], acc_next};
+      acc_out = acc_next;
       flip = acc_next[ACC_BITS-1] ^ sent;
     end
   end
