@@ -138,7 +138,6 @@ module ldpc_decoder_tb;
   logic [63:0]  payload_file [0:MAX_FRAMES*PAYLOAD_BEATS-1];
   logic [7:0]   status_file [0:MAX_FRAMES-1];
   int           set_frames;
-  string        set_name;
 
   // LLR DRIVER STATE
   send_t send_queue [$];
@@ -269,7 +268,6 @@ module ldpc_decoder_tb;
   task automatic load_set(input string name);
     string folder;
     folder = {"tests/cases/", name, "/"};
-    set_name = name;
     count_file[0] = '0;
     $readmemh({folder, "frames.hex"}, count_file);
     set_frames = int'(count_file[0]);
