@@ -2,7 +2,7 @@ include = "signoff/ldpc_slice.limits.toml"
 design = "designs/ldpc_slice.json"
 
 [files]
-synth = "build/ldpc_slice/synth/ldpc_slice.v"
+synth = "build/ldpc_slice/synth/netlist.v"
 def = "build/ldpc_slice/final/ldpc_slice.def"
 gds = "build/ldpc_slice/final/ldpc_slice.gds"
 
