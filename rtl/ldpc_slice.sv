@@ -64,9 +64,18 @@ module ldpc_slice
   logic [SRAM_ADDR_BITS-1:0]            p3_address;
   logic [BLOCK_ROWS*SHIFT_BITS-1:0]     p3_shift;
 
+  // RESET RETIMING
+  // The top's reset synchronizer feeds four slices across the strip, so each slice registers
+  // rst_n once at its pin and resets its own state from that copy one cycle later.
+  logic slice_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    slice_rst_n <= rst_n;
+  end
+
   ldpc_visit_control u_control (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (slice_rst_n),
     .scan_en         (scan_en),
     .ctl_iter        (ctl_iter),
     .ctl_init        (ctl_init),
@@ -93,7 +102,7 @@ module ldpc_slice
 
   ldpc_init_stage u_init_stage (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (slice_rst_n),
     .scan_en    (scan_en),
     .init_data  (init_data),
     .init_valid (init_valid),
