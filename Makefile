@@ -145,6 +145,10 @@ include flow/ldpc_decoder/rules.mk
 # and on a missing input. checks-early runs them on the placed or scan-stitched DEFs.
 include tools/checks.mk
 
+# EQUIVALENCE
+# The placed netlist of LEVEL against the RTL, or that of another stage with EQUIV_STAGE=scan.
+include tools/equiv.mk
+
 CHECK_CORNERS := SS FF
 KIT_LEF := $(PLATFORM_DIR)/lef
 SLICE_DEF ?= $(BUILD)/ldpc_slice/final/ldpc_slice.def
