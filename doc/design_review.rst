@@ -4,9 +4,10 @@ Junebug-LDPC design review
 
 R1 to R10 are the findings of the review of the architecture plan, made before any design work
 from the requirements and the plan alone. R11 to R18 were found by working concrete cases through
-the schedule, the interfaces and the budgets of doc/plan.rst and doc/interface.rst. Every fix is now
-part of those two documents, and no requirement was eased. Tests are named by their testbench run
-and layout checks by the run record that will hold them.
+the schedule, the interfaces and the budgets of the Junebug-LDPC plan of record and the
+Junebug-LDPC interface. Every fix is now part of those two documents, and no requirement was
+eased. Tests are named by their testbench run and layout checks by the run record that will hold
+them.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +27,8 @@ and layout checks by the run record that will hold them.
      - high
      - Two rows of four SRAMs along the north and south edges, in R0/MY pairs facing a lane-group
        logic column, leave a 106 um macro-free band for the shifters and all east-west traffic.
-       The core region follows the same rule. The track budget in doc/plan.rst puts the worst cut
-       at 49% of the usable tracks.
+       The core region follows the same rule. The plan of record, section East-west track budget
+       of u_slice1, puts the worst cut at 49% of the usable tracks.
      - slice global route at zero overflow with the budget beside it, runs/slice_place.rst
    * - R2
      - Draining frames as they retire breaks the output order or deadlocks
@@ -103,7 +104,7 @@ and layout checks by the run record that will hold them.
      - Not changed. Synthesis settings alone move the count by half, so each ceiling is twice its
        level's estimate. The real size is held by the planned size corrected at first synthesis,
        the 46% slice utilization and the die-area goal added at RTL freeze.
-     - first synthesis record, runs/slice_synth.rst
+     - first synthesis record, runs/synth.rst
    * - R11
      - The LLR stager needs credits at the slot 4 to slot 0 boundary
      - A stager that sends each visit's four beats just before they are due must deliver visit 23
@@ -192,6 +193,7 @@ and layout checks by the run record that will hold them.
        its pay_last, and a sink that counts 180 beats would join its first 100 beats to the next
        frame.
      - low
-     - Specified in doc/interface.rst. The frame ends without pay_last, the next frame after the
-       release starts with pay_first and sequence number 0, and the sink restarts on pay_first.
+     - Specified in the interface, section Core reset alone. The frame ends without pay_last,
+       the next frame after the release starts with pay_first and sequence number 0, and the
+       sink restarts on pay_first.
      - +test=core_reset

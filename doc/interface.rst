@@ -4,7 +4,7 @@ Junebug-LDPC interface
 
 This document specifies what is seen at the ports of ``ldpc_decoder`` and of the hardened
 ``ldpc_slice``, and at the APB registers. The testbench is written from it. The decoding rule and
-the schedule behind these ports are in doc/plan.rst.
+the schedule behind these ports are in the Junebug-LDPC plan of record.
 
 The decoder has two clock domains. The core domain runs on core_clk (1.0 GHz) and owns the LLR
 and payload ports, the decoding state and the counters. The APB domain runs on apb_clk (100 MHz,
@@ -115,7 +115,7 @@ payload bit 64b + k. Payload bit n is the decision for variable n (block columns
 pay_status  meaning
 =========== ======================================================================
 [0]         converged: the syndrome was zero when the frame retired
-[4:1]       iterations, 0 to 8, as defined in doc/plan.rst, section Decoding rule
+[4:1]       iterations, 0 to 8, as defined in the plan of record, section Decoding rule
 [7:5]       sequence number of the frame mod 8, counted from 0 after core reset
 =========== ======================================================================
 
@@ -237,7 +237,7 @@ port          dir width edge   meaning
 ============= === ===== ====== ===============================================================
 core_clk      in  1     north  clock
 rst_n         in  1     south  synchronous reset, active low, from the top's core reset
-                               synchronizer
+                               synchronizer, registered once at the pin
 scan_en       in  1     south  scan shift enable and clock-gate test enable
 scan_in       in  4     south  chain inputs (stitched after placement)
 scan_out      out 4     south  chain outputs (tied 0 in RTL)
@@ -299,6 +299,8 @@ it. The ctl fields and par_in of the visit are stable at the slice's ports from 
 * The top ties each slice input that has no driver to 0 (flip_in and thru_dec_in of u_slice0 and
   u_slice3, and thru_ctl_in and thru_init_in of u_slice0 and u_slice3) and leaves unused outputs
   open.
+* The slice registers rst_n once at its pin and resets its state from that copy, so its state
+  enters and leaves reset one core_clk cycle after the top's.
 
 Where requests meet
 ===================

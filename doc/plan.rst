@@ -10,8 +10,9 @@ payload.
 The block has two levels. ``ldpc_slice`` holds 128 variable-node update lanes, their accumulator
 SRAMs and the cyclic shifters. It is hardened once and placed four times, as u_slice0 to u_slice3
 from west to east. The top ``ldpc_decoder`` holds the check-parity store, the controller, the LLR
-stager, the output packer and the APB registers. Ports and registers are specified in
-doc/interface.rst, and the review of this plan is kept in doc/design_review.rst.
+stager, the output packer and the APB registers. Ports and registers are specified in the
+Junebug-LDPC interface, the review of this plan is kept in the Junebug-LDPC design review, and the
+Junebug-LDPC integration notes describe how the block is placed in the DSP.
 
 Targets come from the Junebug-LDPC requirements, section Targets. Where this document calls a
 figure an estimate, it rests on the SRAM's typical-only timing view or on cell counts before
@@ -52,6 +53,10 @@ on it bit for bit.
 
 * The input LLR is 4-bit two's complement (-8 to +7). A positive LLR means that 0 is the more
   likely bit.
+* The LLR scale is alpha = 0.5. The model maps bit 0 to +1 and bit 1 to -1 on an AWGN channel,
+  takes the channel LLR 2y/sigma^2 of each received sample y, multiplies it by 0.5, rounds it to
+  the nearest integer and clips it to -8..+7. The demapper must deliver LLRs on the same scale for
+  the frame error rates below to hold.
 * Each variable holds ``acc`` (7-bit two's complement, -64 to +63) and ``sent`` (1 bit).
   sign(x) is 1 for x < 0 and 0 otherwise, and the decision for a variable is its ``sent`` bit.
 * Each check holds its parity, the XOR of the ``sent`` bits of its 96 variables. The 768 parities
@@ -274,7 +279,7 @@ Resets
 
 There are two reset domains, one per clock. Each reset is asserted asynchronously and released
 through a synchronizer in its own domain (``ldpc_reset_sync``, two edges). Every other flop resets
-synchronously from the synchronizer output or has no reset.
+synchronously or has no reset. Flops of the top reset from the synchronizer output.
 
 * rst_core_n alone clears the core domain, which includes the slots, the LLR and decision buffers,
   the counters and the sequence number. Frames in flight are lost. The APB registers keep their
@@ -285,7 +290,15 @@ synchronously from the synchronizer output or has no reset.
   APB one, so no port accepts a transfer while its logic is in reset.
 * Each reset must stay asserted for at least two edges of its clock, with the clock running.
 
-doc/interface.rst gives what each port and register shows during and after each reset.
+Each slice registers its rst_n once at its pin and resets its own state from that copy, so a
+slice's state enters and leaves reset one cycle after the top's. The single synchronizer output
+could not reach every valid bit of four slices across the strip in one cycle, and the placed top
+missed setup at u_slice0/rst_n by 34 ps (runs/ldpc_decoder_place.rst, fixed in commit 8c9c527).
+The extra cycle does no harm. A slice's state is lost in a core reset anyway, and after the
+release no visit can reach a slice until a whole LLR frame of 192 beats has been taken.
+
+The Junebug-LDPC interface, section Resets, gives what each port and register shows during and
+after each reset.
 
 Scan
 ====
@@ -359,6 +372,12 @@ each pair an MY SRAM, a 30 um logic column and an R0 SRAM, so a row is
 2 x (33.25 + 30 + 33.25) = 193 um, and 195 um with the edge margin. The height is then 197 um, and
 we plan with 195 x 200 um, which keeps the macro-free band at 200 - 2 x 46.8 = 106.4 um. The
 height is trimmed after the first synthesis so that utilization is 46%.
+
+The slice keeps 128 update lanes. Its first synthesis gave 29,376 cells, of which 5,664 flops and
+8 SRAMs, against the 27,000 of the requirements (runs/synth.rst). Halving the lanes halves the
+shifters, lane groups and update lanes and would give about 17,500 cells (an estimate from the
+per-block counts in the same record), which is further from the planned size and doubles the
+frame time.
 
 Slice floorplan
 ---------------
@@ -607,18 +626,39 @@ drops of the two levels add. At the typical 0.70 V these are 7 mV and 14 mV. Eac
 * One slice's SRAMs alone draw 8 x 2.5 mW / 0.70 V = 28.6 mA. The logic current comes from the
   workload's power run, so the drop is judged there.
 
-Frame error rate at the workload's operating point
-===================================================
+Frame error rate
+================
 
-The workload cases are drawn at Eb/N0 = 4.5 dB, where no frame converges within eight iterations.
-This table is filled from the model's FER run (python3 model/fer.py) and is empty until that run is
-recorded.
+The table gives the decoding rule above as the model implements it, at MAXIT = 8, on random
+payloads encoded by the model's encoder, sent as BPSK over AWGN and quantized with alpha = 0.5.
+It has 2,000 frames per point with seed 1. A frame error is a frame with any wrong payload bit,
+BER counts wrong payload bits over 11,520 bits per frame, and the mean iterations include the 8 of
+every frame that does not converge. The rows from 5.0 dB on are the output of
+``python3 model/fer.py`` with its defaults (three processes), and the 4.5 dB row is from
+``python3 model/fer.py --ebn0 4.5``.
 
-========== ======== ============ ===== ===== ================
-Eb/N0 (dB) frames   frame errors FER   BER   mean iterations
-========== ======== ============ ===== ===== ================
-4.5        not run  not run      -     -     -
-========== ======== ============ ===== ===== ================
+========== ======= ============ ========= ========= ================
+Eb/N0 (dB) frames  frame errors FER       BER       mean iterations
+========== ======= ============ ========= ========= ================
+4.50       2,000   2,000        1.00      1.42e-02  8.00
+5.00       2,000   2,000        1.00      7.30e-03  8.00
+5.25       2,000   1,920        9.60e-01  3.35e-03  7.95
+5.50       2,000   1,287        6.43e-01  8.00e-04  7.38
+5.75       2,000   377          1.89e-01  9.39e-05  5.91
+6.00       2,000   60           3.00e-02  7.47e-06  4.52
+6.25       2,000   0            0         0         3.64
+6.50       2,000   0            0         0         3.20
+7.00       2,000   0            0         0         2.55
+========== ======= ============ ========= ========= ================
+
+The waterfall lies between 5.25 and 6.25 dB. Above it the model saw no frame error in 2,000
+frames per point, so the table says nothing about the error floor.
+
+The testbench's case sets are not drawn at a realistic operating point. The workload set is drawn
+at 4.5 dB (tests/cases/workload/info.txt), where no frame converges, so it measures the iteration
+ceiling, which sets the throughput goal and the worst-case activity for power. The mixed set
+takes frames from 4.5 to 8.0 dB to put early-converging frames right behind frames at the
+ceiling.
 
 Verification
 ============
@@ -626,7 +666,7 @@ Verification
 The Python model in model/ (code construction, encoder, channel, bit-exact decoder, schedule)
 comes first and writes the testbench's case sets into tests/cases/ with their expected payload and
 status. The self-checking testbench tb/ldpc_decoder_tb.sv is written from this document and
-doc/interface.rst and compares each payload beat and status word with the model.
+the Junebug-LDPC interface and compares each payload beat and status word with the model.
 
 ================== ===========================================================================
 run                covers
