@@ -8,6 +8,8 @@ run                 stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow   D
 =================== ================= ========= ========= ========= ========== ===== ==========
 `slice_place`_      detailed place    -41.4     -1.70     +41.8     not run    n/a   19,165
 `top_place`_        detailed place    -34.0     -0.05     +45.3     not run    n/a   177,291
+`slice_synth`_      synthesis         -192.1    -98.67    n/a       n/a        n/a   15,915
+`top_synth`_        synthesis         -4,810.2  -53.84    n/a       n/a        n/a   17,711
 =================== ================= ========= ========= ========= ========== ===== ==========
 
 Area counts cells, taps and the eight SRAM outlines. Hold is with ideal clocks.
@@ -20,3 +22,9 @@ Area counts cells, taps and the eight SRAM outlines. Hold is with ideal clocks.
 The top's area counts its cells, taps, the four slice outlines and its ten SRAM outlines.
 
 .. _top_place: ldpc_decoder_place.rst
+
+Synthesis slack is by ideal clocks and fan-out wires, before repair. The top's worst path is from
+scan_mode to apb_pready, not a functional path, and its area leaves out the four slices.
+
+.. _slice_synth: synth.rst
+.. _top_synth: synth.rst
