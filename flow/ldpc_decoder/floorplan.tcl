@@ -36,12 +36,11 @@ set grid [nm $macro_x_grid]
 set track_offset 12
 set mirrored_offset [expr {((2 * $track_offset - $slice_width) % $grid + $grid) % $grid}]
 set gap [nm $slice_gap]
-set sram_row_width [expr {8 * [nm $sram_width] + 4 * [nm $column_width]}]
 
-set slice_x(u_slice0) [snap_up [nm $die_margin] $grid]
+set slice_x(u_slice0) [snap_up [nm [expr {$die_margin + $end_channel}]] $grid]
 set slice_x(u_slice1) [snap_up [expr {$slice_x(u_slice0) + $slice_width + $gap}] $grid]
 set core_west [expr {$slice_x(u_slice1) + $slice_width}]
-set slice_x(u_slice2) [snap_up [expr {$core_west + $sram_row_width}] $grid $mirrored_offset]
+set slice_x(u_slice2) [snap_up [expr {$core_west + [nm $core_width]}] $grid $mirrored_offset]
 set core_east $slice_x(u_slice2)
 set slice_x(u_slice3) [snap_up [expr {$slice_x(u_slice2) + $slice_width + $gap}] $grid $mirrored_offset]
 
@@ -79,15 +78,18 @@ foreach {name orientation} $slice_order {
 }
 
 # SRAM ROWS
-# The LLR buffers stand in facing pairs along the north edge, slice 0's pair furthest west, and
-# the two decision buffers face each other across the middle of the south edge. Both rows sit
-# flush with the core edge, on the M4 pin grid.
+# The LLR buffers stand in two rows of two facing pairs under the north edge, and the two
+# decision buffers face each other across the middle of the south edge. The rows sit flush with
+# the core edge, on the M4 pin grid. They are centred in the core region, which leaves a few um
+# beside each inner slice for the vias up from its M4 pins that face the lower LLR row.
 set sram_w [nm $sram_width]
 set column [nm $column_width]
+set pair_width [expr {2 * $sram_w + $column}]
 set sram_grid [nm $sram_y_grid]
-set north_y [expr {(($die_height - $margin - [nm $sram_height]) / $sram_grid) * $sram_grid}]
+set row_y(0) [expr {(($die_height - $margin - [nm $sram_height]) / $sram_grid) * $sram_grid}]
+set row_y(1) [expr {$row_y(0) - [nm $sram_height]}]
 set south_y [snap_up $margin $sram_grid]
-set row_west [expr {$core_west + ($core_east - $core_west - $sram_row_width) / 2}]
+set row_west [expr {$core_west + ($core_east - $core_west - 2 * $pair_width) / 2}]
 set middle [expr {($core_west + $core_east) / 2}]
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -97,8 +99,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set plain [string map {\\ ""} $name]
   if {[regexp $llr_pattern $plain -> slice buffer]} {
-    set x [expr {$row_west + $slice * (2 * $sram_w + $column) + $buffer * ($sram_w + $column)}]
-    set y $north_y
+    lassign [dict get $llr_places $slice] row side
+    set x [expr {$row_west + ($side eq "east" ? $pair_width : 0) + $buffer * ($sram_w + $column)}]
+    set y $row_y($row)
   } elseif {[regexp $decision_pattern $plain -> buffer]} {
     set x [expr {$buffer == 0 ? $middle - $column / 2 - $sram_w : $middle + $column / 2}]
     set y $south_y
@@ -113,6 +116,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$placed != 10} {
   error "found $placed SRAMs, expected 10"
 }
+puts [format "SRAM rows: LLR at y %.3f and %.3f, decision at y %.3f, LLR rows from x %.3f to %.3f" \
+  [um $row_y(0)] [um $row_y(1)] [um $south_y] [um $row_west] [um [expr {$row_west + 2 * $pair_width}]]]
 
 # SCAN FLOPS
 set swapped [swap_scan_flops $scan_pairs scan_en $scan_exclude]
@@ -120,37 +125,45 @@ lassign [scan_flop_share] scan_flops flops
 puts "scan flops: $swapped swapped, $scan_flops of $flops flops"
 
 # PLACEMENT REGIONS
-# Top logic is held to the core region, so that the APB registers and counters do not drift to
-# the pins at the west end. The parity store takes a column at the middle of the band, so that
-# the flip buses from u_slice1 and u_slice2 are equally long. The legalizer keeps other cells out
-# of a region, so the core region is the four boxes around the store column.
-proc placement_region {name box} {
+# The parity store takes a column at the middle of the band, so that the flip buses from u_slice1
+# and u_slice2 are equally long. The counters are held beside the west decision buffer, so that
+# they do not drift to the APB pins at the west end. The legalizer keeps every other cell out of
+# a region, and the repair buffers of the slice buses join no group, so no other region may lie
+# across the band.
+proc placement_region {name boxes} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
   return [odb::dbGroup_create $region $name]
+}
+
+proc group_members {group patterns} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
 }
 
 set store_west [expr {$middle - [nm $store_width] / 2}]
 set store_east [expr {$middle + [nm $store_width] / 2}]
 set band_low [expr {$south_y + [nm $sram_height] + [nm $sram_row_halo]}]
-set band_high [expr {$north_y - [nm $sram_row_halo]}]
-set core_top [expr {$die_height - $margin}]
-set store_group [placement_region parity_store [list $store_west $band_low $store_east $band_high]]
-set core_group [placement_region core_logic [list $core_west $margin $store_west $core_top]]
-set core_region [$core_group getRegion]
-odb::dbBox_create $core_region $store_east $margin $core_east $core_top
-odb::dbBox_create $core_region $store_west $margin $store_east $band_low
-odb::dbBox_create $core_region $store_west $band_high $store_east $core_top
+set band_high [expr {$row_y(1) - [nm $sram_row_halo]}]
+set store_group [placement_region parity_store [list [list $store_west $band_low $store_east $band_high]]]
+set decision_west [expr {$middle - $column / 2 - $sram_w - [nm $sram_pin_halo]}]
+set counter_group [placement_region counters [list [list $core_west $margin $decision_west $band_low]]]
+group_members $store_group [list $store_pattern]
+group_members $counter_group $counter_patterns
+
 # The store's merge gates lost their module names in synthesis, so they are found as the
 # combinational fan-in of the store's registers.
-set pending {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match $store_pattern [string map {\\ ""} [$inst getName]]]} {
-    $store_group addInst $inst
-    lappend pending $inst
-  }
-}
+set pending [$store_group getInsts]
 while {[llength $pending]} {
   set inst [lindex $pending end]
   set pending [lrange $pending 0 end-1]
@@ -170,12 +183,7 @@ while {[llength $pending]} {
     }
   }
 }
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
-    $core_group addInst $inst
-  }
-}
-puts "placement regions: [llength [$store_group getInsts]] store cells, [llength [$core_group getInsts]] other cells"
+puts "placement regions: [llength [$store_group getInsts]] store cells, [llength [$counter_group getInsts]] counter cells"
 
 # TAPS
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
@@ -192,23 +200,25 @@ set m5_keepouts [strap_keepouts $core_low $m5_strap_offset $m5_strap_width $m5_s
 set center [um $middle]
 place_pin_group core_clk north $pin_layer_vertical $center 0 $pin_length $m5_keepouts
 
-set llr_pins {}
+# llr_ready and pay_valid lead their groups at the west end, nearest the reset pins, because the
+# core reset reaches them within 550 ps.
+set llr_pins {llr_ready}
 for {set bit 0} {$bit < 256} {incr bit} {
   lappend llr_pins "llr_data\[$bit\]"
 }
-lappend llr_pins llr_first llr_valid llr_ready
+lappend llr_pins llr_first llr_valid
 set clock_keepout [list [expr {$center - $clock_pin_keepout}] [expr {$center + $clock_pin_keepout}]]
 place_pin_group $llr_pins north $pin_layer_vertical $center $pin_spacing_north $pin_length \
   [linsert $m5_keepouts 0 $clock_keepout]
 
-set pay_pins {}
+set pay_pins {pay_valid}
 for {set bit 0} {$bit < 64} {incr bit} {
   lappend pay_pins "pay_data\[$bit\]"
 }
 for {set bit 0} {$bit < 8} {incr bit} {
   lappend pay_pins "pay_status\[$bit\]"
 }
-lappend pay_pins pay_first pay_last pay_valid pay_ready
+lappend pay_pins pay_first pay_last pay_ready
 place_pin_group $pay_pins south $pin_layer_vertical $center $pin_spacing_south $pin_length $m5_keepouts
 
 set west_pins {apb_clk rst_apb_n rst_core_n scan_mode scan_en apb_psel apb_penable apb_pwrite apb_pready apb_pslverr}

@@ -8,37 +8,12 @@ read_corner_liberty $::env(SLOW_CORNER)
 read_liberty $::env(SLICE_VIEWS)/${slice_master}_$::env(SLOW_CORNER).lib
 read_db [stage_database pdn]
 read_sdc $::env(SDC)
+source flow/ldpc_decoder/flow_exceptions.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 set_opt_config -area_per_period $area_per_period -close_reachable 1
 
-# New buffers join the group of their driver, and the legalizer would pull a buffer that repair
-# put in a channel back into that region, 300 um from the slice pin that it drives. So every cell
-# is given the group of the region in which it stands, or none.
-proc regroup_by_location {} {
-  set regions [[ord::get_db_block] getRegions]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set wanted NULL
-    foreach region $regions {
-      foreach box [$region getBoundaries] {
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          set wanted [lindex [$region getGroups] 0]
-        }
-      }
-    }
-    set group [$inst getGroup]
-    if {$group ne $wanted && $group ne "NULL"} {
-      $group removeInst $inst
-    }
-    if {$group ne $wanted && $wanted ne "NULL"} {
-      $wanted addInst $inst
-    }
-  }
-}
+source flow/ldpc_decoder/regions.tcl
 
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers

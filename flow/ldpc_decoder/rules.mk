@@ -1,42 +1,47 @@
 # SLICE VIEWS
-# The top reads u_slice0 to u_slice3 as one macro: an abstract LEF and a Liberty view for each corner,
-# written from the placed slice until the routed one exists. The slice itself is built with LEVEL=ldpc_slice.
-SLICE_SDC ?= constraints/ldpc_slice.sdc
-SLICE_BUILD := $(BUILD)/ldpc_slice
-SLICE_FINAL := $(SLICE_BUILD)/final
+# The top reads u_slice0 to u_slice3 as one macro: the routed slice's abstract LEF, its Liberty
+# view for each corner and its GDS, all made by the slice's own flow (make views gds LEVEL=ldpc_slice).
+# They are never rebuilt from here, because a top build exports the top's constraints and settings.
+SLICE_FINAL := $(BUILD)/ldpc_slice/final
 VIEW_CORNERS := SS TT FF
 SLICE_VIEW_FILES := $(SLICE_FINAL)/ldpc_slice.lef $(VIEW_CORNERS:%=$(SLICE_FINAL)/ldpc_slice_%.lib)
-ABSTRACT_INPUTS := flow/ldpc_slice/abstract.tcl flow/ldpc_slice/settings.tcl $(SLICE_SDC) $(FLOW_COMMON)
 export SLICE_VIEWS := $(SLICE_FINAL)
 
-.PHONY: abstract top-picture
-abstract: $(SLICE_FINAL)/abstract.done
-
-# The placed slice is summed but not a prerequisite, so that a top build never reruns slice stages
-# under the top's settings.
-$(SLICE_FINAL)/abstract.sha: $(ABSTRACT_INPUTS) FORCE
-	$(call stamp,$(ABSTRACT_INPUTS),$(VIEW_CORNERS),$(SLICE_BUILD)/place/place.odb $(VIEW_CORNERS:%=$(LIB_DIR)/%/*))
-
-$(SLICE_FINAL)/abstract.done: $(SLICE_FINAL)/abstract.sha
-	@start=$$(date +%s); \
-	for corner in $(VIEW_CORNERS); do \
-	  LEVEL=ldpc_slice BUILD_DIR=$(SLICE_BUILD) SDC=$(SLICE_SDC) VIEW_STAGE=place CORNER=$$corner THREADS=$(PNR_THREADS) \
-	    $(PNR) -threads $(PNR_THREADS) -exit flow/ldpc_slice/abstract.tcl \
-	    > $(SLICE_FINAL)/abstract_$$corner.log 2>&1 || { tail -n 30 $(SLICE_FINAL)/abstract_$$corner.log; exit 1; }; \
-	done; \
-	echo "abstract $$(( $$(date +%s) - start )) s" > $(SLICE_FINAL)/runtime.txt
-	touch $@
-
-$(SLICE_VIEW_FILES): $(SLICE_FINAL)/abstract.done ;
+$(SLICE_VIEW_FILES) $(SLICE_FINAL)/ldpc_slice.gds:
+	@echo "missing $@: run make views gds LEVEL=ldpc_slice first"; exit 1
 
 # TOP STAGES
-# The stamps sum the slice views, so a new abstract reruns the top from its floorplan.
+# The stamps sum the slice views, so new views rerun the top from its floorplan.
 ifeq ($(LEVEL),ldpc_decoder)
 $(B)/floorplan/floorplan.sha $(B)/pdn/pdn.sha $(B)/place/place.sha: $(SLICE_VIEW_FILES)
+$(B)/place/place.sha $(B)/scan/scan.sha $(B)/cts/cts.sha $(B)/route/route.sha $(B)/finish/finish.sha: \
+  flow/ldpc_decoder/flow_exceptions.tcl flow/ldpc_decoder/regions.tcl
 endif
 
+TOP := $(BUILD)/ldpc_decoder
+TOP_FINAL := $(TOP)/final
+
+.PHONY: top-picture top-gds top-slack top-signoff
+
+# GDS
+# The top's DEF with the kit's cells, the slice's GDS and the SRAM outlines.
+top-gds: $(TOP)/finish/finish.odb $(SLICE_FINAL)/ldpc_slice.gds flow/ldpc_decoder/gds_merge.py
+	klayout -zz -r flow/ldpc_decoder/gds_merge.py -rd design=$(TOP_FINAL)/ldpc_decoder.def \
+	  -rd top=ldpc_decoder -rd platform=$(PLATFORM_DIR) -rd blocks=$(SLICE_FINAL)/ldpc_slice.gds \
+	  -rd out=$(TOP_FINAL)/ldpc_decoder.gds > $(TOP_FINAL)/gds.log 2>&1 || { tail -n 20 $(TOP_FINAL)/gds.log; exit 1; }
+
+# SIGN-OFF
+# Slack and electrical checks between layouts, and the whole run once the slice has passed its own.
+top-slack: $(TOP)/finish/finish.odb
+	signoff run signoff/ldpc_decoder.toml --only slack,electrical --out $(BUILD)/signoff/ldpc_decoder.slack -j 4
+
+top-signoff:
+	signoff run signoff/ldpc_decoder.toml -j 4
+
 # PICTURE
-top-picture: $(BUILD)/ldpc_decoder/place/place.def flow/ldpc_decoder/picture.tcl $(SLICE_FINAL)/ldpc_slice.lef
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(BUILD)/ldpc_decoder/place/picture.png \
-	  openroad -exit flow/ldpc_decoder/picture.tcl > $(BUILD)/ldpc_decoder/place/picture.log 2>&1
-	cp $(BUILD)/ldpc_decoder/place/picture.png runs/ldpc_decoder_place.png
+# STAGE picks the database, place by default.
+STAGE ?= place
+top-picture: $(TOP)/$(STAGE)/$(STAGE).odb flow/ldpc_decoder/picture.tcl $(SLICE_FINAL)/ldpc_slice.lef
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/$(STAGE)/$(STAGE).def IMAGE=$(TOP)/$(STAGE)/picture.png \
+	  openroad -exit flow/ldpc_decoder/picture.tcl > $(TOP)/$(STAGE)/picture.log 2>&1
+	convert $(TOP)/$(STAGE)/picture.png -resize 800x -colors 64 PNG8:runs/ldpc_decoder_$(STAGE).png

@@ -6,6 +6,8 @@ set die_margin 1.08                 ;# 20 sites, 4 rows
 set south_channel 11.52             ;# die edge to the slices, APB, reset and scan
 set north_channel 11.52             ;# clock trunk, at least this and under 12 um
 set slice_gap 10.8                  ;# between u_slice0 and u_slice1, u_slice2 and u_slice3
+set core_width 195.0                ;# between the inner slices
+set end_channel 6.0                 ;# west of u_slice0 and east of u_slice3, for the ties of their outer pins
 set macro_x_grid 0.048              ;# M5 pitch, keeps the slices' north and south pins on track
 set macro_y_grid 0.192              ;# M4 and M6 pitches together, for the east and west pins
 
@@ -27,21 +29,29 @@ set sram_height 46.8
 set sram_y_grid 0.048               ;# M4 pitch, puts the SRAM pins on track
 set sram_pin_halo 1.512
 set sram_row_halo 0.54
-set column_width 18.36              ;# leaves 15.3 um rows between the pin halos
-# LLR buffers of slice s face each other across column s of the north row, west to east.
+set column_width 27.0               ;# leaves 24 um rows between the pin halos
+# Each LLR pair is {row side}: the outer slices' pairs in the row at the north edge, the inner
+# slices' pairs in the row under it, slices 0 and 1 on the west side.
+set llr_places {
+  0 {0 west}
+  1 {1 west}
+  2 {1 east}
+  3 {0 east}
+}
 set llr_pattern {u_llr_stager.g_slice\[(\d)\].g_buffer\[(\d)\].u_sram.u_macro}
 set decision_pattern {u_output_packer.g_buffer\[(\d)\].u_sram.u_macro}
 
 # PLACEMENT REGIONS
 set store_pattern {u_parity_store.*}
-set store_width 60.0                ;# column at the middle of the core region, across the band
+set store_width 80.0                ;# column at the middle of the core region, across the band
+set counter_patterns {u_counters.*}
 
 # PINS
 set pin_length 0.24
 set pin_layer_vertical M5
 set pin_layers_west {M4 M6}
 set pin_track_step 2
-set pin_spacing_north 1.008         ;# 21 M5 tracks
+set pin_spacing_north 0.672         ;# 14 M5 tracks, 260 pins over the core region
 set pin_spacing_south 1.008
 set clock_pin_keepout 2.0
 
@@ -85,6 +95,19 @@ set scan_pairs {
   DFFHQNx3 SDFHx3
 }
 set scan_exclude {u_core_reset_sync.* u_apb_reset_sync.*}
+set scan_gate_master AND2x2_ASAP7_75t_R
+set core_chain_count 4
+set core_chain_base 16              ;# scan_in and scan_out [19:16]
+set apb_chain_port 20
+set band_height 5.4                 ;# 20 rows a serpentine band
+set first_stage_pattern {*.meta*}   ;# synchronizer first stages, which may not end a chain
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40               ;# spread of the slice pins and top sinks, 100 less the slices' 60
+set clock_max_slew 45
+set hold_margin 15                  ;# routed metal took up to 12 ps of hold in the slice
 
 # PLACEMENT
 set place_density 0.55
