@@ -158,8 +158,11 @@ def derive(job):
     edits, summary = plan_edits(text, data_ps / scale, clock_ps / scale)
     if summary["default"] is None:
         raise ValueError("%s: no default_max_transition" % source)
-    with open(target, "w", encoding="ascii", newline="") as handle:
+    # Write beside the target and rename, so that a reader never sees a half-written file.
+    partial = target + ".partial"
+    with open(partial, "w", encoding="ascii", newline="") as handle:
         handle.write(apply(text, edits))
+    os.replace(partial, target)
     return target, summary
 
 
