@@ -99,14 +99,16 @@ $(B)/finish/finish.sha: $(B)/route/route.odb flow/$(LEVEL)/finish.tcl $(LAYOUT_I
 VIEW_CORNERS := SS TT FF
 FINAL := $(B)/final
 views: $(FINAL)/views.done
-gds: $(FINAL)/$(LEVEL).gds
+gds: $(FINAL)/gds.done
 
 $(FINAL)/views.sha: $(B)/finish/finish.odb flow/$(LEVEL)/abstract.tcl $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(VIEW_CORNERS),$(CORNER_LIB_FILES))
 
-$(FINAL)/$(LEVEL).gds: $(B)/finish/finish.odb scripts/gds_merge.py
+# The top's rules keep a guard on the slice GDS path itself, so the merge is tracked by its own file.
+$(FINAL)/gds.done: $(B)/finish/finish.odb scripts/gds_merge.py
 	klayout -zz -r scripts/gds_merge.py -rd design=$(FINAL)/$(LEVEL).def -rd top=$(LEVEL) \
-	  -rd platform=$(PLATFORM_DIR) -rd out=$@ > $(FINAL)/gds.log 2>&1 || { tail -n 20 $(FINAL)/gds.log; exit 1; }
+	  -rd platform=$(PLATFORM_DIR) -rd out=$(FINAL)/$(LEVEL).gds > $(FINAL)/gds.log 2>&1 || { tail -n 20 $(FINAL)/gds.log; exit 1; }
+	touch $@
 
 # CLOCK LAYERS
 # Exits 1 if a clock net above the last buffer level has wire below M5.
@@ -114,8 +116,8 @@ clock-layers: $(B)/finish/finish.odb
 	python3 scripts/clock_layers.py --def $(FINAL)/$(LEVEL).def --lowest M5 --report $(FINAL)/clock_layers.rpt
 
 # SIGN-OFF
-signoff: $(FINAL)/$(LEVEL).gds $(FINAL)/views.done
-	signoff run signoff/$(LEVEL).toml -j 6
+signoff: $(FINAL)/gds.done $(FINAL)/views.done
+	signoff run signoff/$(LEVEL).toml -j 6 --record
 
 slack: $(B)/finish/finish.odb
 	signoff run signoff/$(LEVEL).toml --only slack,electrical --out $(BUILD)/signoff/$(LEVEL).slack -j 6
