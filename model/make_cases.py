@@ -25,6 +25,8 @@ WORKLOAD_EBN0 = 4.5
 WORKLOAD_FRAMES = 16
 CLEAN_EBN0 = 9.0
 CLEAN_FRAMES = 10
+DEEP_EBN0 = 4.0
+DEEP_FRAMES = 12
 
 # Each ceiling frame (C) is followed by frames that converge early, given by their iterations.
 MIXED_PATTERN = ["C", 0, 0, 1, "C", 2, 3, 0, "C", "C", 8, 1, 4, "C", 0, 5, 2, "C", 6, 0, 3, 7]
@@ -76,6 +78,17 @@ def clean_set():
     frames = FrameSet()
     for index in errorless:
         frames.add(llr[index], result, index, f"Eb/N0 {CLEAN_EBN0} dB, seed {seed}, frame {index}")
+    return frames
+
+
+# Frames further below the waterfall than the workload keep more accumulators near zero, where a
+# single wrong parity bit can change a decision.
+def deep_set():
+    seed = [SEED, 4]
+    _, llr, result = draw(DEEP_EBN0, seed, DEEP_FRAMES)
+    frames = FrameSet()
+    for index in range(DEEP_FRAMES):
+        frames.add(llr[index], result, index, f"Eb/N0 {DEEP_EBN0} dB, seed {seed}, frame {index}")
     return frames
 
 
@@ -160,6 +173,8 @@ def main():
               "frames at the ceiling, each followed by frames that converge early.")
     write_set("clean", clean_set(),
               "frames without channel errors, which converge after the init pass.")
+    write_set("deep", deep_set(),
+              "frames at 4.0 dB, further below the waterfall than the workload set.")
 
 
 if __name__ == "__main__":
