@@ -15,6 +15,11 @@ module ldpc_decoder_tb;
   localparam real APB_PERIOD_NS = 10.0;
   localparam real APB_PHASE_NS = 3.37;     // keeps the two clock domains from sharing edges
 
+  // SCHEDULE
+  localparam int PASS_CYCLES = 120;
+  localparam int DECIDE_TP = 100;
+  localparam int RELEASE_EDGES = 3;        // t = 0 at the first issue edge after the synchronizer releases
+
   // REGISTER MAP
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -170,6 +175,7 @@ module ldpc_decoder_tb;
   int      frames_lost_total;
   int      frames_out_total;
   int      core_cycle;
+  int      release_cycle;
 
   // PAYLOAD READY STATE
   int ready_mode;
@@ -769,7 +775,13 @@ module ldpc_decoder_tb;
     @(posedge core_clk);
     #(core_period_ns * 0.3ns);
     rst_core_n = 1'b1;
+    release_cycle = core_cycle;
   endtask
+
+  // Pass time t of the core edge counted last, from the release of the last core reset
+  function automatic int pass_time();
+    return core_cycle - release_cycle - RELEASE_EDGES;
+  endfunction
 
   task automatic assert_apb_reset();
     @(posedge apb_clk);
@@ -876,6 +888,57 @@ module ldpc_decoder_tb;
     expect_read(REG_STATUS, STATUS_IDLE, "STATUS");
   endtask
 
+  // DECISION EDGE
+  // One frame of the clean set is sent without gaps so that its last beat transfers at tp = 99 of
+  // pass 2, the last edge before the decision of that pass. Its init pass is then pass 3, the zero
+  // test at the start of pass 4 retires it, and it drains in pass 5. If the pass count did not
+  // start from zero at the core reset, the frame misses that decision and comes out a pass later.
+  task automatic check_decision_edge();
+    int last_beat_time;
+    int first_out_time;
+    int starts_before;
+    int accepted_before;
+    last_beat_time = 2 * PASS_CYCLES + DECIDE_TP - 1;
+    if (pass_time() >= last_beat_time - LLR_BEATS - 1) begin
+      fail($sformatf("bench sequence error: pass time %0d is too late for the decision edge check", pass_time()));
+      return;
+    end
+
+    // The driver raises llr_valid at the edge after the frame is queued, and beat b transfers
+    // b + 1 edges later.
+    while (pass_time() < last_beat_time - LLR_BEATS - 1) begin
+      @(posedge core_clk);
+      #(core_period_ns * 0.3ns);
+    end
+    starts_before = frame_start_cycles.size();
+    accepted_before = frames_accepted_total;
+    send_frame(0);
+    while (frames_accepted_total == accepted_before) begin
+      @(posedge core_clk);
+      #(core_period_ns * 0.3ns);
+    end
+    if (pass_time() != last_beat_time) begin
+      fail($sformatf("bench sequence error: last beat transferred at t = %0d, not %0d", pass_time(), last_beat_time));
+    end
+
+    while (frame_start_cycles.size() == starts_before && pass_time() < 7 * PASS_CYCLES) begin
+      @(posedge core_clk);
+      #(core_period_ns * 0.3ns);
+    end
+    if (frame_start_cycles.size() == starts_before) begin
+      fail($sformatf("frame accepted at t = %0d: no payload beat by t = %0d", last_beat_time, pass_time()));
+      return;
+    end
+    first_out_time = frame_start_cycles[starts_before] - release_cycle - RELEASE_EDGES;
+    if (first_out_time < 5 * PASS_CYCLES || first_out_time >= 6 * PASS_CYCLES) begin
+      fail($sformatf("frame accepted at t = %0d: first payload beat at t = %0d, expected in its drain pass at t = %0d to %0d",
+                     last_beat_time, first_out_time, 5 * PASS_CYCLES, 6 * PASS_CYCLES - 1));
+    end else begin
+      note($sformatf("frame accepted at t = %0d came out at t = %0d", last_beat_time, first_out_time));
+    end
+    wait_drained();
+  endtask
+
   // Beat 0 is already offered during the core reset and the first frames fill the slots in the
   // first passes after release.
   task automatic run_startup();
@@ -891,6 +954,7 @@ module ldpc_decoder_tb;
     load_set("clean");
     start_watchdog(set_frames * 1000 + 20000);
     start_bench();
+    check_decision_edge();
     send_set(set_frames);
     wait_drained();
     check_counters();
@@ -910,8 +974,9 @@ module ldpc_decoder_tb;
     expect_read(REG_STATUS, STATUS_IDLE, "STATUS");
   endtask
 
+  // The deep set gives the payload checks other ceiling frames than the workload run's.
   task automatic run_stall();
-    load_set("workload");
+    load_set("deep");
     start_watchdog(12 * 3000 + 20000);
     ready_mode = READY_STALLS;
     stall_min = 1500;
@@ -1250,6 +1315,7 @@ module ldpc_decoder_tb;
     frames_lost_total = 0;
     frames_out_total = 0;
     core_cycle = 0;
+    release_cycle = 0;
     ready_mode = READY_ALWAYS;
     ready_percent = 100;
     ready_phase_left = 0;
