@@ -14,14 +14,32 @@ $(SLICE_VIEW_FILES) $(SLICE_FINAL)/ldpc_slice.gds:
 # The stamps sum the slice views, so new views rerun the top from its floorplan.
 ifeq ($(LEVEL),ldpc_decoder)
 $(B)/floorplan/floorplan.sha $(B)/pdn/pdn.sha $(B)/place/place.sha: $(SLICE_VIEW_FILES)
-$(B)/place/place.sha $(B)/scan/scan.sha $(B)/cts/cts.sha $(B)/route/route.sha $(B)/finish/finish.sha: \
-  flow/ldpc_decoder/flow_exceptions.tcl flow/ldpc_decoder/regions.tcl
+$(B)/place/place.sha $(B)/scan/scan.sha $(B)/cts/cts.sha $(B)/route/route.sha $(B)/eco/eco.sha \
+  $(B)/finish/finish.sha: flow/ldpc_decoder/flow_exceptions.tcl flow/ldpc_decoder/regions.tcl
+
+# ECO
+# Repair on the extracted routes, then the touched nets are routed again. Fill reads its result.
+.PHONY: eco
+eco: $(B)/eco/eco.odb
+
+$(B)/eco/eco.sha: $(B)/route/route.odb flow/ldpc_decoder/eco.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),,$(CORNER_LIB_FILES))
+
+$(B)/finish/finish.sha: $(B)/eco/eco.odb
 endif
 
 TOP := $(BUILD)/ldpc_decoder
 TOP_FINAL := $(TOP)/final
 
-.PHONY: top-picture top-gds top-slack top-signoff
+.PHONY: top-picture top-congestion top-gds top-slack top-signoff
+
+# CONGESTION
+# Share of each 5.4 um tile's tracks that the global route's guides take, worst layer.
+top-congestion: $(TOP)/route/route.odb flow/ldpc_decoder/congestion_map.py
+	python3 flow/ldpc_decoder/congestion_map.py --guides $(TOP)/route/route.guide \
+	  --width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(TOP)/route/route.def) \
+	  --height $$(awk '/^DIEAREA/ {print $$8 / 1000}' $(TOP)/route/route.def) \
+	  --out runs/ldpc_decoder_congestion.png
 
 # GDS
 # The top's DEF with the kit's cells, the slice's GDS and the SRAM outlines.

@@ -30,6 +30,7 @@ set sram_y_grid 0.048               ;# M4 pitch, puts the SRAM pins on track
 set sram_pin_halo 1.512
 set sram_row_halo 0.54
 set column_width 27.0               ;# leaves 24 um rows between the pin halos
+set llr_row_gap 0.192               ;# between the LLR rows, since the lowest pin of an SRAM touches its bottom edge
 # Each LLR pair is {row side}: the outer slices' pairs in the row at the north edge, the inner
 # slices' pairs in the row under it, slices 0 and 1 on the west side.
 set llr_places {
@@ -108,6 +109,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40               ;# spread of the slice pins and top sinks, 100 less the slices' 60
 set clock_max_slew 45
 set hold_margin 15                  ;# routed metal took up to 12 ps of hold in the slice
+set eco_setup_margin 5
+set eco_hold_margin 5
 
 # PLACEMENT
 set place_density 0.55
