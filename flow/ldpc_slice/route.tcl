@@ -8,10 +8,23 @@ read_kit_lef
 # CORNERS
 set corners {SS TT FF}
 define_corners {*}$corners
+# Every corner's SRAM view names the same library, which a session with several corners takes
+# only once, so each corner reads a copy of it named after the corner.
 foreach corner $corners {
   set views [lsort [glob -directory $::env(LIB_DIR)/$corner *.lib*]]
-  foreach view [concat [lsearch -all -inline -not $views *fakeram*] [lsearch -all -inline $views *fakeram*]] {
+  foreach view [lsearch -all -inline -not $views *fakeram*] {
     read_liberty -corner $corner $view
+  }
+  foreach view [lsearch -all -inline $views *fakeram*] {
+    set source [open $view]
+    set text [read $source]
+    close $source
+    set copy $::env(BUILD_DIR)/lib_$corner/[file tail $view]
+    file mkdir [file dirname $copy]
+    set target [open $copy w]
+    puts -nonewline $target [regsub {library\s*\(\s*(\w+)\s*\)} $text "library(\\1_$corner)"]
+    close $target
+    read_liberty -corner $corner $copy
   }
 }
 
@@ -74,6 +87,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+# The feedthrough ends miss far more than the rest, and the repair would stop at them. Ends within
+# reach, such as ctl_ inputs into the SRAM enables, are closed on their own.
+set_opt_config -close_reachable 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # Detailed routing took up to 12 ps of hold from the global-route estimate, so hold is repaired
