@@ -109,12 +109,14 @@ puts "antenna violations after global route: $antennas"
 # DETAILED ROUTE
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -or_seed 0 -droute_time_limit 3600 -verbose 1
 
-# HOLD ECO
+# HOLD AND SLEW ECO
 # On routed wires some par_in to P1 ends still missed hold by up to 12 ps, where the clock's early
-# and late derates meet at the mean arrival. They get hold buffers here and are routed again.
+# and late derates meet at the mean arrival, and a few pins came 4 ps over the 100 ps slew limit.
+# They are repaired here on extracted wires and routed again.
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -min
 global_route -start_incremental
+repair_design -slew_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
