@@ -10,6 +10,7 @@ run                 stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow   D
 `top_place`_        detailed place    -34.0     -0.05     +45.3     not run    n/a   177,291
 `slice_synth`_      synthesis         -192.1    -98.67    n/a       n/a        n/a   15,915
 `top_synth`_        synthesis         -4,810.2  -53.84    n/a       n/a        n/a   17,711
+`slice_route`_      GDS, sign-off     -346.5    -295.5    +14.2     0          0     20,028
 =================== ================= ========= ========= ========= ========== ===== ==========
 
 Area counts cells, taps and the eight SRAM outlines. Hold is with ideal clocks.
@@ -28,3 +29,12 @@ scan_mode to apb_pready, not a functional path, and its area leaves out the four
 
 .. _slice_synth: synth.rst
 .. _top_synth: synth.rst
+
+The routed slice is timed on extracted wires with its clock tree, and its hold is the worst of
+SS, TT and FF. Its setup misses are the feedthrough bounds, which count the clock latency (see
+the record).
+
+.. _slice_route: slice_route.rst
+
+.. image:: ldpc_slice_route.png
+   :width: 300
