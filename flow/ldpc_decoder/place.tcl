@@ -9,6 +9,8 @@ read_liberty $::env(SLICE_VIEWS)/${slice_master}_$::env(SLOW_CORNER).lib
 read_db [stage_database pdn]
 read_sdc $::env(SDC)
 source flow/ldpc_decoder/flow_exceptions.tcl
+source flow/common/constraints.tcl
+require_constrained $::env(BUILD_DIR)/place/check_setup.rpt
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 set_opt_config -area_per_period $area_per_period -close_reachable 1

@@ -6,6 +6,8 @@ read_kit_lef
 read_corner_liberty $::env(SLOW_CORNER)
 read_db [stage_database pdn]
 read_sdc $::env(SDC)
+source flow/common/constraints.tcl
+require_constrained $::env(BUILD_DIR)/place/check_setup.rpt
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 
