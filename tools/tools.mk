@@ -32,6 +32,8 @@ $(BUILD)/%.odb: $(BUILD)/%.sha
 	  $(PNR) -threads $(PNR_THREADS) -exit \
 	  flow/$(firstword $(subst /, ,$*))/$(or $(STAGE_SCRIPT_$(notdir $*)),$(notdir $*)).tcl \
 	  > $(@D)/$(notdir $*).log 2>&1 || { tail -n 30 $(@D)/$(notdir $*).log; exit 1; }; \
+	if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(@D)/$(notdir $*).log; then \
+	  echo "a constraint names an object that does not exist"; rm -f $@; exit 1; fi; \
 	echo "$(notdir $*) $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
 
 # SLICE VIEWS
