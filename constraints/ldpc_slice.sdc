@@ -69,7 +69,7 @@ set_input_delay {*}$core -max 550 $from_store
 set_input_delay {*}$core -min 0 $from_store
 
 # INNER EDGE: FLIPS AND DECISIONS
-set_output_delay {*}$core -max 350 [get_ports {flip_out[*]}]
+set_output_delay {*}$core -max 320 [get_ports {flip_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {flip_out[*]}]
 set_output_delay {*}$core -max 450 [get_ports {dec_*}]
 set_output_delay {*}$core -min 0 [get_ports {dec_*}]
@@ -78,26 +78,28 @@ set_output_delay {*}$core -min 0 [get_ports {dec_*}]
 set_input_delay {*}$core -max 300 [get_ports {flip_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {flip_in[*]}]
 
-# The outer neighbour's flip_out must arrive by 300 ps, which its 350 ps output delay alone
-# does not ensure, so the P4 registers get 200 ps to the pin.
+# The outer neighbour's flip_out must arrive by 300 ps, which its 320 ps output delay alone
+# does not ensure, so the P4 registers get 200 ps to the pin after uncertainty.
 set flip_registers [get_cells {g_forward*.p4_flip*}]
 set_max_delay 550 -ignore_clock_latency -from $flip_registers -to [get_ports {flip_out[*]}]
 
 # FEEDTHROUGH
-# Each feedthrough gets 250 ps across the slice. par_in carries its 550 ps input delay into the
-# bound, and the thru_ ports are timed from 0.
+# Each feedthrough gets 250 ps across the slice after uncertainty. par_in carries its 550 ps input
+# delay into the bound, and the thru_ ports are timed from 0. The bounds ignore clock latency
+# because both ends are ports: once the tree is built, the reference pin's latency would
+# otherwise be charged against a path that has no register.
 set_output_delay {*}$core 0 [get_ports {par_out[*]}]
 # The parity snapshot for the outer neighbour crosses unregistered.
-set_max_delay 800 -from [get_ports {par_in[*]}] -to [get_ports {par_out[*]}]
+set_max_delay 830 -ignore_clock_latency -from [get_ports {par_in[*]}] -to [get_ports {par_out[*]}]
 
 set_input_delay {*}$core 0 [get_ports {thru_*_in[*]}]
 set_output_delay {*}$core 0 [get_ports {thru_*_out[*]}]
 # Visit control for the outer neighbour crosses unregistered.
-set_max_delay 250 -from [get_ports {thru_ctl_in[*]}] -to [get_ports {thru_ctl_out[*]}]
+set_max_delay 280 -ignore_clock_latency -from [get_ports {thru_ctl_in[*]}] -to [get_ports {thru_ctl_out[*]}]
 # LLR beats for the outer neighbour cross unregistered.
-set_max_delay 250 -from [get_ports {thru_init_in[*]}] -to [get_ports {thru_init_out[*]}]
+set_max_delay 280 -ignore_clock_latency -from [get_ports {thru_init_in[*]}] -to [get_ports {thru_init_out[*]}]
 # The outer neighbour's decisions cross unregistered.
-set_max_delay 250 -from [get_ports {thru_dec_in[*]}] -to [get_ports {thru_dec_out[*]}]
+set_max_delay 280 -ignore_clock_latency -from [get_ports {thru_dec_in[*]}] -to [get_ports {thru_dec_out[*]}]
 
 # RESET AND SCAN
 set_input_delay {*}$core -max 400 [get_ports {rst_n scan_en}]

@@ -183,9 +183,11 @@ them.
        logic, so it cannot close. A 400 ps output delay, right for u_slice1's own register,
        leaves u_slice0's register path unchecked by up to 220 ps.
      - medium
-     - flip_out gets 620 ps and flip_in 360 ps, and a 200 ps max delay from flip_in to flip_out
-       replaces the clock-based check on that path (150 ps on the par and thru feedthrough). The
-       worst flip path then sums to 988 ps.
+     - flip_out gets a 320 ps output delay and flip_in a 300 ps input delay, which leave
+       350 ps for u_slice1's flip_in to flip_out path, and a 550 ps max delay from the P4
+       registers to flip_out keeps u_slice0's register path at 200 ps to its pin. The par and
+       thru feedthroughs get max delays of 250 ps across the slice that ignore clock latency
+       (the plan, section Slice port budgets).
      - slice sign-off timing, flat timing across the hierarchy in runs/flat_timing.rst
    * - R18
      - A core reset cuts a payload frame short

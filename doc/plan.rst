@@ -537,8 +537,8 @@ path       content                                      cells   wire   setup unc
 ========== ============================================ ======= ====== ===== ===== ===== ======
 P0 to P1   4 repeaters over 305 um of M6 to u_slice0    261.8   33.3   25    30    100   550
 P1 to P2   7 AO22 levels, 3 repeaters, 190 um M4        687.2   38.3   25    30    60    160
-P2 to P3   XOR, one-hot count (4 AO22), 7:1 select (3   751.6   6.0    25    30    60    127
-           AO22), flip XOR, init AO22
+P2 to P3   XOR, vote count and 8-bit sum (about 7       751.6   6.0    25    30    60    127
+           complex gates), saturation, flip, init
 P3 to P4   3 repeaters over 190 um M6, 7 AO22 levels    687.2   59.1   25    30    60    139
            with 190 um M4
 P4 to P0   XOR in u_slice1, 4 repeaters over 305 um,    502.1   33.3   25    30    100   310
@@ -551,41 +551,53 @@ E+4, write P3 to the SRAM data and address pins         222.6   27.3   50    30 
 
 The worst span runs from the store at the middle of the core region to P1 at u_slice0's inner edge:
 about 98 um in the core region and channel, 195 um through u_slice1 and a 12 um channel. The update
-stage P2 to P3 is the tightest. It reaches 127 ps only because the seven candidates acc + 6,
-acc + 4, ... acc - 6 are formed and saturated from acc in parallel with the vote count, which is
-decoded one-hot and selects among them. A binary popcount followed by a 7-bit adder needs about
-1,020 ps of logic and does not fit. SLVT cells on the three slice stages are the reserve, within
-the 25% cap.
+stage P2 to P3 is the tightest. The RTL counts the six votes and forms acc + 6 - 2n as one 8-bit
+sum before saturating, and synthesis folds the count into the sum's carry tree. Cascaded full
+adders followed by a ripple adder would need about 1,020 ps, so the estimate above assumes the
+folded depth. The routed slice meets every register-to-register path at SS (runs/slice_route.rst).
+SLVT cells on the three slice stages are the reserve, within the 25% cap.
 
 Slice port budgets
 ------------------
 
 The slice is hardened once, so each port budget covers the worse of its roles. For par_in that
 is u_slice0, whose parity first crosses u_slice1. Budgets count from the mean clock arrival at
-the slice's registers.
+the slice's registers, and every figure below is in the slice's constraints. Setup uncertainty
+(30 ps) comes on top of each bound.
 
 ================================ =============== ====== ======================================
 ports                            constraint      ps     derivation
 ================================ =============== ====== ======================================
-par_in, ctl_*, init_*            input, max      450    P0 and two repeaters 195, skew 100,
-                                                        u_slice1's crossing 150, channel 5
-flip_out, dec_*                  output, max     620    u_slice1's crossing 200, top repeaters
-                                                        and merge 273, P0 setup 25, skew 100,
-                                                        margin 22
-flip_in, thru_dec_in             input, max      360    the neighbour's register to its flip_out
-                                                        (1,000 - 620 - 30 = 350), channel 10
-par_in to par_out, thru_*_in to  max delay       150    two BUFx12f and 195 um of M6 = 100
-thru_*_out
-flip_in to flip_out              max delay       200    the same plus one XOR2x1 = 158
+par_in, ctl_*, init_*            input, max      550    P0 or control register 60, fan-out
+                                                        repeaters 40, store to the inner slice
+                                                        80, the inner slice's feedthrough 250,
+                                                        channel 10, skew 100, margin 10
+flip_out                         output, max     320    span back to the store 80, merge 100,
+                                                        P0 setup 25, skew 100, margin 15
+dec_*                            output, max     450    channel 10, feedthrough 250, span 80,
+                                                        setup 25, skew 100 (less 15 margin)
+flip_in                          input, max      300    the neighbour's P4 to its pin 200,
+                                                        channel 10, skew and margin 90
+P4 to flip_out                   max delay       550    with the 320 ps output delay this leaves
+                                                        200 ps from the register to the pin
+par_in to par_out                max delay       830    550 of input delay and 250 ps across
+                                                        the slice
+thru_*_in to thru_*_out          max delay       280    250 ps across the slice, from 0
+rst_n, scan_en                   input, max      400    one register at the pin
+scan_in, scan_out                input / output  660 /  the strip from the west end at about
+                                                 625    0.6 ps/um plus skew
 all inputs and outputs           min             0      hold is closed at the registers
 ================================ =============== ====== ======================================
 
-Inside the slice this leaves 1,000 - 450 - 30 = 520 ps from par_in to P1 (one repeater and setup,
+Inside the slice this leaves 1,000 - 550 - 30 = 420 ps from par_in to P1 (one repeater and setup,
 about 65 ps) and from ctl_addr to the SRAM address pins (three repeaters, 250 um and the SRAM
-setup, about 195 ps). From P4 to flip_out it leaves 350 ps for the register, the XOR and a repeater
-(about 204 ps). Along the worst flip path, 350 + 10 + 200 + 398 + 30 = 988 ps, which fits the
-cycle. With one pair of port delays and no max delay on the feedthrough, the flip_in to flip_out
-path would be charged both the input and the output delay and could not close (finding R17).
+setup, about 195 ps). The flip_in to flip_out path gets 1,000 - 30 - 300 - 320 = 350 ps for one
+XOR and the crossing. The feedthrough bounds ignore clock latency, because both of their ends are
+ports and no register is involved. With one pair of port delays and no max delay on the
+feedthroughs, the flip_in to flip_out path would be charged both the input and the output delay
+and could not close (finding R17). The first routed slice took 230 ps across for par_in to
+par_out and up to 223 ps from P4 to flip_out on bits whose pins lie over the SRAM rows
+(runs/slice_route.rst), which set the 250 ps and 200 ps figures above.
 
 Clocking
 ========

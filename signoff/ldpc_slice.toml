@@ -56,7 +56,7 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "flip_out*"
-output_ns = [0.0, 0.35]
+output_ns = [0.0, 0.32]
 load_ff = 5
 
 [[timing.port]]
