@@ -84,22 +84,17 @@ set flip_registers [get_cells {g_forward*.p4_flip*}]
 set_max_delay 550 -ignore_clock_latency -from $flip_registers -to [get_ports {flip_out[*]}]
 
 # FEEDTHROUGH
-# Each feedthrough gets 250 ps across the slice after uncertainty. par_in carries its 550 ps input
-# delay into the bound, and the thru_ ports are timed from 0. The bounds ignore clock latency
-# because both ends are ports: once the tree is built, the reference pin's latency would
-# otherwise be charged against a path that has no register.
-set_output_delay {*}$core 0 [get_ports {par_out[*]}]
-# The parity snapshot for the outer neighbour crosses unregistered.
-set_max_delay 830 -ignore_clock_latency -from [get_ports {par_in[*]}] -to [get_ports {par_out[*]}]
+# Each feedthrough gets 250 ps across the slice after uncertainty. The budget is set by the output
+# delay against the input delay, both from the mean clock arrival, so that the clock latency
+# cancels once the tree is built. These port-to-port checks still carry the spread between the
+# late and early clock arrival at the reference pin (about 70 ps at SS), which the output delays
+# below leave room for. par_in keeps its 550 ps for P1, and the thru_ inputs start at 0.
+set_output_delay {*}$core -max 100 [get_ports {par_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {par_out[*]}]
 
 set_input_delay {*}$core 0 [get_ports {thru_*_in[*]}]
-set_output_delay {*}$core 0 [get_ports {thru_*_out[*]}]
-# Visit control for the outer neighbour crosses unregistered.
-set_max_delay 280 -ignore_clock_latency -from [get_ports {thru_ctl_in[*]}] -to [get_ports {thru_ctl_out[*]}]
-# LLR beats for the outer neighbour cross unregistered.
-set_max_delay 280 -ignore_clock_latency -from [get_ports {thru_init_in[*]}] -to [get_ports {thru_init_out[*]}]
-# The outer neighbour's decisions cross unregistered.
-set_max_delay 280 -ignore_clock_latency -from [get_ports {thru_dec_in[*]}] -to [get_ports {thru_dec_out[*]}]
+set_output_delay {*}$core -max 650 [get_ports {thru_*_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {thru_*_out[*]}]
 
 # RESET AND SCAN
 set_input_delay {*}$core -max 400 [get_ports {rst_n scan_en}]

@@ -66,7 +66,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "par_out*"
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 load_ff = 5
 
 [[timing.port]]
@@ -76,7 +76,7 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "thru_*_out*"
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.65]
 load_ff = 5
 
 [[timing.port]]
