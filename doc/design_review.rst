@@ -186,8 +186,8 @@ them.
      - flip_out gets a 320 ps output delay and flip_in a 300 ps input delay, which leave
        350 ps for u_slice1's flip_in to flip_out path, and a 550 ps max delay from the P4
        registers to flip_out keeps u_slice0's register path at 200 ps to its pin. The par and
-       thru feedthroughs get max delays of 250 ps across the slice that ignore clock latency
-       (the plan, section Slice port budgets).
+       thru feedthroughs get 250 ps across the slice from their port delays (the plan, section
+       Slice port budgets).
      - slice sign-off timing, flat timing across the hierarchy in runs/flat_timing.rst
    * - R18
      - A core reset cuts a payload frame short

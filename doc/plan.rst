@@ -580,9 +580,10 @@ flip_in                          input, max      300    the neighbour's P4 to it
                                                         channel 10, skew and margin 90
 P4 to flip_out                   max delay       550    with the 320 ps output delay this leaves
                                                         200 ps from the register to the pin
-par_in to par_out                max delay       830    550 of input delay and 250 ps across
-                                                        the slice
-thru_*_in to thru_*_out          max delay       280    250 ps across the slice, from 0
+par_out                          output, max     100    with par_in's 550 ps, 250 ps across
+                                                        the slice and 70 ps of early-late
+                                                        clock spread at the reference pin
+thru_*_in, thru_*_out            input 0, output 650    the same 250 ps across the slice
 rst_n, scan_en                   input, max      400    one register at the pin
 scan_in, scan_out                input / output  660 /  the strip from the west end at about
                                                  625    0.6 ps/um plus skew
@@ -592,10 +593,11 @@ all inputs and outputs           min             0      hold is closed at the re
 Inside the slice this leaves 1,000 - 550 - 30 = 420 ps from par_in to P1 (one repeater and setup,
 about 65 ps) and from ctl_addr to the SRAM address pins (three repeaters, 250 um and the SRAM
 setup, about 195 ps). The flip_in to flip_out path gets 1,000 - 30 - 300 - 320 = 350 ps for one
-XOR and the crossing. The feedthrough bounds ignore clock latency, because both of their ends are
-ports and no register is involved. With one pair of port delays and no max delay on the
-feedthroughs, the flip_in to flip_out path would be charged both the input and the output delay
-and could not close (finding R17). The first routed slice took 230 ps across for par_in to
+XOR and the crossing. The par and thru feedthroughs are budgeted by their port delays alone,
+because a max delay from an input port still counts the input delay from the reference pin and
+so charges the clock insertion to a path that has no register. With one pair of port delays and
+no max delay on the P4 registers, u_slice1's flip_in to flip_out path and u_slice0's register
+path could not both be held (finding R17). The first routed slice took 230 ps across for par_in to
 par_out and up to 223 ps from P4 to flip_out on bits whose pins lie over the SRAM rows
 (runs/slice_route.rst), which set the 250 ps and 200 ps figures above.
 
