@@ -31,13 +31,22 @@ if top_cell is None:
     sys.exit(f"no cell {top} in the DEF")
 
 # BLOCK LAYOUTS
-# A block's GDS fills its empty cell and the kit cells that it uses, which are still empty here.
-# A via cell of the same name in both is the same LEF or grid via, so its shapes are only doubled.
+# A block's GDS fills its cell and the kit cells that it uses, which are still empty here. Cells
+# that the DEF has already drawn under a name of the block's (the block's outline from its LEF,
+# and vias of the same name) are emptied first, so the block keeps exactly its own layout.
 block_options = db.LoadLayoutOptions()
 block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
 for path in block_files:
+    block = db.Layout()
+    block.read(path)
+    emptied = 0
+    for block_cell in block.each_cell():
+        cell = layout.cell(block_cell.name)
+        if cell is not None and cell.name != top and not cell.is_empty():
+            cell.clear()
+            emptied += 1
     layout.read(path, block_options)
-    print(f"{path}: read")
+    print(f"{path}: read, {emptied} drawn cells emptied first")
 
 # CELL LAYOUTS
 # Kit cells that are still empty are copied from the kit's GDS.
