@@ -46,90 +46,90 @@ lib = { SS = "build/ldpc_slice/final/ldpc_slice_SS.lib", TT = "build/ldpc_slice/
 # M9 strap under its 16 um pad at three points.
 [power]
 sources.VDD = [
-  ["M9", 5.08, 24.0], ["M9", 5.08, 30.0], ["M9", 5.08, 36.0], ["M9", 5.08, 74.0], ["M9", 5.08, 80.0], ["M9", 5.08, 86.0],
-  ["M9", 5.08, 124.0], ["M9", 5.08, 130.0], ["M9", 5.08, 136.0], ["M9", 5.08, 174.0], ["M9", 5.08, 180.0], ["M9", 5.08, 186.0],
-  ["M9", 55.08, 24.0], ["M9", 55.08, 30.0], ["M9", 55.08, 36.0], ["M9", 55.08, 74.0], ["M9", 55.08, 80.0], ["M9", 55.08, 86.0],
-  ["M9", 55.08, 124.0], ["M9", 55.08, 130.0], ["M9", 55.08, 136.0], ["M9", 55.08, 174.0], ["M9", 55.08, 180.0], ["M9", 55.08, 186.0],
-  ["M9", 105.08, 24.0], ["M9", 105.08, 30.0], ["M9", 105.08, 36.0], ["M9", 105.08, 74.0], ["M9", 105.08, 80.0], ["M9", 105.08, 86.0],
-  ["M9", 105.08, 124.0], ["M9", 105.08, 130.0], ["M9", 105.08, 136.0], ["M9", 105.08, 174.0], ["M9", 105.08, 180.0], ["M9", 105.08, 186.0],
-  ["M9", 155.08, 24.0], ["M9", 155.08, 30.0], ["M9", 155.08, 36.0], ["M9", 155.08, 74.0], ["M9", 155.08, 80.0], ["M9", 155.08, 86.0],
-  ["M9", 155.08, 124.0], ["M9", 155.08, 130.0], ["M9", 155.08, 136.0], ["M9", 155.08, 174.0], ["M9", 155.08, 180.0], ["M9", 155.08, 186.0],
-  ["M9", 205.08, 24.0], ["M9", 205.08, 30.0], ["M9", 205.08, 36.0], ["M9", 205.08, 74.0], ["M9", 205.08, 80.0], ["M9", 205.08, 86.0],
-  ["M9", 205.08, 124.0], ["M9", 205.08, 130.0], ["M9", 205.08, 136.0], ["M9", 205.08, 174.0], ["M9", 205.08, 180.0], ["M9", 205.08, 186.0],
-  ["M9", 255.08, 24.0], ["M9", 255.08, 30.0], ["M9", 255.08, 36.0], ["M9", 255.08, 74.0], ["M9", 255.08, 80.0], ["M9", 255.08, 86.0],
-  ["M9", 255.08, 124.0], ["M9", 255.08, 130.0], ["M9", 255.08, 136.0], ["M9", 255.08, 174.0], ["M9", 255.08, 180.0], ["M9", 255.08, 186.0],
-  ["M9", 305.08, 24.0], ["M9", 305.08, 30.0], ["M9", 305.08, 36.0], ["M9", 305.08, 74.0], ["M9", 305.08, 80.0], ["M9", 305.08, 86.0],
-  ["M9", 305.08, 124.0], ["M9", 305.08, 130.0], ["M9", 305.08, 136.0], ["M9", 305.08, 174.0], ["M9", 305.08, 180.0], ["M9", 305.08, 186.0],
-  ["M9", 355.08, 24.0], ["M9", 355.08, 30.0], ["M9", 355.08, 36.0], ["M9", 355.08, 74.0], ["M9", 355.08, 80.0], ["M9", 355.08, 86.0],
-  ["M9", 355.08, 124.0], ["M9", 355.08, 130.0], ["M9", 355.08, 136.0], ["M9", 355.08, 174.0], ["M9", 355.08, 180.0], ["M9", 355.08, 186.0],
-  ["M9", 405.08, 24.0], ["M9", 405.08, 30.0], ["M9", 405.08, 36.0], ["M9", 405.08, 74.0], ["M9", 405.08, 80.0], ["M9", 405.08, 86.0],
-  ["M9", 405.08, 124.0], ["M9", 405.08, 130.0], ["M9", 405.08, 136.0], ["M9", 405.08, 174.0], ["M9", 405.08, 180.0], ["M9", 405.08, 186.0],
-  ["M9", 455.08, 24.0], ["M9", 455.08, 30.0], ["M9", 455.08, 36.0], ["M9", 455.08, 74.0], ["M9", 455.08, 80.0], ["M9", 455.08, 86.0],
-  ["M9", 455.08, 124.0], ["M9", 455.08, 130.0], ["M9", 455.08, 136.0], ["M9", 455.08, 174.0], ["M9", 455.08, 180.0], ["M9", 455.08, 186.0],
-  ["M9", 505.08, 24.0], ["M9", 505.08, 30.0], ["M9", 505.08, 36.0], ["M9", 505.08, 74.0], ["M9", 505.08, 80.0], ["M9", 505.08, 86.0],
-  ["M9", 505.08, 124.0], ["M9", 505.08, 130.0], ["M9", 505.08, 136.0], ["M9", 505.08, 174.0], ["M9", 505.08, 180.0], ["M9", 505.08, 186.0],
-  ["M9", 555.08, 24.0], ["M9", 555.08, 30.0], ["M9", 555.08, 36.0], ["M9", 555.08, 74.0], ["M9", 555.08, 80.0], ["M9", 555.08, 86.0],
-  ["M9", 555.08, 124.0], ["M9", 555.08, 130.0], ["M9", 555.08, 136.0], ["M9", 555.08, 174.0], ["M9", 555.08, 180.0], ["M9", 555.08, 186.0],
-  ["M9", 605.08, 24.0], ["M9", 605.08, 30.0], ["M9", 605.08, 36.0], ["M9", 605.08, 74.0], ["M9", 605.08, 80.0], ["M9", 605.08, 86.0],
-  ["M9", 605.08, 124.0], ["M9", 605.08, 130.0], ["M9", 605.08, 136.0], ["M9", 605.08, 174.0], ["M9", 605.08, 180.0], ["M9", 605.08, 186.0],
-  ["M9", 655.08, 24.0], ["M9", 655.08, 30.0], ["M9", 655.08, 36.0], ["M9", 655.08, 74.0], ["M9", 655.08, 80.0], ["M9", 655.08, 86.0],
-  ["M9", 655.08, 124.0], ["M9", 655.08, 130.0], ["M9", 655.08, 136.0], ["M9", 655.08, 174.0], ["M9", 655.08, 180.0], ["M9", 655.08, 186.0],
-  ["M9", 705.08, 24.0], ["M9", 705.08, 30.0], ["M9", 705.08, 36.0], ["M9", 705.08, 74.0], ["M9", 705.08, 80.0], ["M9", 705.08, 86.0],
-  ["M9", 705.08, 124.0], ["M9", 705.08, 130.0], ["M9", 705.08, 136.0], ["M9", 705.08, 174.0], ["M9", 705.08, 180.0], ["M9", 705.08, 186.0],
-  ["M9", 755.08, 24.0], ["M9", 755.08, 30.0], ["M9", 755.08, 36.0], ["M9", 755.08, 74.0], ["M9", 755.08, 80.0], ["M9", 755.08, 86.0],
-  ["M9", 755.08, 124.0], ["M9", 755.08, 130.0], ["M9", 755.08, 136.0], ["M9", 755.08, 174.0], ["M9", 755.08, 180.0], ["M9", 755.08, 186.0],
-  ["M9", 805.08, 24.0], ["M9", 805.08, 30.0], ["M9", 805.08, 36.0], ["M9", 805.08, 74.0], ["M9", 805.08, 80.0], ["M9", 805.08, 86.0],
-  ["M9", 805.08, 124.0], ["M9", 805.08, 130.0], ["M9", 805.08, 136.0], ["M9", 805.08, 174.0], ["M9", 805.08, 180.0], ["M9", 805.08, 186.0],
-  ["M9", 855.08, 24.0], ["M9", 855.08, 30.0], ["M9", 855.08, 36.0], ["M9", 855.08, 74.0], ["M9", 855.08, 80.0], ["M9", 855.08, 86.0],
-  ["M9", 855.08, 124.0], ["M9", 855.08, 130.0], ["M9", 855.08, 136.0], ["M9", 855.08, 174.0], ["M9", 855.08, 180.0], ["M9", 855.08, 186.0],
-  ["M9", 905.08, 24.0], ["M9", 905.08, 30.0], ["M9", 905.08, 36.0], ["M9", 905.08, 74.0], ["M9", 905.08, 80.0], ["M9", 905.08, 86.0],
-  ["M9", 905.08, 124.0], ["M9", 905.08, 130.0], ["M9", 905.08, 136.0], ["M9", 905.08, 174.0], ["M9", 905.08, 180.0], ["M9", 905.08, 186.0],
-  ["M9", 955.08, 24.0], ["M9", 955.08, 30.0], ["M9", 955.08, 36.0], ["M9", 955.08, 74.0], ["M9", 955.08, 80.0], ["M9", 955.08, 86.0],
-  ["M9", 955.08, 124.0], ["M9", 955.08, 130.0], ["M9", 955.08, 136.0], ["M9", 955.08, 174.0], ["M9", 955.08, 180.0], ["M9", 955.08, 186.0],
-  ["M9", 1005.08, 24.0], ["M9", 1005.08, 30.0], ["M9", 1005.08, 36.0], ["M9", 1005.08, 74.0], ["M9", 1005.08, 80.0], ["M9", 1005.08, 86.0],
-  ["M9", 1005.08, 124.0], ["M9", 1005.08, 130.0], ["M9", 1005.08, 136.0], ["M9", 1005.08, 174.0], ["M9", 1005.08, 180.0], ["M9", 1005.08, 186.0],
+  ["M9", 8.28, 24.0], ["M9", 8.28, 30.0], ["M9", 8.28, 36.0], ["M9", 8.28, 74.0], ["M9", 8.28, 80.0], ["M9", 8.28, 86.0],
+  ["M9", 8.28, 124.0], ["M9", 8.28, 130.0], ["M9", 8.28, 136.0], ["M9", 8.28, 174.0], ["M9", 8.28, 180.0], ["M9", 8.28, 186.0],
+  ["M9", 58.28, 24.0], ["M9", 58.28, 30.0], ["M9", 58.28, 36.0], ["M9", 58.28, 74.0], ["M9", 58.28, 80.0], ["M9", 58.28, 86.0],
+  ["M9", 58.28, 124.0], ["M9", 58.28, 130.0], ["M9", 58.28, 136.0], ["M9", 58.28, 174.0], ["M9", 58.28, 180.0], ["M9", 58.28, 186.0],
+  ["M9", 108.28, 24.0], ["M9", 108.28, 30.0], ["M9", 108.28, 36.0], ["M9", 108.28, 74.0], ["M9", 108.28, 80.0], ["M9", 108.28, 86.0],
+  ["M9", 108.28, 124.0], ["M9", 108.28, 130.0], ["M9", 108.28, 136.0], ["M9", 108.28, 174.0], ["M9", 108.28, 180.0], ["M9", 108.28, 186.0],
+  ["M9", 158.28, 24.0], ["M9", 158.28, 30.0], ["M9", 158.28, 36.0], ["M9", 158.28, 74.0], ["M9", 158.28, 80.0], ["M9", 158.28, 86.0],
+  ["M9", 158.28, 124.0], ["M9", 158.28, 130.0], ["M9", 158.28, 136.0], ["M9", 158.28, 174.0], ["M9", 158.28, 180.0], ["M9", 158.28, 186.0],
+  ["M9", 208.28, 24.0], ["M9", 208.28, 30.0], ["M9", 208.28, 36.0], ["M9", 208.28, 74.0], ["M9", 208.28, 80.0], ["M9", 208.28, 86.0],
+  ["M9", 208.28, 124.0], ["M9", 208.28, 130.0], ["M9", 208.28, 136.0], ["M9", 208.28, 174.0], ["M9", 208.28, 180.0], ["M9", 208.28, 186.0],
+  ["M9", 258.28, 24.0], ["M9", 258.28, 30.0], ["M9", 258.28, 36.0], ["M9", 258.28, 74.0], ["M9", 258.28, 80.0], ["M9", 258.28, 86.0],
+  ["M9", 258.28, 124.0], ["M9", 258.28, 130.0], ["M9", 258.28, 136.0], ["M9", 258.28, 174.0], ["M9", 258.28, 180.0], ["M9", 258.28, 186.0],
+  ["M9", 308.28, 24.0], ["M9", 308.28, 30.0], ["M9", 308.28, 36.0], ["M9", 308.28, 74.0], ["M9", 308.28, 80.0], ["M9", 308.28, 86.0],
+  ["M9", 308.28, 124.0], ["M9", 308.28, 130.0], ["M9", 308.28, 136.0], ["M9", 308.28, 174.0], ["M9", 308.28, 180.0], ["M9", 308.28, 186.0],
+  ["M9", 358.28, 24.0], ["M9", 358.28, 30.0], ["M9", 358.28, 36.0], ["M9", 358.28, 74.0], ["M9", 358.28, 80.0], ["M9", 358.28, 86.0],
+  ["M9", 358.28, 124.0], ["M9", 358.28, 130.0], ["M9", 358.28, 136.0], ["M9", 358.28, 174.0], ["M9", 358.28, 180.0], ["M9", 358.28, 186.0],
+  ["M9", 408.28, 24.0], ["M9", 408.28, 30.0], ["M9", 408.28, 36.0], ["M9", 408.28, 74.0], ["M9", 408.28, 80.0], ["M9", 408.28, 86.0],
+  ["M9", 408.28, 124.0], ["M9", 408.28, 130.0], ["M9", 408.28, 136.0], ["M9", 408.28, 174.0], ["M9", 408.28, 180.0], ["M9", 408.28, 186.0],
+  ["M9", 458.28, 24.0], ["M9", 458.28, 30.0], ["M9", 458.28, 36.0], ["M9", 458.28, 74.0], ["M9", 458.28, 80.0], ["M9", 458.28, 86.0],
+  ["M9", 458.28, 124.0], ["M9", 458.28, 130.0], ["M9", 458.28, 136.0], ["M9", 458.28, 174.0], ["M9", 458.28, 180.0], ["M9", 458.28, 186.0],
+  ["M9", 508.28, 24.0], ["M9", 508.28, 30.0], ["M9", 508.28, 36.0], ["M9", 508.28, 74.0], ["M9", 508.28, 80.0], ["M9", 508.28, 86.0],
+  ["M9", 508.28, 124.0], ["M9", 508.28, 130.0], ["M9", 508.28, 136.0], ["M9", 508.28, 174.0], ["M9", 508.28, 180.0], ["M9", 508.28, 186.0],
+  ["M9", 558.28, 24.0], ["M9", 558.28, 30.0], ["M9", 558.28, 36.0], ["M9", 558.28, 74.0], ["M9", 558.28, 80.0], ["M9", 558.28, 86.0],
+  ["M9", 558.28, 124.0], ["M9", 558.28, 130.0], ["M9", 558.28, 136.0], ["M9", 558.28, 174.0], ["M9", 558.28, 180.0], ["M9", 558.28, 186.0],
+  ["M9", 608.28, 24.0], ["M9", 608.28, 30.0], ["M9", 608.28, 36.0], ["M9", 608.28, 74.0], ["M9", 608.28, 80.0], ["M9", 608.28, 86.0],
+  ["M9", 608.28, 124.0], ["M9", 608.28, 130.0], ["M9", 608.28, 136.0], ["M9", 608.28, 174.0], ["M9", 608.28, 180.0], ["M9", 608.28, 186.0],
+  ["M9", 658.28, 24.0], ["M9", 658.28, 30.0], ["M9", 658.28, 36.0], ["M9", 658.28, 74.0], ["M9", 658.28, 80.0], ["M9", 658.28, 86.0],
+  ["M9", 658.28, 124.0], ["M9", 658.28, 130.0], ["M9", 658.28, 136.0], ["M9", 658.28, 174.0], ["M9", 658.28, 180.0], ["M9", 658.28, 186.0],
+  ["M9", 708.28, 24.0], ["M9", 708.28, 30.0], ["M9", 708.28, 36.0], ["M9", 708.28, 74.0], ["M9", 708.28, 80.0], ["M9", 708.28, 86.0],
+  ["M9", 708.28, 124.0], ["M9", 708.28, 130.0], ["M9", 708.28, 136.0], ["M9", 708.28, 174.0], ["M9", 708.28, 180.0], ["M9", 708.28, 186.0],
+  ["M9", 758.28, 24.0], ["M9", 758.28, 30.0], ["M9", 758.28, 36.0], ["M9", 758.28, 74.0], ["M9", 758.28, 80.0], ["M9", 758.28, 86.0],
+  ["M9", 758.28, 124.0], ["M9", 758.28, 130.0], ["M9", 758.28, 136.0], ["M9", 758.28, 174.0], ["M9", 758.28, 180.0], ["M9", 758.28, 186.0],
+  ["M9", 808.28, 24.0], ["M9", 808.28, 30.0], ["M9", 808.28, 36.0], ["M9", 808.28, 74.0], ["M9", 808.28, 80.0], ["M9", 808.28, 86.0],
+  ["M9", 808.28, 124.0], ["M9", 808.28, 130.0], ["M9", 808.28, 136.0], ["M9", 808.28, 174.0], ["M9", 808.28, 180.0], ["M9", 808.28, 186.0],
+  ["M9", 858.28, 24.0], ["M9", 858.28, 30.0], ["M9", 858.28, 36.0], ["M9", 858.28, 74.0], ["M9", 858.28, 80.0], ["M9", 858.28, 86.0],
+  ["M9", 858.28, 124.0], ["M9", 858.28, 130.0], ["M9", 858.28, 136.0], ["M9", 858.28, 174.0], ["M9", 858.28, 180.0], ["M9", 858.28, 186.0],
+  ["M9", 908.28, 24.0], ["M9", 908.28, 30.0], ["M9", 908.28, 36.0], ["M9", 908.28, 74.0], ["M9", 908.28, 80.0], ["M9", 908.28, 86.0],
+  ["M9", 908.28, 124.0], ["M9", 908.28, 130.0], ["M9", 908.28, 136.0], ["M9", 908.28, 174.0], ["M9", 908.28, 180.0], ["M9", 908.28, 186.0],
+  ["M9", 958.28, 24.0], ["M9", 958.28, 30.0], ["M9", 958.28, 36.0], ["M9", 958.28, 74.0], ["M9", 958.28, 80.0], ["M9", 958.28, 86.0],
+  ["M9", 958.28, 124.0], ["M9", 958.28, 130.0], ["M9", 958.28, 136.0], ["M9", 958.28, 174.0], ["M9", 958.28, 180.0], ["M9", 958.28, 186.0],
+  ["M9", 1008.28, 24.0], ["M9", 1008.28, 30.0], ["M9", 1008.28, 36.0], ["M9", 1008.28, 74.0], ["M9", 1008.28, 80.0], ["M9", 1008.28, 86.0],
+  ["M9", 1008.28, 124.0], ["M9", 1008.28, 130.0], ["M9", 1008.28, 136.0], ["M9", 1008.28, 174.0], ["M9", 1008.28, 180.0], ["M9", 1008.28, 186.0],
 ]
 sources.VSS = [
-  ["M9", 33.28, 49.0], ["M9", 33.28, 55.0], ["M9", 33.28, 61.0], ["M9", 33.28, 99.0], ["M9", 33.28, 105.0], ["M9", 33.28, 111.0],
-  ["M9", 33.28, 149.0], ["M9", 33.28, 155.0], ["M9", 33.28, 161.0], ["M9", 33.28, 199.0], ["M9", 33.28, 205.0], ["M9", 33.28, 211.0],
-  ["M9", 83.28, 49.0], ["M9", 83.28, 55.0], ["M9", 83.28, 61.0], ["M9", 83.28, 99.0], ["M9", 83.28, 105.0], ["M9", 83.28, 111.0],
-  ["M9", 83.28, 149.0], ["M9", 83.28, 155.0], ["M9", 83.28, 161.0], ["M9", 83.28, 199.0], ["M9", 83.28, 205.0], ["M9", 83.28, 211.0],
-  ["M9", 133.28, 49.0], ["M9", 133.28, 55.0], ["M9", 133.28, 61.0], ["M9", 133.28, 99.0], ["M9", 133.28, 105.0], ["M9", 133.28, 111.0],
-  ["M9", 133.28, 149.0], ["M9", 133.28, 155.0], ["M9", 133.28, 161.0], ["M9", 133.28, 199.0], ["M9", 133.28, 205.0], ["M9", 133.28, 211.0],
-  ["M9", 183.28, 49.0], ["M9", 183.28, 55.0], ["M9", 183.28, 61.0], ["M9", 183.28, 99.0], ["M9", 183.28, 105.0], ["M9", 183.28, 111.0],
-  ["M9", 183.28, 149.0], ["M9", 183.28, 155.0], ["M9", 183.28, 161.0], ["M9", 183.28, 199.0], ["M9", 183.28, 205.0], ["M9", 183.28, 211.0],
-  ["M9", 233.28, 49.0], ["M9", 233.28, 55.0], ["M9", 233.28, 61.0], ["M9", 233.28, 99.0], ["M9", 233.28, 105.0], ["M9", 233.28, 111.0],
-  ["M9", 233.28, 149.0], ["M9", 233.28, 155.0], ["M9", 233.28, 161.0], ["M9", 233.28, 199.0], ["M9", 233.28, 205.0], ["M9", 233.28, 211.0],
-  ["M9", 283.28, 49.0], ["M9", 283.28, 55.0], ["M9", 283.28, 61.0], ["M9", 283.28, 99.0], ["M9", 283.28, 105.0], ["M9", 283.28, 111.0],
-  ["M9", 283.28, 149.0], ["M9", 283.28, 155.0], ["M9", 283.28, 161.0], ["M9", 283.28, 199.0], ["M9", 283.28, 205.0], ["M9", 283.28, 211.0],
-  ["M9", 333.28, 49.0], ["M9", 333.28, 55.0], ["M9", 333.28, 61.0], ["M9", 333.28, 99.0], ["M9", 333.28, 105.0], ["M9", 333.28, 111.0],
-  ["M9", 333.28, 149.0], ["M9", 333.28, 155.0], ["M9", 333.28, 161.0], ["M9", 333.28, 199.0], ["M9", 333.28, 205.0], ["M9", 333.28, 211.0],
-  ["M9", 383.28, 49.0], ["M9", 383.28, 55.0], ["M9", 383.28, 61.0], ["M9", 383.28, 99.0], ["M9", 383.28, 105.0], ["M9", 383.28, 111.0],
-  ["M9", 383.28, 149.0], ["M9", 383.28, 155.0], ["M9", 383.28, 161.0], ["M9", 383.28, 199.0], ["M9", 383.28, 205.0], ["M9", 383.28, 211.0],
-  ["M9", 433.28, 49.0], ["M9", 433.28, 55.0], ["M9", 433.28, 61.0], ["M9", 433.28, 99.0], ["M9", 433.28, 105.0], ["M9", 433.28, 111.0],
-  ["M9", 433.28, 149.0], ["M9", 433.28, 155.0], ["M9", 433.28, 161.0], ["M9", 433.28, 199.0], ["M9", 433.28, 205.0], ["M9", 433.28, 211.0],
-  ["M9", 483.28, 49.0], ["M9", 483.28, 55.0], ["M9", 483.28, 61.0], ["M9", 483.28, 99.0], ["M9", 483.28, 105.0], ["M9", 483.28, 111.0],
-  ["M9", 483.28, 149.0], ["M9", 483.28, 155.0], ["M9", 483.28, 161.0], ["M9", 483.28, 199.0], ["M9", 483.28, 205.0], ["M9", 483.28, 211.0],
-  ["M9", 533.28, 49.0], ["M9", 533.28, 55.0], ["M9", 533.28, 61.0], ["M9", 533.28, 99.0], ["M9", 533.28, 105.0], ["M9", 533.28, 111.0],
-  ["M9", 533.28, 149.0], ["M9", 533.28, 155.0], ["M9", 533.28, 161.0], ["M9", 533.28, 199.0], ["M9", 533.28, 205.0], ["M9", 533.28, 211.0],
-  ["M9", 583.28, 49.0], ["M9", 583.28, 55.0], ["M9", 583.28, 61.0], ["M9", 583.28, 99.0], ["M9", 583.28, 105.0], ["M9", 583.28, 111.0],
-  ["M9", 583.28, 149.0], ["M9", 583.28, 155.0], ["M9", 583.28, 161.0], ["M9", 583.28, 199.0], ["M9", 583.28, 205.0], ["M9", 583.28, 211.0],
-  ["M9", 633.28, 49.0], ["M9", 633.28, 55.0], ["M9", 633.28, 61.0], ["M9", 633.28, 99.0], ["M9", 633.28, 105.0], ["M9", 633.28, 111.0],
-  ["M9", 633.28, 149.0], ["M9", 633.28, 155.0], ["M9", 633.28, 161.0], ["M9", 633.28, 199.0], ["M9", 633.28, 205.0], ["M9", 633.28, 211.0],
-  ["M9", 683.28, 49.0], ["M9", 683.28, 55.0], ["M9", 683.28, 61.0], ["M9", 683.28, 99.0], ["M9", 683.28, 105.0], ["M9", 683.28, 111.0],
-  ["M9", 683.28, 149.0], ["M9", 683.28, 155.0], ["M9", 683.28, 161.0], ["M9", 683.28, 199.0], ["M9", 683.28, 205.0], ["M9", 683.28, 211.0],
-  ["M9", 733.28, 49.0], ["M9", 733.28, 55.0], ["M9", 733.28, 61.0], ["M9", 733.28, 99.0], ["M9", 733.28, 105.0], ["M9", 733.28, 111.0],
-  ["M9", 733.28, 149.0], ["M9", 733.28, 155.0], ["M9", 733.28, 161.0], ["M9", 733.28, 199.0], ["M9", 733.28, 205.0], ["M9", 733.28, 211.0],
-  ["M9", 783.28, 49.0], ["M9", 783.28, 55.0], ["M9", 783.28, 61.0], ["M9", 783.28, 99.0], ["M9", 783.28, 105.0], ["M9", 783.28, 111.0],
-  ["M9", 783.28, 149.0], ["M9", 783.28, 155.0], ["M9", 783.28, 161.0], ["M9", 783.28, 199.0], ["M9", 783.28, 205.0], ["M9", 783.28, 211.0],
-  ["M9", 833.28, 49.0], ["M9", 833.28, 55.0], ["M9", 833.28, 61.0], ["M9", 833.28, 99.0], ["M9", 833.28, 105.0], ["M9", 833.28, 111.0],
-  ["M9", 833.28, 149.0], ["M9", 833.28, 155.0], ["M9", 833.28, 161.0], ["M9", 833.28, 199.0], ["M9", 833.28, 205.0], ["M9", 833.28, 211.0],
-  ["M9", 883.28, 49.0], ["M9", 883.28, 55.0], ["M9", 883.28, 61.0], ["M9", 883.28, 99.0], ["M9", 883.28, 105.0], ["M9", 883.28, 111.0],
-  ["M9", 883.28, 149.0], ["M9", 883.28, 155.0], ["M9", 883.28, 161.0], ["M9", 883.28, 199.0], ["M9", 883.28, 205.0], ["M9", 883.28, 211.0],
-  ["M9", 933.28, 49.0], ["M9", 933.28, 55.0], ["M9", 933.28, 61.0], ["M9", 933.28, 99.0], ["M9", 933.28, 105.0], ["M9", 933.28, 111.0],
-  ["M9", 933.28, 149.0], ["M9", 933.28, 155.0], ["M9", 933.28, 161.0], ["M9", 933.28, 199.0], ["M9", 933.28, 205.0], ["M9", 933.28, 211.0],
-  ["M9", 983.28, 49.0], ["M9", 983.28, 55.0], ["M9", 983.28, 61.0], ["M9", 983.28, 99.0], ["M9", 983.28, 105.0], ["M9", 983.28, 111.0],
-  ["M9", 983.28, 149.0], ["M9", 983.28, 155.0], ["M9", 983.28, 161.0], ["M9", 983.28, 199.0], ["M9", 983.28, 205.0], ["M9", 983.28, 211.0],
+  ["M9", 30.08, 49.0], ["M9", 30.08, 55.0], ["M9", 30.08, 61.0], ["M9", 30.08, 99.0], ["M9", 30.08, 105.0], ["M9", 30.08, 111.0],
+  ["M9", 30.08, 149.0], ["M9", 30.08, 155.0], ["M9", 30.08, 161.0], ["M9", 30.08, 199.0], ["M9", 30.08, 205.0], ["M9", 30.08, 211.0],
+  ["M9", 80.08, 49.0], ["M9", 80.08, 55.0], ["M9", 80.08, 61.0], ["M9", 80.08, 99.0], ["M9", 80.08, 105.0], ["M9", 80.08, 111.0],
+  ["M9", 80.08, 149.0], ["M9", 80.08, 155.0], ["M9", 80.08, 161.0], ["M9", 80.08, 199.0], ["M9", 80.08, 205.0], ["M9", 80.08, 211.0],
+  ["M9", 130.08, 49.0], ["M9", 130.08, 55.0], ["M9", 130.08, 61.0], ["M9", 130.08, 99.0], ["M9", 130.08, 105.0], ["M9", 130.08, 111.0],
+  ["M9", 130.08, 149.0], ["M9", 130.08, 155.0], ["M9", 130.08, 161.0], ["M9", 130.08, 199.0], ["M9", 130.08, 205.0], ["M9", 130.08, 211.0],
+  ["M9", 180.08, 49.0], ["M9", 180.08, 55.0], ["M9", 180.08, 61.0], ["M9", 180.08, 99.0], ["M9", 180.08, 105.0], ["M9", 180.08, 111.0],
+  ["M9", 180.08, 149.0], ["M9", 180.08, 155.0], ["M9", 180.08, 161.0], ["M9", 180.08, 199.0], ["M9", 180.08, 205.0], ["M9", 180.08, 211.0],
+  ["M9", 230.08, 49.0], ["M9", 230.08, 55.0], ["M9", 230.08, 61.0], ["M9", 230.08, 99.0], ["M9", 230.08, 105.0], ["M9", 230.08, 111.0],
+  ["M9", 230.08, 149.0], ["M9", 230.08, 155.0], ["M9", 230.08, 161.0], ["M9", 230.08, 199.0], ["M9", 230.08, 205.0], ["M9", 230.08, 211.0],
+  ["M9", 280.08, 49.0], ["M9", 280.08, 55.0], ["M9", 280.08, 61.0], ["M9", 280.08, 99.0], ["M9", 280.08, 105.0], ["M9", 280.08, 111.0],
+  ["M9", 280.08, 149.0], ["M9", 280.08, 155.0], ["M9", 280.08, 161.0], ["M9", 280.08, 199.0], ["M9", 280.08, 205.0], ["M9", 280.08, 211.0],
+  ["M9", 330.08, 49.0], ["M9", 330.08, 55.0], ["M9", 330.08, 61.0], ["M9", 330.08, 99.0], ["M9", 330.08, 105.0], ["M9", 330.08, 111.0],
+  ["M9", 330.08, 149.0], ["M9", 330.08, 155.0], ["M9", 330.08, 161.0], ["M9", 330.08, 199.0], ["M9", 330.08, 205.0], ["M9", 330.08, 211.0],
+  ["M9", 380.08, 49.0], ["M9", 380.08, 55.0], ["M9", 380.08, 61.0], ["M9", 380.08, 99.0], ["M9", 380.08, 105.0], ["M9", 380.08, 111.0],
+  ["M9", 380.08, 149.0], ["M9", 380.08, 155.0], ["M9", 380.08, 161.0], ["M9", 380.08, 199.0], ["M9", 380.08, 205.0], ["M9", 380.08, 211.0],
+  ["M9", 430.08, 49.0], ["M9", 430.08, 55.0], ["M9", 430.08, 61.0], ["M9", 430.08, 99.0], ["M9", 430.08, 105.0], ["M9", 430.08, 111.0],
+  ["M9", 430.08, 149.0], ["M9", 430.08, 155.0], ["M9", 430.08, 161.0], ["M9", 430.08, 199.0], ["M9", 430.08, 205.0], ["M9", 430.08, 211.0],
+  ["M9", 480.08, 49.0], ["M9", 480.08, 55.0], ["M9", 480.08, 61.0], ["M9", 480.08, 99.0], ["M9", 480.08, 105.0], ["M9", 480.08, 111.0],
+  ["M9", 480.08, 149.0], ["M9", 480.08, 155.0], ["M9", 480.08, 161.0], ["M9", 480.08, 199.0], ["M9", 480.08, 205.0], ["M9", 480.08, 211.0],
+  ["M9", 530.08, 49.0], ["M9", 530.08, 55.0], ["M9", 530.08, 61.0], ["M9", 530.08, 99.0], ["M9", 530.08, 105.0], ["M9", 530.08, 111.0],
+  ["M9", 530.08, 149.0], ["M9", 530.08, 155.0], ["M9", 530.08, 161.0], ["M9", 530.08, 199.0], ["M9", 530.08, 205.0], ["M9", 530.08, 211.0],
+  ["M9", 580.08, 49.0], ["M9", 580.08, 55.0], ["M9", 580.08, 61.0], ["M9", 580.08, 99.0], ["M9", 580.08, 105.0], ["M9", 580.08, 111.0],
+  ["M9", 580.08, 149.0], ["M9", 580.08, 155.0], ["M9", 580.08, 161.0], ["M9", 580.08, 199.0], ["M9", 580.08, 205.0], ["M9", 580.08, 211.0],
+  ["M9", 630.08, 49.0], ["M9", 630.08, 55.0], ["M9", 630.08, 61.0], ["M9", 630.08, 99.0], ["M9", 630.08, 105.0], ["M9", 630.08, 111.0],
+  ["M9", 630.08, 149.0], ["M9", 630.08, 155.0], ["M9", 630.08, 161.0], ["M9", 630.08, 199.0], ["M9", 630.08, 205.0], ["M9", 630.08, 211.0],
+  ["M9", 680.08, 49.0], ["M9", 680.08, 55.0], ["M9", 680.08, 61.0], ["M9", 680.08, 99.0], ["M9", 680.08, 105.0], ["M9", 680.08, 111.0],
+  ["M9", 680.08, 149.0], ["M9", 680.08, 155.0], ["M9", 680.08, 161.0], ["M9", 680.08, 199.0], ["M9", 680.08, 205.0], ["M9", 680.08, 211.0],
+  ["M9", 730.08, 49.0], ["M9", 730.08, 55.0], ["M9", 730.08, 61.0], ["M9", 730.08, 99.0], ["M9", 730.08, 105.0], ["M9", 730.08, 111.0],
+  ["M9", 730.08, 149.0], ["M9", 730.08, 155.0], ["M9", 730.08, 161.0], ["M9", 730.08, 199.0], ["M9", 730.08, 205.0], ["M9", 730.08, 211.0],
+  ["M9", 780.08, 49.0], ["M9", 780.08, 55.0], ["M9", 780.08, 61.0], ["M9", 780.08, 99.0], ["M9", 780.08, 105.0], ["M9", 780.08, 111.0],
+  ["M9", 780.08, 149.0], ["M9", 780.08, 155.0], ["M9", 780.08, 161.0], ["M9", 780.08, 199.0], ["M9", 780.08, 205.0], ["M9", 780.08, 211.0],
+  ["M9", 830.08, 49.0], ["M9", 830.08, 55.0], ["M9", 830.08, 61.0], ["M9", 830.08, 99.0], ["M9", 830.08, 105.0], ["M9", 830.08, 111.0],
+  ["M9", 830.08, 149.0], ["M9", 830.08, 155.0], ["M9", 830.08, 161.0], ["M9", 830.08, 199.0], ["M9", 830.08, 205.0], ["M9", 830.08, 211.0],
+  ["M9", 880.08, 49.0], ["M9", 880.08, 55.0], ["M9", 880.08, 61.0], ["M9", 880.08, 99.0], ["M9", 880.08, 105.0], ["M9", 880.08, 111.0],
+  ["M9", 880.08, 149.0], ["M9", 880.08, 155.0], ["M9", 880.08, 161.0], ["M9", 880.08, 199.0], ["M9", 880.08, 205.0], ["M9", 880.08, 211.0],
+  ["M9", 930.08, 49.0], ["M9", 930.08, 55.0], ["M9", 930.08, 61.0], ["M9", 930.08, 99.0], ["M9", 930.08, 105.0], ["M9", 930.08, 111.0],
+  ["M9", 930.08, 149.0], ["M9", 930.08, 155.0], ["M9", 930.08, 161.0], ["M9", 930.08, 199.0], ["M9", 930.08, 205.0], ["M9", 930.08, 211.0],
+  ["M9", 980.08, 49.0], ["M9", 980.08, 55.0], ["M9", 980.08, 61.0], ["M9", 980.08, 99.0], ["M9", 980.08, 105.0], ["M9", 980.08, 111.0],
+  ["M9", 980.08, 149.0], ["M9", 980.08, 155.0], ["M9", 980.08, 161.0], ["M9", 980.08, 199.0], ["M9", 980.08, 205.0], ["M9", 980.08, 211.0],
 ]
 
 # CROSSINGS
