@@ -11,6 +11,7 @@ run                 stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow   D
 `slice_synth`_      synthesis         -192.1    -98.67    n/a       n/a        n/a   15,915
 `top_synth`_        synthesis         -4,810.2  -53.84    n/a       n/a        n/a   17,711
 `slice_route`_      GDS, sign-off     -346.5    -295.5    +14.2     0          0     20,028
+`top_route`_        GDS, sign-off     -55.2     -1.77     +13.1     0          0     178,177
 =================== ================= ========= ========= ========= ========== ===== ==========
 
 Area counts cells, taps and the eight SRAM outlines. Hold is with ideal clocks.
@@ -38,3 +39,11 @@ the record).
 
 .. image:: ldpc_slice_route.png
    :width: 300
+
+The routed top is timed in the same way with the routed slice's views, after its ECO stage. Its
+area counts its cells, taps, the four slice outlines and its ten SRAM outlines.
+
+.. _top_route: ldpc_decoder_route.rst
+
+.. image:: ldpc_decoder_route.png
+   :width: 700
