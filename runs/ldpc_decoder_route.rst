@@ -212,6 +212,12 @@ not pass:
    FAIL  slack        fail output_setup/func/SS: -5.5181 ns, rst_apb_n to apb_pready
                       fail setup/func/SS: -0.060838 ns, llr_data[105] to ...g_slice[2].g_buffer[1]...wd_in[105]; 138 of 18270 endpoints miss
 
+Routing (0 violations, no opens or shorts) and mutants passed as well. The run was stopped in the
+drc check after 97 of the die's 470 windows, about 50 minutes in, to free the machine, so it gave
+no verdict and levels, goals and record were not reached. Those windows hold markers beyond the
+stock set: GCUT.AUX.1 (93), M4.W.5 (42), M5.W.5 (14), M2.A.1 (11), V1.M2.EN.2 (7) and M3.A.1 (2).
+levels would fail in any case, because the slice's own whole run gives FAIL.
+
 Hold passes in both modes at every corner, as do the clock checks (slew at TT, port skew),
 the power grid, placement, macros, constraints and exceptions. The causes and what follows stand
 in ``tb/pending``, the project's list of open items. Two faults were of this run's own making and
