@@ -13,7 +13,7 @@ SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 GATE = re.compile(r"^AND2")
-SEARCH_DEPTH = 24
+SEARCH_DEPTH = 96
 EXTRA_CYCLES = 128
 
 
