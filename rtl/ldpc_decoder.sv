@@ -40,22 +40,31 @@ module ldpc_decoder
 );
 
   // RESET SYNCHRONIZERS
+  logic core_sync_n;
+  logic apb_sync_n;
   logic core_rst_n;
   logic apb_rst_n;
 
   ldpc_reset_sync u_core_reset_sync (
     .clk         (core_clk),
     .reset_in_n  (rst_core_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (core_rst_n)
+    .scan_mode   (1'b0),
+    .reset_out_n (core_sync_n)
   );
 
   ldpc_reset_sync u_apb_reset_sync (
     .clk         (apb_clk),
     .reset_in_n  (rst_apb_n),
-    .scan_mode   (scan_mode),
-    .reset_out_n (apb_rst_n)
+    .scan_mode   (1'b0),
+    .reset_out_n (apb_sync_n)
   );
+
+  // The scan bypass is an AND-OR rather than a mux. Synthesis gave the mux a consensus term that
+  // kept the raw reset live with scan_mode at 0, so it reached the port gating and every
+  // register's reset combinationally. The two forms agree because the synchronizer is cleared
+  // while its reset input is low.
+  assign core_rst_n = core_sync_n || (scan_mode && rst_core_n);
+  assign apb_rst_n = apb_sync_n || (scan_mode && rst_apb_n);
 
   // APB REGISTERS
   logic        ctrl_enable;
@@ -204,11 +213,19 @@ module ldpc_decoder
   logic [DEC_BITS-1:0]          dec_from_west;
   logic [DEC_BITS-1:0]          dec_from_east;
 
+  // Slice chain inputs are held at 0 outside shift.
+  logic [SLICES-1:0][SLICE_SCAN_CHAINS-1:0] slice_scan_in;
+
+  assign slice_scan_in[0] = scan_in[3:0] & {SLICE_SCAN_CHAINS{scan_en}};
+  assign slice_scan_in[1] = scan_in[7:4] & {SLICE_SCAN_CHAINS{scan_en}};
+  assign slice_scan_in[2] = scan_in[11:8] & {SLICE_SCAN_CHAINS{scan_en}};
+  assign slice_scan_in[3] = scan_in[15:12] & {SLICE_SCAN_CHAINS{scan_en}};
+
   ldpc_slice u_slice0 (
     .core_clk      (core_clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[3:0]),
+    .scan_in       (slice_scan_in[0]),
     .scan_out      (scan_out[3:0]),
     .par_in        (west_parity),
     .par_out       (),
@@ -237,7 +254,7 @@ module ldpc_decoder
     .core_clk      (core_clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:4]),
+    .scan_in       (slice_scan_in[1]),
     .scan_out      (scan_out[7:4]),
     .par_in        (parity),
     .par_out       (west_parity),
@@ -266,7 +283,7 @@ module ldpc_decoder
     .core_clk      (core_clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[11:8]),
+    .scan_in       (slice_scan_in[2]),
     .scan_out      (scan_out[11:8]),
     .par_in        (parity),
     .par_out       (east_parity),
@@ -295,7 +312,7 @@ module ldpc_decoder
     .core_clk      (core_clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[15:12]),
+    .scan_in       (slice_scan_in[3]),
     .scan_out      (scan_out[15:12]),
     .par_in        (east_parity),
     .par_out       (),

@@ -153,22 +153,53 @@ module ldpc_llr_stager
     end
   end
 
+  // WRITE STAGE
+  // A beat is written one edge after it transfers, so the SRAM inputs start at a register and
+  // not at the ports. A frame can be taken at the edge that writes its last word, and its first
+  // read comes at least one edge after that, because start waits for the registered taken.
+  logic                       stage_clk;
+  logic                       stage_valid;
+  logic                       stage_buffer;
+  logic [BEAT_COUNT_BITS-1:0] stage_beat;
+  logic [SRAM_WIDTH-1:0]      stage_data;
+
+  ldpc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (beat_write),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_buffer <= write_buffer;
+    stage_beat <= beat;
+    stage_data <= llr_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= beat_write;
+    end
+  end
+
   // FRAME BUFFERS
   // Beat b of a frame belongs to column b/2, so slice (b/2) mod 4 at word 2*(b/8) + b mod 2.
   logic [SLICES-1:0]                        write_slice;
   logic [SRAM_ADDR_BITS-1:0]                write_address;
   logic [BUFFERS-1:0][SLICES-1:0][SRAM_WIDTH-1:0] read_data;
 
-  assign write_address = {beat[BEAT_COUNT_BITS-1:3], beat[0]};
+  assign write_address = {stage_beat[BEAT_COUNT_BITS-1:3], stage_beat[0]};
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-    assign write_slice[slice] = beat_write && beat[2:1] == 2'(slice);
+    assign write_slice[slice] = stage_valid && stage_beat[2:1] == 2'(slice);
 
     for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : g_buffer
       logic write_hit;
       logic read_hit;
 
-      assign write_hit = write_slice[slice] && write_buffer == buffer[0];
+      assign write_hit = write_slice[slice] && stage_buffer == buffer[0];
       assign read_hit = read_enable && read_buffer == buffer[0];
 
       ldpc_sram u_sram (
@@ -176,7 +207,7 @@ module ldpc_llr_stager
         .chip_enable  (write_hit || read_hit),
         .write_enable (write_hit),
         .address      (write_hit ? write_address : read_address),
-        .write_data   (llr_data),
+        .write_data   (stage_data),
         .read_data    (read_data[buffer][slice])
       );
     end
