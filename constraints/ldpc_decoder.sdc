@@ -33,6 +33,9 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_mode]
+    # Both resets are held inactive in shift. Shifting never uses them, and with the synchronizers
+    # bypassed a reset would otherwise reach the port gating with no register in between.
+    set_case_analysis 1 [get_ports {rst_core_n rst_apb_n}]
 }
 
 # DRIVERS AND LOADS
