@@ -22,16 +22,19 @@ source flow/ldpc_decoder/flow_exceptions.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer M6
+set_wire_rc -clock -layers $clock_wire_layers
 set_wire_rc -signal -layer M4
 source flow/ldpc_decoder/regions.tcl
 
 # CLOCK TREE
 # LVT buffers only, since the top's share of 250 ps to a slice pin closes at SS with these alone.
 # The builder balances the slice pins with the insertion that the slice's view gives, so the top's
-# own registers and SRAMs come out level with the registers inside the slices.
+# own registers and SRAMs come out level with the registers inside the slices. Small leaf clusters
+# and no BUFx4 keep the parity store's clock pins under 50 ps, where the first tree gave 63.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -max_sink_slew $clock_max_sink_slew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -apply_ndr none
 
 # CLOCK NETWORK
 # Traced from the port through buffers, inverters and clock gates. A leaf net drives register,

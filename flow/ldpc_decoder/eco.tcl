@@ -39,6 +39,7 @@ report_tns
 # REPAIR
 # Setup with the slow role's derates and hold with the fast role's, as after the tree.
 global_route -start_incremental
+repair_design_with_scan_mode -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_timing_derate
 set ::env(SIGNOFF_ROLE) fast
@@ -49,6 +50,9 @@ unset_timing_derate
 set ::env(SIGNOFF_ROLE) slow
 read_sdc $::env(SDC)
 source flow/ldpc_decoder/flow_exceptions.tcl
+
+# Hold buffers drive the long wires they were put on, so slew is repaired once more after them.
+repair_design_with_scan_mode -slew_margin $eco_slew_margin
 regroup_by_location
 detailed_placement
 check_placement -verbose

@@ -6,6 +6,14 @@
 # The reset bypass would time rst_apb_n into apb_pready within one core cycle. scan_mode is static.
 set_case_analysis 0 [get_ports scan_mode]
 
+# Repair leaves the nets of a constant port alone, but sign-off judges their slew in both modes, so
+# the case analysis is lifted while ports are buffered and limits repaired.
+proc repair_design_with_scan_mode {args} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
 # scan_en switches only in the shift mode, at 100 MHz. At 1 GHz its tree across the strip would
 # take setup repair on every scan flop, and on the APB chain it would count as a crossing.
 set_false_path -setup -from [get_ports scan_en]

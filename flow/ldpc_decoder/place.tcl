@@ -28,7 +28,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 
 # REPAIR
-repair_design
+unset_case_analysis [get_ports scan_mode]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_master
+set_case_analysis 0 [get_ports scan_mode]
+repair_design_with_scan_mode
 repair_timing -setup -setup_margin $setup_margin
 report_worst_slack -max
 
@@ -38,7 +41,7 @@ regroup_by_location
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
-repair_design
+repair_design_with_scan_mode
 repair_timing -setup -setup_margin $setup_margin
 regroup_by_location
 detailed_placement

@@ -33,7 +33,7 @@ set listing [open $::env(BUILD_DIR)/cts/upper_clock_nets.txt]
 set upper [split [string trim [read $listing]] \n]
 close $listing
 set_net_routing -layers $clock_layers [get_nets $upper]
-set_wire_rc -clock -layer M6
+set_wire_rc -clock -layers $clock_wire_layers
 set_wire_rc -signal -layer M4
 
 # GLOBAL ROUTE
@@ -44,7 +44,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
+repair_design_with_scan_mode
 repair_timing -setup -setup_margin $setup_margin
 unset_timing_derate
 set ::env(SIGNOFF_ROLE) fast

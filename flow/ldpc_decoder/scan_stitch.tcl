@@ -20,6 +20,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set and_master [$db findMaster $scan_gate_master]
 set enable_net [[$block findBTerm scan_en] getNet]
+foreach iterm [$enable_net getITerms] {
+  if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]] && [llength [$enable_net getITerms]] == 1} {
+    set enable_net [[[$iterm getInst] findITerm Y] getNet]    ;# past the port buffer
+  }
+}
 
 proc net_of {iterm} {
   set net [$iterm getNet]
@@ -214,18 +219,97 @@ dict for {port_bit order} $chains {
 }
 close $record
 
-# SLICE CHAINS
-# Slice s takes scan_in and scan_out [4s+3:4s]. Its inputs are gated at the west end like the top's
-# own, and each of its outputs passes an AND placed beside the slice's pin.
+# SLICE INPUT GATES
+# The RTL gates each slice's scan_in with scan_en. Those gates are found from the slice pins and
+# moved to the west end beside their scan_in pin, so that the long wire to the slice carries 0 in
+# the functional mode. Placement repair left buffers on both sides of each gate.
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [regexp {^(BUF|HB)} [$master getName]]}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Removes the buffers between a gate's output and its one load.
+proc collapse_buffers {gate} {
+  global block
+  set net [[$gate findITerm Y] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+      return
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set after ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set after [$iterm getNet]
+      }
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm [$after getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $after
+  }
+}
+
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
   set inst [$block findInst $slice]
   set index [string index $slice end]
   for {set chain 0} {$chain < 4} {incr chain} {
     set port_bit [expr {4 * $index + $chain}]
-    set pin_in [$inst findITerm "scan_in\[$chain\]"]
-    $pin_in disconnect
-    $pin_in connect [west_gate "scan_in\[$port_bit\]"]
+    set gate [driver_of [[$inst findITerm "scan_in\[$chain\]"] getNet]]
+    while {$gate ne "" && [is_buffer $gate]} {
+      set gate [driver_of [input_net $gate]]
+    }
+    if {$gate eq "" || ![string match AND2* [[$gate getMaster] getName]]} {
+      error "$slice/scan_in\[$chain\] is not driven by an AND gate"
+    }
+    lassign [pin_location "scan_in\[$port_bit\]"] x y
+    $gate setLocation $west_x $y
+    $gate setPlacementStatus PLACED
+    set ahead [driver_of [[$gate findITerm A] getNet]]
+    while {$ahead ne "" && [is_buffer $ahead]} {
+      $ahead setLocation $west_x $y
+      set ahead [driver_of [input_net $ahead]]
+    }
+    collapse_buffers $gate
+    puts "$slice/scan_in\[$chain\]: [$gate getName] moved to the west end"
+  }
+}
 
+# SLICE OUTPUT GATES
+# Slice s takes scan_in and scan_out [4s+3:4s]. Each of its outputs passes an AND placed beside the
+# slice's pin.
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set inst [$block findInst $slice]
+  set index [string index $slice end]
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set port_bit [expr {4 * $index + $chain}]
     set pin_out [$inst findITerm "scan_out\[$chain\]"]
     $pin_out disconnect
     set out_net [odb::dbNet_create $block "${slice}_scan_out_$chain"]
@@ -271,9 +355,35 @@ while {$removed} {
   }
 }
 
+# PORT BUFFERS
+# The gates made here sit on the scan ports themselves, so each port gets a buffer of its own.
+set port_buffer_index 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_* $name] || [set net [$bterm getNet]] eq "NULL"} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  lassign [pin_location $name] x y
+  set micron [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $port_buffer_master -net [get_nets [$net getName]] \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name scan_port_buffer_$port_buffer_index -net_name scan_port_net_$port_buffer_index
+  incr port_buffer_index
+}
+puts "$port_buffer_index scan ports buffered"
+
 # SCAN_EN TREE AND LONG SCAN WIRES
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_mode
 regroup_by_location
 detailed_placement
 check_placement -verbose

@@ -97,6 +97,7 @@ set scan_pairs {
 }
 set scan_exclude {u_core_reset_sync.* u_apb_reset_sync.*}
 set scan_gate_master AND2x2_ASAP7_75t_R
+set port_buffer_master BUFx2_ASAP7_75t_R
 set core_chain_count 4
 set core_chain_base 16              ;# scan_in and scan_out [19:16]
 set apb_chain_port 20
@@ -104,13 +105,18 @@ set band_height 5.4                 ;# 20 rows a serpentine band
 set first_stage_pattern {*.meta*}   ;# synchronizer first stages, which may not end a chain
 
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40               ;# spread of the slice pins and top sinks, 100 less the slices' 60
-set clock_max_slew 45
+set clock_max_slew 40
+set clock_max_sink_slew 50          ;# the specification's clock-pin limit, aimed at 4/5 of it
+set clock_cluster_size 12
+set clock_cluster_diameter 25
+set clock_wire_layers {M6 M7}
 set hold_margin 15                  ;# routed metal took up to 12 ps of hold in the slice
 set eco_setup_margin 5
 set eco_hold_margin 5
+set eco_slew_margin 20
 
 # PLACEMENT
 set place_density 0.55
