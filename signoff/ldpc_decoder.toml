@@ -134,31 +134,50 @@ sources.VSS = [
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_apb_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses both reset synchronizers, so in test the resets reach the flops directly"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_apb_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a two-flop reset synchronizer in their own domain"
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ctrl_enable", "ctrl_max_iterations", "counter_request"]
-reason = "quasi-static CTRL bits and the counter request, each through its own two-flop synchronizer into core_clk"
+from = ["u_apb_regs.enable", "u_apb_regs.max_iterations"]
+reason = "quasi-static CTRL bits, each through its own two-flop synchronizer into core_clk; the controller takes max_iter only after two equal samples"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.sync_n", "core_busy", "counter_acknowledge"]
-reason = "core reset state, busy and the counter acknowledge, each through its own two-flop synchronizer into apb_clk"
+from = ["u_apb_regs.request"]
+reason = "counter request level of the four-phase handshake, through a two-flop synchronizer into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.sync_n", "core_busy", "u_counters.acknowledge"]
+reason = "core reset state, the registered busy flag and the counter acknowledge, each through its own two-flop synchronizer into apb_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["counter_select", "counter_clear", "counter_hold"]
-reason = "held across the four-phase handshake: select and clear while the request is high, the hold register while the acknowledge is high"
+from = ["u_apb_regs.select", "u_apb_regs.clear"]
+to = ["u_counters.hold", "u_counters.count"]
+reason = "held while the request is high, and read by the core only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.hold"]
+to = ["u_apb_regs.prdata"]
+reason = "held while the acknowledge is high, and taken into prdata only after the synchronized acknowledge rises"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[8]", "apb_pwdata[9]",
+  "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+  "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+  "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+  "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+  "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "the register map has no field in these write-data bits: CTRL uses bits 0 and 7:4, CLEAR bit 0, and other CTRL bits ignore writes"
 
 # SCAN
 [[inserted]]
