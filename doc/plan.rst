@@ -265,6 +265,13 @@ write per accepted beat. The stager reads one word per two beats on the init bus
 incoming frame writes one buffer while the stager reads the other, so no SRAM is asked for both in
 one cycle. A buffer is freed when the stager has sent the last beat of visit 23.
 
+The stager registers each accepted beat (data, word, slice and buffer) and writes it one edge
+after it transfers, so the SRAM pins start at a register and not at the LLR ports. The SRAM clocks
+arrive ahead of the mean register clock from which the 400 ps input delay counts, and a direct
+write missed setup at SS. llr_ready and the framing still act on the transfer itself. A frame can
+be taken at the edge that writes its last word, and its first read comes at least one edge later,
+because a visit starts only from the registered take.
+
 Decision buffers
 ----------------
 
@@ -321,10 +328,18 @@ chains        clock                    ports
 * The two reset synchronizers are the only flops with an asynchronous reset, since ASAP7 has no
   scan flop with one. They stay off the chains, and scan_mode bypasses them so that the reset pins
   act directly in test.
+* The bypass is written as sync_n OR (scan_mode AND reset) in the top, not as a mux. Synthesis
+  built the mux with a consensus term of the reset and sync_n, which kept the raw reset live with
+  scan_mode at 0, so it reached apb_pready, llr_ready and the registers' resets without a
+  synchronizer. Both forms agree, because the synchronizer is cleared while its reset is low.
+* Shift mode holds both resets inactive by case analysis, since shifting never uses them. The
+  functional mode leaves them free.
 * scan_en is also the test enable of all clock gates, so all gated clocks run during shift.
 * Shift mode runs both clocks at 100 MHz.
 * Each chain's first SI is fed through an AND with scan_en placed at the west end, and each chain's
-  last flop drives scan_out through an AND with scan_en placed beside it. The functional mode sets
+  last flop drives scan_out through an AND with scan_en placed beside it. The ANDs on the slice
+  chain inputs are in the RTL of the top (slice_scan_in), and the layout adds those of the top's
+  own chains when it stitches them. The functional mode sets
   scan_en to 0 by case analysis, so the scan ports carry no timed path at 1 GHz. Without this, the
   chains of u_slice3 would need a 1 mm path to the west-end pins inside the functional port budget
   (finding R15).
