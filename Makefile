@@ -34,7 +34,7 @@ LIB_FILES = $(LIB_DIR)/$(SLOW_CORNER)/*
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 FLOW_SETTINGS := $(wildcard flow/$(LEVEL)/settings.tcl)
 
-.PHONY: FORCE lib synth floorplan pdn place scan cts route finish views gds clock-layers signoff slack check picture early clean
+.PHONY: FORCE lib synth floorplan pdn place scan cts route finish views gds clock-layers signoff signoff-level slack check picture early clean
 FORCE:
 
 # LIBERTY
@@ -116,7 +116,19 @@ clock-layers: $(B)/finish/finish.odb
 	python3 scripts/clock_layers.py --def $(FINAL)/$(LEVEL).def --lowest M5 --report $(FINAL)/clock_layers.rpt
 
 # SIGN-OFF
-signoff: $(FINAL)/gds.done $(FINAL)/views.done
+# signoff rebuilds both levels from the RTL to GDS and runs the sign-off command on each, the slice
+# first because the top's levels check reads the slice's verdict, then the project's own checks.
+# Every step runs even after a failure, so one call lists all misses; the exit status is the worst.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=ldpc_slice lib finish views gds clock-layers || status=1; \
+	signoff run signoff/ldpc_slice.toml -j 6 --record || status=1; \
+	$(MAKE) --no-print-directory LEVEL=ldpc_decoder finish top-gds || status=1; \
+	signoff run signoff/ldpc_decoder.toml -j 4 --record || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+signoff-level: $(FINAL)/gds.done $(FINAL)/views.done
 	signoff run signoff/$(LEVEL).toml -j 6 --record
 
 slack: $(B)/finish/finish.odb
