@@ -88,12 +88,14 @@ set_max_delay 550 -ignore_clock_latency -from $flip_registers -to [get_ports {fl
 # delay against the input delay, both from the mean clock arrival, so that the clock latency
 # cancels once the tree is built. These port-to-port checks still carry the spread between the
 # late and early clock arrival at the reference pin (about 70 ps at SS), which the output delays
-# below leave room for. par_in keeps its 550 ps for P1, and the thru_ inputs start at 0.
+# below leave room for. par_in keeps its 550 ps for P1, and the thru_ inputs arrive at 280 ps,
+# as the top's own registers launch them (60 ps, 40 ps of fan-out, an 80 ps span and 100 ps skew).
 set_output_delay {*}$core -max 100 [get_ports {par_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {par_out[*]}]
 
-set_input_delay {*}$core 0 [get_ports {thru_*_in[*]}]
-set_output_delay {*}$core -max 650 [get_ports {thru_*_out[*]}]
+set_input_delay {*}$core -max 280 [get_ports {thru_*_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {thru_*_in[*]}]
+set_output_delay {*}$core -max 370 [get_ports {thru_*_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {thru_*_out[*]}]
 
 # RESET AND SCAN

@@ -71,12 +71,12 @@ load_ff = 5
 
 [[timing.port]]
 name = "thru_*_in*"
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.28]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "thru_*_out*"
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.37]
 load_ff = 5
 
 [[timing.port]]
