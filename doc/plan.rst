@@ -598,7 +598,9 @@ P4 to flip_out                   max delay       550    with the 320 ps output d
 par_out                          output, max     100    with par_in's 550 ps, 250 ps across
                                                         the slice and 70 ps of early-late
                                                         clock spread at the reference pin
-thru_*_in, thru_*_out            input 0, output 650    the same 250 ps across the slice
+thru_*_in, thru_*_out            input 280,      370    the top's register, fan-out, span and
+                                 output max             skew on the way in, and the same 250 ps
+                                                        across the slice
 rst_n, scan_en                   input, max      400    one register at the pin
 scan_in, scan_out                input / output  660 /  the strip from the west end at about
                                                  625    0.6 ps/um plus skew
