@@ -130,13 +130,19 @@ placement        PASS
 lvs              FAIL, old row
 macros           PASS
 power            PASS
-slack            FAIL                 setup at SS, from the first partial run
-electrical       FAIL                 slew, from the first partial run
+slack            FAIL                 -90 ps at SS, 30 ends, rewritten slice views
+electrical       FAIL                 35 pins over at SS, rewritten slice views
 routing          not reported
 grid             not reported
 ir               not reported
 clocks           not reported
 ================ ==================== =============================================
+
+The slice's views were rewritten while the second run was going, with the 280 ps input delay on
+its ``thru_`` inputs, and its slack and electrical figures are on those views. Setup at SS fell
+to -89.7 ps over 30 ends (the store to u_slice0/par_in[388] first), and 35 pins are over the slew
+limit at SS, u_slice1/flip_out[620] among them. The figures above are from the first run, on the
+views the layout was built on.
 
 equiv, rtl, crossings and lvs failed only on rows of the open-item list that matched nothing any
 more. Those rows are gone, so these checks should pass on the next run.
