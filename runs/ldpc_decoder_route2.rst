@@ -134,7 +134,7 @@ slack            FAIL                 -90 ps at SS, 30 ends, rewritten slice vie
 electrical       FAIL                 35 pins over at SS, rewritten slice views
 routing          not reported
 grid             not reported
-ir               not reported
+ir               OPEN                 VDD drop 2.49% against 2%, VSS passes
 clocks           not reported
 ================ ==================== =============================================
 
@@ -155,7 +155,6 @@ Not done
 - drc was not run on this layout. The earlier run's markers beyond the stock set all lie among
   the top's own cells, in the core region and the south channel under u_slice1, none inside a
   slice or an SRAM outline or on a slice edge.
-- The second partial run had not reported routing, grid, ir or clocks when this record was
-  written.
+- The second partial run had not reported routing, grid or clocks when this record was written.
 - The slice is being rebuilt with a 280 ps input delay on its ``thru_`` inputs. This layout is on the
   views from before that change, and must be rebuilt on the new ones.
