@@ -718,8 +718,17 @@ run                covers
                    in mid-frame (R14)
 +test=max_iter     max_iter changed between frames, values 0 and 9 to 15 acting as 8 (R16)
 +test=framing      llr_first early and late, stray beats, framing error counts
++test=scan_mode    the clean set with scan_mode at 1, so both reset synchronizers are bypassed
 ================== ===========================================================================
 
 Outside the testbench, the scan shift simulation shifts through all chains, a four-state
 simulation checks that no control output is unknown after reset, and flat timing is run across the
 hierarchy. What each run showed goes into runs/.
+
+RTL freeze
+==========
+
+The RTL is frozen from commit a6043a2, the last change that the first routed layouts and sign-off
+runs called for (the registered LLR write, the RTL's scan gates on the slice chain inputs and the
+reset bypass as an AND-OR). A later RTL change needs a reason from a report, a review or a failing
+test, and its run record names it.

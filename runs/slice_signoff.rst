@@ -1,0 +1,77 @@
+Slice sign-off
+==============
+
+Whole sign-off runs of ``ldpc_slice`` (``signoff run signoff/ldpc_slice.toml -j 6 --record``) on the
+routed slice, each on the layout that make rebuilt from the constraints of its commit. Each took
+42 to 47 minutes, most of it in drc, mutants and the timing sessions.
+
+Runs
+----
+
+========= =============== =========================================================================
+run       verdict         failed checks
+========= =============== =========================================================================
+A         FAIL            rtl (layout older than the RTL); power, ir and timing (a Liberty file
+                          was rewritten while the run read it)
+B         FAIL            slack: par_in to par_out -377 ps at SS, the ``thru_*`` paths up to -255 ps,
+                          14 SRAM chip enables -19 ps
+C         FAIL            sdc: the ``thru_*`` inputs had a 0 ps input delay
+D         see below       run on the layout of commit 1a73208's constraints
+========= =============== =========================================================================
+
+Run A was started while another flow rebuilt ``build/lib``, and its timing, power and ir sessions
+stopped on a half-written library. The derivation now writes each file under a temporary name and
+renames it (commit 6fe60bf). Its rtl check compared a layout made before the slice's registered
+reset with the newer RTL, so 1,803 registers differed.
+
+Run B showed the cause of the feedthrough misses in its paths: a set_max_delay from an input port
+still counts the port's input delay from the reference pin, so the clock insertion (about 300 ps
+at SS) was charged to a path with no register, whatever the bound. The feedthroughs are now
+budgeted by their port delays alone, from the same mean clock arrival, so the latency cancels
+(commit 739ef48). The SRAM chip-enable ends were closed by letting repair continue past the
+far-worse feedthrough ends.
+
+Run C passed everything but sdc, which wants every input budget above zero. The ``thru_*`` inputs now
+arrive at 280 ps with a 370 ps output delay, which keeps the same 250 ps across the slice (commit
+1a73208).
+
+========================= =========== =========== =========== ===========
+figure                    run B       run C       limit       
+========================= =========== =========== =========== ===========
+setup slack, SS (ps)      -377        +4.4        0           
+setup slack, TT (ps)      -204        +72.1       0           
+setup slack, FF (ps)      -126        +105.0      0           
+hold slack, worst (ps)    +11.5       +12.7       0           
+clock latency (ps)        303         279         345 share   
+clock skew (ps)           31          20          60 share    
+clock slew (ps)                       29.3        50          
+power (mW)                66.2        64.8                    
+IR drop                   0.33%       0.27%       1.0%        
+DRC, router (count)       0           0           0           
+DRC beyond stock classes  0           0           0           
+placed cells              60,880      60,904                  
+utilization               52.8%       51.6%       46% planned 
+========================= =========== =========== =========== ===========
+
+Run C also gave lines and branches at 100%, mutants caught 29 of 30 and 19 of 20, and
+bench_frame_cycles 216. The slice's stock-class DRC markers numbered 44,188 (the kit's stock
+blocks break the same rules).
+
+Lines from run C::
+
+    PASS  slack        36 of 36 items passed, 701 s
+    PASS  lvs          7 of 7 items passed, 509 s
+    PASS  drc          3 of 3 items passed, 2506 s
+    FAIL  sdc          20 of 22 items passed, 2790 s
+            fail input_delay/func: thru_ctl_in[0], thru_ctl_in[10], thru_ctl_in[11] and 308 more:
+            [0, 0] ns against the mean clock arrival at SS (max above 0)
+    SIGNOFF FAIL ldpc_slice (not signed off): 26 passed; failed: sdc
+
+Port-to-port budgets
+--------------------
+
+The port delays count from a reference register's clock pin, late for the launch and early for
+the capture, and no reconvergence credit is given between them. A feedthrough therefore also
+carries the spread between the late and early arrival at that pin, 63 ps at SS in run C's layout.
+Between rebuilds with nearly the same constraints, the flip_in to flip_out and par_in to par_out
+paths moved by 30 to 70 ps at SS, so their margin is not yet robust.
