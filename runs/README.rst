@@ -13,7 +13,13 @@ run                 stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow   D
 `slice_route`_      GDS, sign-off     -346.5    -295.5    +14.2     0          0     20,028
 `top_route`_        GDS, sign-off     -55.2     -1.77     +13.1     0          0     178,177
 `top_route2`_       GDS, sign-off     -24.2     -0.10     +12.7     0          0     178,086
+`slice_signoff`_    SIGNOFF PASS      +1.0      0         +13.1     0          0     19,429
 =================== ================= ========= ========= ========= ========== ===== ==========
+
+.. _slice_signoff: slice_signoff.rst
+
+The slice_signoff row is the sign-off command's own figures of its run D: slack on extracted
+wires at SS, hold the worst of SS, TT and FF, and area the cells and SRAM outlines.
 
 Area counts cells, taps and the eight SRAM outlines. Hold is with ideal clocks.
 

@@ -16,7 +16,7 @@ A         FAIL            rtl (layout older than the RTL); power, ir and timing 
 B         FAIL            slack: par_in to par_out -377 ps at SS, the ``thru_*`` paths up to -255 ps,
                           14 SRAM chip enables -19 ps
 C         FAIL            sdc: the ``thru_*`` inputs had a 0 ps input delay
-D         see below       run on the layout of commit 1a73208's constraints
+D         PASS            none (27 passed)
 ========= =============== =========================================================================
 
 Run A was started while another flow rebuilt ``build/lib``, and its timing, power and ir sessions
@@ -35,27 +35,40 @@ Run C passed everything but sdc, which wants every input budget above zero. The 
 arrive at 280 ps with a 370 ps output delay, which keeps the same 250 ps across the slice (commit
 1a73208).
 
+Run D was made on the layout that make built from commit 1a73208 and gave SIGNOFF PASS. Two
+rebuilds in between, one with a 15 ps setup margin and one with 270 ps on the par feedthrough,
+came out 20 to 70 ps worse on the port-to-port paths in the flow's own timing and were not
+signed off; the constraints went back to those of 1a73208.
+
 ========================= =========== =========== =========== ===========
-figure                    run B       run C       limit       
+figure                    run B       run C       run D       limit
 ========================= =========== =========== =========== ===========
-setup slack, SS (ps)      -377        +4.4        0           
-setup slack, TT (ps)      -204        +72.1       0           
-setup slack, FF (ps)      -126        +105.0      0           
-hold slack, worst (ps)    +11.5       +12.7       0           
-clock latency (ps)        303         279         345 share   
-clock skew (ps)           31          20          60 share    
-clock slew (ps)                       29.3        50          
-power (mW)                66.2        64.8                    
-IR drop                   0.33%       0.27%       1.0%        
-DRC, router (count)       0           0           0           
-DRC beyond stock classes  0           0           0           
-placed cells              60,880      60,904                  
-utilization               52.8%       51.6%       46% planned 
+setup slack, SS (ps)      -377        +4.4        +1.0        0
+setup slack, TT (ps)      -204        +72.1       +71.6       0
+setup slack, FF (ps)      -126        +105.0      +105.8      0
+hold slack, worst (ps)    +11.5       +12.7       +13.1       0
+clock latency (ps)        303         279         292         345 share
+clock skew (ps)           31          20          21          60 share
+clock slew (ps)                       29.3        26.7        50
+power (mW)                66.2        64.8        64.7
+IR drop                   0.33%       0.27%       0.28%       1.0%
+DRC, router (count)       0           0           0           0
+DRC beyond stock classes  0           0           0           0
+placed cells              60,880      60,904      62,145
+utilization               52.8%       51.6%       51.5%       46% planned
 ========================= =========== =========== =========== ===========
 
-Run C also gave lines and branches at 100%, mutants caught 29 of 30 and 19 of 20, and
+Runs C and D also gave lines and branches at 100%, mutants caught 29 of 30 and 19 of 20, and
 bench_frame_cycles 216. The slice's stock-class DRC markers numbered 44,188 (the kit's stock
 blocks break the same rules).
+
+Lines from run D::
+
+    PASS  slack        36 of 36 items passed
+    PASS  sdc          22 of 22 items passed, 3111 s
+    PASS  drc          3 of 3 items passed, 2823 s
+    SIGNOFF PASS ldpc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+    faults, record
 
 Lines from run C::
 
