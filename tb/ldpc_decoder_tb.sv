@@ -60,6 +60,7 @@ module ldpc_decoder_tb;
 
   typedef struct packed {
     logic [15:0] frame;
+    logic [8:0]  start_beat;
     logic [8:0]  beats;
     logic [8:0]  first_beat;
     logic        with_first;
@@ -205,6 +206,11 @@ module ldpc_decoder_tb;
   logic [7:0]   held_status;
   bit           enable_off_check;
   bit           checks_armed;     // set once the resets have reached the design at time zero
+
+  // PAYLOAD SINK STATE
+  int sink_beat;                  // beats taken of the open frame, 0 with none open
+  int sink_cut_frames;            // frames left open by a core reset
+  bit sink_restarted;             // no beat taken since the last core reset
 
   // REPORTING
   function automatic real now_ns();
@@ -399,7 +405,7 @@ module ldpc_decoder_tb;
     if (!beat_pending && send_queue.size() != 0 && $urandom_range(99) >= llr_gap_percent) begin
       item = send_queue[0];
       pending_frame = int'(item.frame);
-      pending_beat = send_position;
+      pending_beat = int'(item.start_beat) + send_position;
       pending_first = item.with_first && (send_position == int'(item.first_beat));
       beat_pending = 1'b1;
       send_position++;
@@ -423,6 +429,7 @@ module ldpc_decoder_tb;
   function automatic void send_frame(input int frame);
     send_t item;
     item.frame = 16'(frame);
+    item.start_beat = '0;
     item.beats = 9'(LLR_BEATS);
     item.first_beat = '0;
     item.with_first = 1'b1;
@@ -432,9 +439,21 @@ module ldpc_decoder_tb;
   function automatic void send_beats(input int frame, input int beats, input int first_beat);
     send_t item;
     item.frame = 16'(frame);
+    item.start_beat = '0;
     item.beats = 9'(beats);
     item.first_beat = 9'(first_beat < 0 ? 0 : first_beat);
     item.with_first = first_beat >= 0;
+    send_queue.push_back(item);
+  endfunction
+
+  // Beats start_beat to 191 of a frame, none with llr_first
+  function automatic void send_rest(input int frame, input int start_beat);
+    send_t item;
+    item.frame = 16'(frame);
+    item.start_beat = 9'(start_beat);
+    item.beats = 9'(LLR_BEATS - start_beat);
+    item.first_beat = '0;
+    item.with_first = 1'b0;
     send_queue.push_back(item);
   endfunction
 
@@ -532,6 +551,35 @@ module ldpc_decoder_tb;
     endcase
   endfunction
 
+  // PAYLOAD SINK
+  // The sink counts beats on its own and restarts on pay_first, so a frame joined from two
+  // halves shows here whatever data the frames carry.
+  function automatic void check_sink_beat();
+    if (pay_first === 1'b1) begin
+      if (sink_beat != 0) begin
+        fail($sformatf("pay_first on beat %0d of an open payload frame", sink_beat));
+      end
+      sink_beat = 0;
+    end else if (sink_beat == 0) begin
+      if (sink_restarted) begin
+        fail("first payload beat after the core reset lacks pay_first");
+      end else begin
+        fail("payload beat without pay_first while no frame is open");
+      end
+    end
+    sink_beat++;
+    sink_restarted = 1'b0;
+    if (pay_last === 1'b1) begin
+      if (sink_beat != PAYLOAD_BEATS) begin
+        fail($sformatf("pay_last on beat %0d of a payload frame", sink_beat - 1));
+      end
+      sink_beat = 0;
+    end else if (sink_beat == PAYLOAD_BEATS) begin
+      fail($sformatf("no pay_last on beat %0d of a payload frame", PAYLOAD_BEATS - 1));
+      sink_beat = 0;
+    end
+  endfunction
+
   // CORE DOMAIN MONITOR
   always @(posedge core_clk) begin
     core_cycle++;
@@ -541,6 +589,11 @@ module ldpc_decoder_tb;
       end
       core_edges_since_release = 0;
       payload_stalled = 1'b0;
+      if (sink_beat != 0) begin
+        sink_cut_frames++;
+        sink_beat = 0;
+      end
+      sink_restarted = 1'b1;
     end else begin
       if (core_edges_since_release < 2 && !scan_mode && (llr_ready !== 1'b0 || pay_valid !== 1'b0)) begin
         fail($sformatf("edge %0d after core reset release: llr_ready %b pay_valid %b before the synchronizer released",
@@ -564,6 +617,7 @@ module ldpc_decoder_tb;
       end
       if (pay_valid === 1'b1 && pay_ready === 1'b1) begin
         check_output_beat();
+        check_sink_beat();
       end
       payload_stalled = pay_valid === 1'b1 && pay_ready !== 1'b1;
       held_data = pay_data;
@@ -752,7 +806,7 @@ module ldpc_decoder_tb;
   endtask
 
   // RESETS
-  function automatic void core_domain_lost();
+  function automatic void core_domain_lost(input bit source_reset = 1'b1);
     frames_lost_total += expect_queue.size();
     expect_queue.delete();
     output_beat = 0;
@@ -766,9 +820,11 @@ module ldpc_decoder_tb;
       clear_base_low[index] = 0;
       clear_base_high[index] = 0;
     end
-    send_queue.delete();
-    send_position = 0;
-    beat_pending = 1'b0;
+    if (source_reset) begin
+      send_queue.delete();
+      send_position = 0;
+      beat_pending = 1'b0;
+    end
   endfunction
 
   task automatic release_core_reset();
@@ -1273,6 +1329,81 @@ module ldpc_decoder_tb;
     expect_read(REG_STATUS, STATUS_IDLE, "STATUS");
   endtask
 
+  // CORE RESET IN MID-FRAME
+  // The LLR source is not reset. It offers the rest of the cut frame without llr_first from the
+  // reset on and then the next frames, so beat 100 transfers at the first edge where llr_ready
+  // is 1 and every later frame must still be framed on llr_first.
+  task automatic run_core_reset_resume();
+    localparam int CUT_FRAME = 6;
+    localparam int CUT_BEATS = 100;
+    int cycles;
+    int edges;
+    int out_before;
+    load_set("mixed");
+    start_watchdog(set_frames * 2500 + 40000);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    start_bench();
+    for (int frame = 0; frame < CUT_FRAME; frame++) begin
+      send_frame(frame);
+    end
+    send_beats(CUT_FRAME, CUT_BEATS, 0);
+
+    cycles = 0;
+    while (!(send_queue.size() == 0 && !beat_pending && receive_count == CUT_BEATS && output_beat >= 20 && output_beat <= 160)
+           && cycles < 20000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (receive_count != CUT_BEATS || output_beat < 20 || output_beat > 160) begin
+      fail($sformatf("bench sequence error: input beat %0d and output beat %0d when the core reset was due", receive_count, output_beat));
+      end_run();
+    end
+
+    // RESET WITH THE SOURCE RUNNING
+    @(posedge core_clk);
+    #(core_period_ns * 0.3ns);
+    note($sformatf("core reset after %0d beats of set frame %0d, with %0d frames out and output beat %0d",
+                   receive_count, CUT_FRAME, frames_out_total, output_beat));
+    send_rest(CUT_FRAME, CUT_BEATS);
+    for (int frame = CUT_FRAME + 1; frame < set_frames; frame++) begin
+      send_frame(frame);
+    end
+    rst_core_n = 1'b0;
+    core_domain_lost(1'b0);
+    out_before = frames_out_total;
+    wait_core_cycles(20);
+    release_core_reset();
+
+    // FIRST TRANSFER
+    edges = 0;
+    do begin
+      @(posedge core_clk);
+      edges++;
+    end while (llr_ready !== 1'b1 && edges < 16);
+    if (llr_ready !== 1'b1) begin
+      fail("llr_ready still low 16 core cycles after the core reset was released with enable set");
+    end else if (llr_valid !== 1'b1 || llr_first !== 1'b0 || llr_data !== llr_file[CUT_FRAME*LLR_BEATS+CUT_BEATS]) begin
+      fail($sformatf("bench sequence error: beat %0d of the cut frame is not offered at the first edge with llr_ready", CUT_BEATS));
+    end else begin
+      note($sformatf("beat %0d of the cut frame transferred at core edge %0d after the release", CUT_BEATS, edges));
+    end
+
+    wait_drained();
+    if (frames_out_total - out_before != set_frames - CUT_FRAME - 1) begin
+      fail($sformatf("%0d frames out after the core reset, %0d whole frames sent after it",
+                     frames_out_total - out_before, set_frames - CUT_FRAME - 1));
+    end
+    if (sink_cut_frames != 1) begin
+      fail($sformatf("bench sequence error: %0d payload frames open at the core reset, expected 1", sink_cut_frames));
+    end
+    if (counter_late[FRAMING_ERRORS] != LLR_BEATS - CUT_BEATS) begin
+      fail($sformatf("bench sequence error: %0d framing errors counted", counter_late[FRAMING_ERRORS]));
+    end
+    check_counters();
+    expect_read(REG_STATUS, STATUS_IDLE, "STATUS");
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1333,6 +1464,9 @@ module ldpc_decoder_tb;
     held_status = '0;
     enable_off_check = 1'b0;
     checks_armed = 1'b0;
+    sink_beat = 0;
+    sink_cut_frames = 0;
+    sink_restarted = 1'b1;
     for (int index = 0; index < COUNTERS; index++) begin
       counter_late[index] = 0;
       counter_early[index] = 0;
@@ -1369,6 +1503,7 @@ module ldpc_decoder_tb;
       "apb": run_apb();
       "max_iter": run_max_iter();
       "framing": run_framing();
+      "core_reset_resume": run_core_reset_resume();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
