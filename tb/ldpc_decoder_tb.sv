@@ -206,6 +206,7 @@ module ldpc_decoder_tb;
   logic [7:0]   held_status;
   bit           enable_off_check;
   bit           checks_armed;     // set once the resets have reached the design at time zero
+  int           apb_edges_since_core_release;
 
   // PAYLOAD SINK STATE
   int sink_beat;                  // beats taken of the open frame, 0 with none open
@@ -656,6 +657,12 @@ module ldpc_decoder_tb;
         apb_edges_since_release++;
       end
     end
+
+    if (rst_core_n !== 1'b1) begin
+      apb_edges_since_core_release = 0;
+    end else if (apb_edges_since_core_release < 1000) begin
+      apb_edges_since_core_release++;
+    end
   end
 
   always @(apb_pready) begin
@@ -711,6 +718,12 @@ module ldpc_decoder_tb;
                             output logic [31:0] read_data, output logic error, output bit done);
     @(posedge apb_clk);
     apb_settle();
+    apb_access_now(write, address, write_data, read_data, error, done);
+  endtask
+
+  // The setup phase starts at once. Called as an access ends, it gives back-to-back accesses.
+  task automatic apb_access_now(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                output logic [31:0] read_data, output logic error, output bit done);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -1404,6 +1417,173 @@ module ldpc_decoder_tb;
     expect_read(REG_STATUS, STATUS_IDLE, "STATUS");
   endtask
 
+  // COUNTER ACCESS ACROSS A CORE RESET
+  // An error is allowed for an access whose setup phase is sampled within this many apb_clk
+  // edges of the release of rst_core_n, while STATUS.core_ready may still read 0.
+  localparam int CORE_READY_EDGES = 3;
+
+  function automatic logic [11:0] counter_address(input int index);
+    return REG_COUNTERS + 12'(4 * index);
+  endfunction
+
+  // Reads one counter back to back with the access before, until it completes without an error.
+  task automatic read_after_core_release(input int index, input string what);
+    logic [31:0] value;
+    logic error;
+    bit done;
+    int setup_edge;
+    int attempts;
+    attempts = 0;
+    do begin
+      setup_edge = apb_edges_since_core_release + 1;
+      apb_access_now(1'b0, counter_address(index), '0, value, error, done);
+      attempts++;
+      if (!done) begin
+        fail($sformatf("%s: read of %s did not complete", what, counter_name(index)));
+        return;
+      end
+      if (error === 1'b1 && value !== '0) begin
+        fail($sformatf("%s: read of %s returned %08h with pslverr", what, counter_name(index), value));
+      end
+      if (error === 1'b1 && setup_edge > CORE_READY_EDGES) begin
+        fail($sformatf("%s: read of %s set up at apb_clk edge %0d after the core release ended with pslverr",
+                       what, counter_name(index), setup_edge));
+        return;
+      end
+    end while (error === 1'b1 && attempts < 8);
+    if (error !== 1'b0 || value !== 32'(counter_late[index])) begin
+      fail($sformatf("%s: read of %s expected %0d, got %0d pslverr %b", what, counter_name(index), counter_late[index], value, error));
+    end else begin
+      note($sformatf("%s: %s read %0d after %0d accesses", what, counter_name(index), value, attempts));
+    end
+  endtask
+
+  task automatic run_core_reset_counters();
+    const real release_phases [2] = '{0.25, 0.95};
+    const real pulse_widths [4] = '{0.26, 0.61, 1.17, 1.83};
+    logic [31:0] value;
+    logic error;
+    bit done;
+    int previous;
+    int stray;
+    int outcomes [3];
+    bit watching;
+    real offset_ns;
+    real width_ns;
+    load_set("mixed");
+    start_watchdog(set_frames * 2000 + 120000);
+    start_bench();
+    send_set(4);
+    wait_drained();
+    check_counters();
+
+    for (int round = 0; round < 2; round++) begin
+      // Counts that differ from the ones after the reset
+      send_beats(0, 37 + round, -1);
+      wait_drained();
+      check_counters();
+
+      // LONG RESET
+      // A read of ITERATIONS is cut just after the core acknowledges it.
+      previous = counter_late[ITERATIONS];
+      fork
+        apb_access(1'b0, counter_address(ITERATIONS), '0, value, error, done);
+        begin
+          wait (dut.counter_acknowledge === 1'b1);
+          #(core_period_ns * 0.3ns);
+          rst_core_n = 1'b0;
+          core_domain_lost();
+        end
+      join
+      if (!done) begin
+        fail("read of ITERATIONS cut by the core reset did not complete");
+      end else if (error === 1'b1 ? value !== '0 : value !== 32'(previous)) begin
+        fail($sformatf("read of ITERATIONS cut by the core reset: expected %0d or an error, got %08h pslverr %b", previous, value, error));
+      end
+
+      // Accesses in the reset end with an error and raise no request
+      repeat (5) @(posedge apb_clk);
+      watching = 1'b1;
+      fork
+        begin
+          for (int index = 0; index < COUNTERS; index++) begin
+            expect_error(1'b0, counter_address(index), $sformatf("read %s during core reset", counter_name(index)));
+          end
+          expect_error(1'b1, REG_CLEAR, "CLEAR during core reset");
+          watching = 1'b0;
+        end
+        while (watching) begin
+          @(posedge apb_clk);
+          if (dut.counter_request !== 1'b0) begin
+            fail("counter request raised while the core domain is in reset");
+          end
+        end
+      join
+      expect_read(REG_STATUS, 32'h0, "STATUS during core reset");
+
+      // The first access is set up in the apb_clk cycle of the release.
+      @(posedge apb_clk);
+      #(APB_PERIOD_NS * release_phases[round] * 1ns);
+      rst_core_n = 1'b1;
+      release_cycle = core_cycle;
+      read_after_core_release(FRAMES_IN, $sformatf("core release at %0.2f of the apb_clk cycle", release_phases[round]));
+      check_counters();
+    end
+
+    // SHORT RESETS
+    // Pulses shorter than two apb_clk cycles fall at steps across a read of FRAMING_ERRORS. It
+    // must complete with the count from before the pulse, the count since the release (0, since
+    // no beat is sent) or an error.
+    outcomes = '{0, 0, 0};
+    for (int trial = 0; trial < 48; trial++) begin
+      stray = 5 + trial;
+      send_beats(0, stray, -1);
+      wait_drained();
+      previous = counter_late[FRAMING_ERRORS];
+      offset_ns = -2.0 + 0.55 * real'(trial);
+      width_ns = APB_PERIOD_NS * pulse_widths[trial % 4];
+      if (width_ns < 2.5 * core_period_ns) begin
+        fail($sformatf("bench sequence error: a %0.2f ns pulse is shorter than two core_clk cycles", width_ns));
+      end
+      fork
+        apb_access(1'b0, counter_address(FRAMING_ERRORS), '0, value, error, done);
+        begin
+          @(posedge apb_clk);
+          #((APB_PERIOD_NS + offset_ns) * 1ns);
+          rst_core_n = 1'b0;
+          core_domain_lost();
+          #(width_ns * 1ns);
+          rst_core_n = 1'b1;
+          release_cycle = core_cycle;
+        end
+      join
+      if (!done) begin
+        fail($sformatf("read of FRAMING_ERRORS with a %0.2f ns core reset %0.2f ns after its setup did not complete", width_ns, offset_ns));
+      end else if (error === 1'b1) begin
+        outcomes[0]++;
+        if (value !== '0) begin
+          fail($sformatf("read of FRAMING_ERRORS with a short core reset returned %08h with pslverr", value));
+        end
+      end else if (value === 32'(previous)) begin
+        outcomes[1]++;
+      end else if (value === '0) begin
+        outcomes[2]++;
+      end else begin
+        fail($sformatf("read of FRAMING_ERRORS with a %0.2f ns core reset %0.2f ns after its setup: expected %0d, 0 or an error, got %08h",
+                       width_ns, offset_ns, previous, value));
+      end
+      repeat (4) @(posedge apb_clk);
+    end
+    note($sformatf("short core resets: %0d errors, %0d counts from before, %0d counts since the release",
+                   outcomes[0], outcomes[1], outcomes[2]));
+    check_counters();
+
+    send_set(4);
+    wait_drained();
+    check_counters();
+    expect_read(REG_STATUS, STATUS_IDLE, "STATUS");
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1464,6 +1644,7 @@ module ldpc_decoder_tb;
     held_status = '0;
     enable_off_check = 1'b0;
     checks_armed = 1'b0;
+    apb_edges_since_core_release = 0;
     sink_beat = 0;
     sink_cut_frames = 0;
     sink_restarted = 1'b1;
@@ -1504,6 +1685,7 @@ module ldpc_decoder_tb;
       "max_iter": run_max_iter();
       "framing": run_framing();
       "core_reset_resume": run_core_reset_resume();
+      "core_reset_counters": run_core_reset_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
