@@ -213,6 +213,11 @@ module ldpc_decoder_tb;
   int sink_cut_frames;            // frames left open by a core reset
   bit sink_restarted;             // no beat taken since the last core reset
 
+  // COUNTER HANDSHAKE STATE
+  logic request_before;
+  logic acknowledge_before;
+  logic acknowledge_sync_before;
+
   // REPORTING
   function automatic real now_ns();
     return $realtime / 1.0ns;
@@ -663,6 +668,21 @@ module ldpc_decoder_tb;
     end else if (apb_edges_since_core_release < 1000) begin
       apb_edges_since_core_release++;
     end
+  end
+
+  // COUNTER HANDSHAKE
+  // The request may rise only at an apb_clk edge where the acknowledge is low, both at the core
+  // and behind the APB synchronizer. The values kept are those the registers saw at the edge
+  // before, so a rise shows one edge late.
+  always @(posedge apb_clk) begin
+    if (checks_armed && request_before === 1'b0 && dut.counter_request === 1'b1
+        && (acknowledge_before !== 1'b0 || acknowledge_sync_before !== 1'b0)) begin
+      fail($sformatf("counter request rose with the acknowledge at %b and its synchronized copy at %b",
+                     acknowledge_before, acknowledge_sync_before));
+    end
+    request_before = dut.counter_request;
+    acknowledge_before = dut.counter_acknowledge;
+    acknowledge_sync_before = dut.u_apb_regs.acknowledge_sync;
   end
 
   always @(apb_pready) begin
@@ -1584,6 +1604,80 @@ module ldpc_decoder_tb;
     expect_read(REG_STATUS, STATUS_IDLE, "STATUS");
   endtask
 
+  // APB RESET DURING A COUNTER READ
+  // The reset falls at steps across a read, and the first access after it, set up in the
+  // apb_clk cycle of the release, reads another counter with another value. A second read
+  // follows back to back.
+  task automatic run_apb_reset_counters();
+    logic [31:0] value;
+    logic error;
+    bit done;
+    int cut;
+    int first;
+    int second;
+    int cut_reads;
+    int handshake_states [3];
+    real offset_ns;
+    load_set("mixed");
+    start_watchdog(set_frames * 2000 + 60000);
+    start_bench();
+    send_set(6);
+    send_beats(0, 150, -1);
+    wait_drained();
+    check_counters();
+
+    cut_reads = 0;
+    handshake_states = '{0, 0, 0};
+    for (int trial = 0; trial < 40; trial++) begin
+      cut = trial % COUNTERS;
+      first = (cut + 2) % COUNTERS;
+      second = (cut + 4) % COUNTERS;
+      if (counter_late[first] == counter_late[cut] || counter_late[second] == counter_late[first]) begin
+        fail($sformatf("bench sequence error: %s, %s and %s hold %0d, %0d and %0d", counter_name(cut), counter_name(first),
+                       counter_name(second), counter_late[cut], counter_late[first], counter_late[second]));
+      end
+      offset_ns = -3.0 + 1.2 * real'(trial);
+      fork
+        apb_access(1'b0, counter_address(cut), '0, value, error, done);
+        begin
+          @(posedge apb_clk);
+          #((APB_PERIOD_NS + offset_ns) * 1ns);
+          rst_apb_n = 1'b0;
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          handshake_states[dut.counter_request !== 1'b1 ? 0 : dut.counter_acknowledge !== 1'b1 ? 1 : 2]++;
+        end
+      join
+      if (done && (error !== 1'b0 || value !== 32'(counter_late[cut]))) begin
+        fail($sformatf("read of %s completed before the APB reset: expected %0d, got %0d pslverr %b",
+                       counter_name(cut), counter_late[cut], value, error));
+      end
+      cut_reads += done ? 0 : 1;
+      repeat (2 + trial % 2) @(posedge apb_clk);
+
+      #(APB_PERIOD_NS * 0.2ns);
+      rst_apb_n = 1'b1;
+      apb_access_now(1'b0, counter_address(first), '0, value, error, done);
+      if (!done || error !== 1'b0 || value !== 32'(counter_late[first])) begin
+        fail($sformatf("first read after the APB reset, %s: expected %0d, got %0d pslverr %b completed %0b (the cut read was %s, %0d)",
+                       counter_name(first), counter_late[first], value, error, done, counter_name(cut), counter_late[cut]));
+      end
+      apb_access_now(1'b0, counter_address(second), '0, value, error, done);
+      if (!done || error !== 1'b0 || value !== 32'(counter_late[second])) begin
+        fail($sformatf("second read after the APB reset, %s: expected %0d, got %0d pslverr %b completed %0b",
+                       counter_name(second), counter_late[second], value, error, done));
+      end
+    end
+    note($sformatf("%0d of 40 counter reads cut by the APB reset: %0d with no request up, %0d waiting for the acknowledge, %0d acknowledged",
+                   cut_reads, handshake_states[0], handshake_states[1], handshake_states[2]));
+
+    expect_read(REG_CTRL, CTRL_RESET, "CTRL");
+    send_set(4);
+    wait_drained();
+    check_counters();
+    expect_read(REG_STATUS, STATUS_IDLE, "STATUS");
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1686,6 +1780,7 @@ module ldpc_decoder_tb;
       "framing": run_framing();
       "core_reset_resume": run_core_reset_resume();
       "core_reset_counters": run_core_reset_counters();
+      "apb_reset_counters": run_apb_reset_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
