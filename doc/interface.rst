@@ -100,7 +100,8 @@ llr_first late (missing on the intended beat   every beat before it is dropped a
 0, present on a later one)                     above, and the frame starts at the llr_first beat
 ============================================== ==================================================
 
-A discarded or dropped beat does not reach a slot and takes no sequence number.
+A discarded or dropped beat does not reach a slot and takes no sequence number. A frame starts
+only at a beat with llr_first, also after a core reset (see Core reset alone).
 
 Payload output
 ==============
@@ -131,6 +132,8 @@ Handshake and order
   iteration counts.
 * A frame is output when its last beat (pay_last) transfers. FRAMES_OUT, FRAMES_UNCONVERGED and
   ITERATIONS count it in that cycle.
+* Every frame is sent whole, from its pay_first beat to its pay_last beat, except a frame cut off
+  by a core reset (see Core reset alone).
 * pay_data, pay_first, pay_last and pay_status carry meaning only while pay_valid is 1.
 
 APB
@@ -192,16 +195,20 @@ effect:
 
 A counter read or a CLEAR write with bit 0 = 1 also ends with apb_pslverr = 1 and apb_prdata = 0
 when STATUS.core_ready is 0 at any apb_clk edge while it waits, without wait states if it is 0
-from the start. A CLEAR write with bit 0 = 0 completes without wait states and has no effect.
+from the start. An access that finds STATUS.core_ready at 0 in its setup phase does not raise the
+counter request, so it never reaches the core. A CLEAR write with bit 0 = 0 completes without wait
+states and has no effect.
 
 Counter reads
 -------------
 
-A counter read is a four-phase request and acknowledge through two-flop synchronizers in both
-directions. The core domain copies the selected counter into a hold register when it sees the
-request and then raises the acknowledge. The hold register is not reset and is not loaded while
-the core domain is in reset, so it stays stable while the acknowledge is high. A new request starts
-only when the synchronized acknowledge of the previous one is 0.
+A counter read is a four-phase handshake on the levels of a request and an acknowledge, through
+two-flop synchronizers in both directions. The core domain copies the selected counter into a hold
+register when it sees the request and then raises the acknowledge. The hold register is not reset
+and is not loaded while the core domain is in reset, so it stays stable while the acknowledge is
+high. The request falls when the access completes and the acknowledge follows it. A new request is
+raised only at an apb_clk edge where the synchronized acknowledge is 0, also after an APB reset, so
+an acknowledge still on its way from an earlier handshake cannot complete the new access.
 
 * The value returned is the counter in the core cycle in which the request is seen. Increments
   after that cycle are not included.
@@ -363,7 +370,9 @@ rst_core_n clears the whole core domain: the slots, the LLR and decision buffers
 in progress, the counters, the sequence number and the acknowledge of the core side. The counter
 hold register and its answered flag are not reset (see Counter reads).
 
-* Frames in flight are lost. A payload frame being sent ends without its pay_last beat.
+* Frames in flight are lost. A payload frame being sent ends without its pay_last beat, and the
+  sink must drop it. The next payload beat is the pay_first beat of the first frame accepted after
+  the release, which carries sequence number 0, so no frame is joined from two parts.
 * llr_ready and pay_valid are 0 from the assertion of rst_core_n, without waiting for a clock
   edge.
 * The APB registers keep their values. STATUS.core_ready reads 0 two to three apb_clk cycles after
@@ -371,17 +380,26 @@ hold register and its answered flag are not reset (see Counter reads).
 * A counter read that is waiting when the reset asserts ends in one of two ways. It returns the
   value captured before the reset, with pslverr = 0, or it ends with pslverr = 1 and prdata = 0.
   If the core sees the request only after its release, the read returns the counter counted since
-  the release, usually 0.
+  the release, usually 0. The read completes in every case, also after a reset shorter than two
+  apb_clk cycles that STATUS.core_ready does not show.
 * A CLEAR write that is waiting when the reset asserts ends with pslverr = 1, or completes after
   the release. Either way the counters read 0 afterwards, apart from events after the release.
-* The source of a frame cut off by the reset sees llr_ready low. If it resumes the same frame
-  after the release, each of those beats lacks llr_first and is dropped as a framing error until a
-  beat with llr_first arrives.
+* The source of a frame cut off by the reset sees llr_ready low. It need not be reset with the
+  core. If it resumes the same frame after the release, llr_ready is 1 as usual, and each of those
+  beats lacks llr_first and is taken, dropped and counted in FRAMING_ERRORS. The decoder keeps no
+  beat count across the reset. The next beat with llr_first starts a frame, and every frame from
+  there on is framed and decoded as usual.
 
 After the release, llr_ready stays 0 until the core reset synchronizer releases (two core_clk
 edges) and then rises if the synchronized enable is 1. A beat offered in the first cycle after the
 release is taken only on an edge where llr_ready is 1. The first frame accepted gets sequence
 number 0, and all counters start from 0.
+
+STATUS.core_ready returns to 1 two to three apb_clk cycles after the core reset synchronizer
+releases. Until then a counter access still ends with the error, also one set up in the first
+apb_clk cycle after the release. A counter access whose setup phase is sampled at the fourth
+apb_clk edge after the release of rst_core_n or later reaches the core. It returns the count since
+the release and never a value held from before the reset.
 
 APB reset alone
 ---------------
