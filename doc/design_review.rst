@@ -5,7 +5,8 @@ Junebug-LDPC design review
 R1 to R10 are the findings of the review of the architecture plan, made before any design work
 from the requirements and the plan alone. R11 to R18 were found by working concrete cases through
 the schedule, the interfaces and the budgets of the Junebug-LDPC plan of record and the
-Junebug-LDPC interface. Every fix is now part of those two documents, and no requirement was
+Junebug-LDPC interface, and R19 and R20 by working a reset of one clock domain alone through the
+ports in the same way. Every fix is now part of those two documents, and no requirement was
 eased. Tests are named by their testbench run and layout checks by the run record that will hold
 them.
 
@@ -199,3 +200,31 @@ them.
        the next frame after the release starts with pay_first and sequence number 0, and the
        sink restarts on pay_first.
      - +test=core_reset
+   * - R19
+     - A core reset in mid-frame could split every later LLR frame
+     - The demapper has sent beats 0 to 99 of a frame when rst_core_n alone pulses. It is not reset,
+       so after the release it sends beats 100 to 191 without llr_first and then the next frames.
+       A stager that counted beats from its reset would take beat 100 as beat 0 and cut every later
+       frame in the wrong place. The payload frame being sent at the reset must not be joined to the
+       next one either.
+     - medium
+     - No RTL change. The stager keeps no beat count across the reset. It takes the beats with
+       llr_ready high and drops them as framing errors until llr_first, so only the cut frame is
+       lost. The payload side ends the cut frame without pay_last and resumes with pay_first on a
+       whole frame. Specified in the interface, sections Framing errors and Core reset alone.
+     - +test=core_reset_resume
+   * - R20
+     - A counter read could hang or return another counter's value when one domain is reset alone
+     - A read of a counter while rst_core_n is held low waits for an acknowledge that never comes.
+       rst_apb_n cuts a read of FRAMES_OUT whose acknowledge is still on its way, and that
+       acknowledge completes the next read, of ITERATIONS, with the value of FRAMES_OUT. A core
+       reset shorter than two apb_clk cycles is missed by STATUS.core_ready while a read waits.
+     - medium
+     - No RTL change. An access that finds STATUS.core_ready at 0 ends with pslverr = 1 and
+       prdata = 0 and raises no request. The counter handshake is four-phase on levels, and a new
+       request, also the first after an APB reset, is raised only once the synchronized acknowledge
+       is 0. A read cut by a short core reset is acknowledged again after the release (R13). Every
+       access completes. Specified in the interface, sections Error responses, Counter reads and
+       Core reset alone.
+     - +test=core_reset_counters, +test=apb_reset_counters, and the testbench's check that the
+       request rises only with the acknowledge low
