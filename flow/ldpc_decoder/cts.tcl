@@ -26,6 +26,20 @@ set_wire_rc -clock -layers $clock_wire_layers
 set_wire_rc -signal -layer M4
 source flow/ldpc_decoder/regions.tcl
 
+# REGIONS
+# The legalizer keeps every cell without a group out of a region, so the tree's leaf buffers for
+# the parity store were lined up on the store's two edges, 40 um from their registers. The
+# regions have done their work once the scan chains are stitched, so they are removed here.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # CLOCK TREE
 # LVT buffers only, since the top's share of 250 ps to a slice pin closes at SS with these alone.
 # The builder balances the slice pins with the insertion that the slice's view gives, so the top's

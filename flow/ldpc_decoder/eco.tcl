@@ -37,9 +37,10 @@ report_worst_slack -min
 report_tns
 
 # REPAIR
-# Setup with the slow role's derates and hold with the fast role's, as after the tree.
+# Setup with the slow role's derates and hold with the fast role's, as after the tree. Slew is
+# repaired once, after hold: a slew margin ahead of the setup repair strung buffers on the long
+# flip wires into the store, six of them in one spot on some bits.
 global_route -start_incremental
-repair_design_with_scan_mode -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_timing_derate
 set ::env(SIGNOFF_ROLE) fast
@@ -51,7 +52,7 @@ set ::env(SIGNOFF_ROLE) slow
 read_sdc $::env(SDC)
 source flow/ldpc_decoder/flow_exceptions.tcl
 
-# Hold buffers drive the long wires they were put on, so slew is repaired once more after them.
+# Hold buffers drive the long wires they were put on, so slew is repaired after them.
 repair_design_with_scan_mode -slew_margin $eco_slew_margin
 regroup_by_location
 detailed_placement
@@ -61,6 +62,13 @@ global_route -end_incremental
 # ROUTE THE CHANGES
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -or_seed 0 -droute_time_limit 3600 -verbose 1
 check_antennas -report_file $reports/antenna.rpt
+
+# REPAIR ON THE ROUTES
+# The router's detours leave slews and setup that the global route did not show.
+source tools/hooks/routed_repair.tcl
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+routed_repair $eco_setup_margin $eco_hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules
+check_antennas -report_file $reports/antenna_final.rpt
 save_stage eco
 
 # REPORTS
@@ -72,3 +80,4 @@ foreach corner $corners {
 }
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/setup_paths.rpt
 report_cell_usage > $reports/cells.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/limits.rpt

@@ -22,7 +22,7 @@ $(B)/place/place.sha $(B)/scan/scan.sha $(B)/cts/cts.sha $(B)/route/route.sha $(
 .PHONY: eco
 eco: $(B)/eco/eco.odb
 
-$(B)/eco/eco.sha: $(B)/route/route.odb flow/ldpc_decoder/eco.tcl $(LAYOUT_INPUTS) FORCE
+$(B)/eco/eco.sha: $(B)/route/route.odb flow/ldpc_decoder/eco.tcl tools/hooks/routed_repair.tcl $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),,$(CORNER_LIB_FILES))
 
 $(B)/finish/finish.sha: $(B)/eco/eco.odb

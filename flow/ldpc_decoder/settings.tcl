@@ -116,7 +116,7 @@ set clock_wire_layers {M6 M7}
 set hold_margin 15                  ;# routed metal took up to 12 ps of hold in the slice
 set eco_setup_margin 5
 set eco_hold_margin 5
-set eco_slew_margin 20
+set eco_slew_margin 10
 
 # PLACEMENT
 set place_density 0.55
