@@ -87,9 +87,13 @@ pin as a sink with 595 ps of insertion behind it.
 Power
 =====
 
-The supply enters on M8 and M9. The block's M8 and M9 straps are 1.6 um wide on a 25 um pitch,
-and its M9 straps are the pins that the DSP's bumps connect to. The grid is planned for bumps on a
-50 um pitch for each rail, which puts about 16 bumps of each rail over a slice.
+The supply enters on M8 and M9. The block's M8 and M9 straps are 1.6 um wide, one strap of each
+rail every 12.5 um, and its M9 straps are the pins that the DSP's bumps connect to. The grid is
+planned for 16 um bumps on a 50 um pitch for each rail, which puts about 16 bumps of each rail
+over a slice. The IR analysis places the first VDD bump at (14.53, 30) um and the first VSS bump
+at (36.33, 55) um from the block's origin, so that each pad covers two straps of its rail. A
+bump map that covers only one strap under each pad carries about twice the current in each strap
+near the bump, and its drop should be checked with the block's grid again.
 
 The static IR drop limit of 3% per rail is split between the levels, because their drops add:
 
@@ -102,8 +106,8 @@ total                             3.0%      21 mV
 ================================= ========= ================
 
 Each SRAM is counted at 2.5 mW. One instance holds 42 SRAMs, so 105 mW of SRAM power per
-instance enters the IR analysis, and the logic's share comes from the workload's power run. IR
-drop has not been analysed yet (runs/ldpc_decoder_place.rst, section Power grid).
+instance enters the IR analysis, and the logic's share comes from the workload's power run. The
+measured drops are in the README's table of targets, with the run that gave each.
 
 Routing layers
 ==============

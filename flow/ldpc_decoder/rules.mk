@@ -63,3 +63,12 @@ top-picture: $(TOP)/$(STAGE)/$(STAGE).odb flow/ldpc_decoder/picture.tcl $(SLICE_
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/$(STAGE)/$(STAGE).def IMAGE=$(TOP)/$(STAGE)/picture.png \
 	  openroad -exit flow/ldpc_decoder/picture.tcl > $(TOP)/$(STAGE)/picture.log 2>&1
 	convert $(TOP)/$(STAGE)/picture.png -resize 800x -colors 64 PNG8:runs/ldpc_decoder_$(STAGE).png
+
+# BUMP POINTS
+# Rewrites the IR analysis's bump points in signoff/ldpc_decoder.toml from the routed DEF's M9 straps.
+.PHONY: top-bumps
+top-bumps: $(TOP)/finish/finish.odb
+	python3 scripts/bump_sources.py --def $(TOP_FINAL)/ldpc_decoder.def --config signoff/ldpc_decoder.toml \
+	  --width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(TOP_FINAL)/ldpc_decoder.def) \
+	  --height $$(awk '/^DIEAREA/ {print $$8 / 1000}' $(TOP_FINAL)/ldpc_decoder.def) \
+	  --vdd 14.53 30 --vss 36.33 55

@@ -81,11 +81,11 @@ set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
 set m8_strap_width 1.6
 set m8_strap_spacing 1.6
-set m8_strap_pitch 25.0
+set m8_strap_pitch 12.5                ;# two straps of each rail under every 16 um bump
 set m8_strap_offset 4.0
 set m9_strap_width 1.6
 set m9_strap_spacing 1.6
-set m9_strap_pitch 25.0
+set m9_strap_pitch 12.5
 set m9_strap_offset 4.0
 set strap_pin_keepout 0.1
 
