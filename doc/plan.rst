@@ -642,6 +642,14 @@ The branches to u_slice1 and u_slice2 are padded to match those to the outer sli
 own sinks are balanced to the mean slice sink latency. These budgets close at SS only with LVT
 clock buffers.
 
+Port delays at the top count from the mean clock arrival at the port registers, not from the
+edge at the core_clk pin, and sign-off times them that way. The DSP balances its tree to the
+block's insertion delay, which the integration notes give. The 450 ps payload output delay so
+leaves 1,000 - 450 - 30 = 520 ps from the port register's own edge for clock-to-output, the
+valid gate and the output buffer, at any insertion delay. The port registers must lie within
+30 ps of their mean arrival (the sign-off port skew on this kit), so they take their clock from
+the same tree level as the rest of the top's registers and get no budget of their own.
+
 Power grid and IR drop
 ======================
 
@@ -650,7 +658,9 @@ drops of the two levels add. At the typical 0.70 V these are 7 mV and 14 mV. Eac
 2.5 mW.
 
 * Power enters on M8 and M9 from a bump array on a 50 um pitch for each rail, which puts about 16
-  bumps of each rail over a slice.
+  bumps of each rail over a slice. The top's M8 and M9 straps are 1.6 um wide with one strap of
+  each rail every 12.5 um, so that each 16 um bump covers two straps of its rail. On a 25 um pitch
+  each strap carried up to 9 mA from its bump into the core region, and VDD dropped 2.49%.
 * The top carries M7 straps down to each slice's M6 strap pins.
 * The slice grid is M1 and M2 rails under the cell rows, M5 straps north-south, connected to the
   SRAMs' M4 supply pins, and M6 strap pairs east-west.
