@@ -213,10 +213,8 @@ module ldpc_decoder_tb;
   int sink_cut_frames;            // frames left open by a core reset
   bit sink_restarted;             // no beat taken since the last core reset
 
-  // COUNTER HANDSHAKE STATE
-  logic request_before;
-  logic acknowledge_before;
-  logic acknowledge_sync_before;
+  // APB MASTER STATE
+  int access_waits;               // wait states of the last access
 
   // REPORTING
   function automatic real now_ns();
@@ -670,21 +668,6 @@ module ldpc_decoder_tb;
     end
   end
 
-  // COUNTER HANDSHAKE
-  // The request may rise only at an apb_clk edge where the acknowledge is low, both at the core
-  // and behind the APB synchronizer. The values kept are those the registers saw at the edge
-  // before, so a rise shows one edge late.
-  always @(posedge apb_clk) begin
-    if (checks_armed && request_before === 1'b0 && dut.counter_request === 1'b1
-        && (acknowledge_before !== 1'b0 || acknowledge_sync_before !== 1'b0)) begin
-      fail($sformatf("counter request rose with the acknowledge at %b and its synchronized copy at %b",
-                     acknowledge_before, acknowledge_sync_before));
-    end
-    request_before = dut.counter_request;
-    acknowledge_before = dut.counter_acknowledge;
-    acknowledge_sync_before = dut.u_apb_regs.acknowledge_sync;
-  end
-
   always @(apb_pready) begin
     if (checks_armed && rst_apb_n === 1'b0 && apb_pready === 1'b1) begin
       fail("apb_pready rose during APB reset");
@@ -731,6 +714,7 @@ module ldpc_decoder_tb;
         end
       end
     end
+    access_waits = waits;
     apb_idle();
   endtask
 
@@ -775,6 +759,7 @@ module ldpc_decoder_tb;
     end
   endtask
 
+  // Each caller expects an error that is known in the setup phase, which comes without wait states.
   task automatic expect_error(input bit write, input logic [11:0] address, input string what);
     logic [31:0] value;
     logic error;
@@ -782,6 +767,8 @@ module ldpc_decoder_tb;
     apb_access(write, address, 32'hFFFF_FFFF, value, error, done);
     if (!done || error !== 1'b1 || (!write && value !== '0)) begin
       fail($sformatf("%s (%03h): expected pslverr 1 and prdata 0, got pslverr %b prdata %08h completed %0b", what, address, error, value, done));
+    end else if (access_waits != 0) begin
+      fail($sformatf("%s (%03h): error response after %0d wait states", what, address, access_waits));
     end
   endtask
 
@@ -1479,15 +1466,20 @@ module ldpc_decoder_tb;
   endtask
 
   task automatic run_core_reset_counters();
-    const real release_phases [2] = '{0.25, 0.95};
+    const real release_phases [4] = '{0.25, 0.95, 0.25, 0.95};
+    // Cut points in core_clk cycles after the apb_clk edge that samples the setup phase. With a
+    // 1 ns core_clk the core raises the acknowledge 2.1 ns after that edge, so the first cut falls
+    // just after it and the second just before it. The last two fall while it crosses to apb_clk.
+    const real cut_cycles [4] = '{2.4, 1.4, 12.0, 21.0};
     const real pulse_widths [4] = '{0.26, 0.61, 1.17, 1.83};
     logic [31:0] value;
     logic error;
     bit done;
     int previous;
     int stray;
+    int polls;
     int outcomes [3];
-    bit watching;
+    int cut_outcomes [2];
     real offset_ns;
     real width_ns;
     load_set("mixed");
@@ -1497,48 +1489,39 @@ module ldpc_decoder_tb;
     wait_drained();
     check_counters();
 
-    for (int round = 0; round < 2; round++) begin
+    cut_outcomes = '{0, 0};
+    for (int round = 0; round < 4; round++) begin
       // Counts that differ from the ones after the reset
       send_beats(0, 37 + round, -1);
       wait_drained();
       check_counters();
 
       // LONG RESET
-      // A read of ITERATIONS is cut just after the core acknowledges it.
       previous = counter_late[ITERATIONS];
       fork
         apb_access(1'b0, counter_address(ITERATIONS), '0, value, error, done);
         begin
-          wait (dut.counter_acknowledge === 1'b1);
-          #(core_period_ns * 0.3ns);
+          @(posedge apb_clk);
+          #((APB_PERIOD_NS + cut_cycles[round] * core_period_ns) * 1ns);
           rst_core_n = 1'b0;
           core_domain_lost();
         end
       join
       if (!done) begin
-        fail("read of ITERATIONS cut by the core reset did not complete");
+        fail($sformatf("read of ITERATIONS cut by the core reset %0.1f core cycles after its setup did not complete", cut_cycles[round]));
       end else if (error === 1'b1 ? value !== '0 : value !== 32'(previous)) begin
-        fail($sformatf("read of ITERATIONS cut by the core reset: expected %0d or an error, got %08h pslverr %b", previous, value, error));
+        fail($sformatf("read of ITERATIONS cut by the core reset %0.1f core cycles after its setup: expected %0d or an error, got %08h pslverr %b",
+                       cut_cycles[round], previous, value, error));
+      end else begin
+        cut_outcomes[error === 1'b1 ? 0 : 1]++;
       end
 
-      // Accesses in the reset end with an error and raise no request
+      // Accesses in the reset end at once with an error.
       repeat (5) @(posedge apb_clk);
-      watching = 1'b1;
-      fork
-        begin
-          for (int index = 0; index < COUNTERS; index++) begin
-            expect_error(1'b0, counter_address(index), $sformatf("read %s during core reset", counter_name(index)));
-          end
-          expect_error(1'b1, REG_CLEAR, "CLEAR during core reset");
-          watching = 1'b0;
-        end
-        while (watching) begin
-          @(posedge apb_clk);
-          if (dut.counter_request !== 1'b0) begin
-            fail("counter request raised while the core domain is in reset");
-          end
-        end
-      join
+      for (int index = 0; index < COUNTERS; index++) begin
+        expect_error(1'b0, counter_address(index), $sformatf("read %s during core reset", counter_name(index)));
+      end
+      expect_error(1'b1, REG_CLEAR, "CLEAR during core reset");
       expect_read(REG_STATUS, 32'h0, "STATUS during core reset");
 
       // The first access is set up in the apb_clk cycle of the release.
@@ -1549,6 +1532,34 @@ module ldpc_decoder_tb;
       read_after_core_release(FRAMES_IN, $sformatf("core release at %0.2f of the apb_clk cycle", release_phases[round]));
       check_counters();
     end
+    note($sformatf("reads cut by a long core reset: %0d errors, %0d counts from before", cut_outcomes[0], cut_outcomes[1]));
+
+    // QUIET RELEASE
+    // No counter access follows the release until STATUS shows core_ready. A request raised by an
+    // access in the reset would be served at the release, and the first read after the stray
+    // beats would then complete at once with the count of the release.
+    @(posedge apb_clk);
+    #(APB_PERIOD_NS * 0.41ns);
+    rst_core_n = 1'b0;
+    core_domain_lost();
+    repeat (5) @(posedge apb_clk);
+    expect_error(1'b1, REG_CLEAR, "CLEAR during core reset");
+    for (int index = 0; index < COUNTERS; index++) begin
+      expect_error(1'b0, counter_address(index), $sformatf("read %s during core reset", counter_name(index)));
+    end
+    release_core_reset();
+    polls = 0;
+    do begin
+      apb_access(1'b0, REG_STATUS, '0, value, error, done);
+      polls++;
+    end while (value[0] !== 1'b1 && polls < 8);
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("STATUS.core_ready still 0 after %0d reads following the core release", polls));
+    end
+    send_beats(0, 23, -1);
+    wait_drained();
+    check_counter(FRAMING_ERRORS);
+    check_counters();
 
     // SHORT RESETS
     // Pulses shorter than two apb_clk cycles fall at steps across a read of FRAMING_ERRORS. It
@@ -1616,8 +1627,9 @@ module ldpc_decoder_tb;
     int first;
     int second;
     int cut_reads;
-    int handshake_states [3];
+    int previous;
     real offset_ns;
+    real core_period_saved;
     load_set("mixed");
     start_watchdog(set_frames * 2000 + 60000);
     start_bench();
@@ -1627,7 +1639,6 @@ module ldpc_decoder_tb;
     check_counters();
 
     cut_reads = 0;
-    handshake_states = '{0, 0, 0};
     for (int trial = 0; trial < 40; trial++) begin
       cut = trial % COUNTERS;
       first = (cut + 2) % COUNTERS;
@@ -1645,7 +1656,6 @@ module ldpc_decoder_tb;
           rst_apb_n = 1'b0;
           apb_psel = 1'b0;
           apb_penable = 1'b0;
-          handshake_states[dut.counter_request !== 1'b1 ? 0 : dut.counter_acknowledge !== 1'b1 ? 1 : 2]++;
         end
       join
       if (done && (error !== 1'b0 || value !== 32'(counter_late[cut]))) begin
@@ -1668,8 +1678,36 @@ module ldpc_decoder_tb;
                        counter_name(second), counter_late[second], value, error, done));
       end
     end
-    note($sformatf("%0d of 40 counter reads cut by the APB reset: %0d with no request up, %0d waiting for the acknowledge, %0d acknowledged",
-                   cut_reads, handshake_states[0], handshake_states[1], handshake_states[2]));
+    note($sformatf("%0d of 40 counter reads cut by the APB reset", cut_reads));
+
+    // SLOW CORE CLOCK
+    // At 1 GHz the acknowledge falls within three core cycles of the request, before the next
+    // apb_clk edge, so a request raised while the synchronized acknowledge is still high reads
+    // the right counter all the same. With core_clk at 30 ns the old acknowledge is still up at
+    // that edge and would complete a back-to-back read with the value of the read before.
+    core_period_saved = core_period_ns;
+    core_period_ns = 30.0;
+    wait_core_cycles(4);
+    previous = -1;
+    for (int step = 0; step < 2 * COUNTERS; step++) begin
+      int index;
+      index = (2 * step) % COUNTERS;
+      if (counter_late[index] == previous) begin
+        fail($sformatf("bench sequence error: %s holds %0d, as the counter read before it", counter_name(index), previous));
+      end
+      if (step == 0) begin
+        apb_access(1'b0, counter_address(index), '0, value, error, done);
+      end else begin
+        apb_access_now(1'b0, counter_address(index), '0, value, error, done);
+      end
+      if (!done || error !== 1'b0 || value !== 32'(counter_late[index])) begin
+        fail($sformatf("back-to-back read of %s with core_clk at 30 ns: expected %0d, got %0d pslverr %b completed %0b",
+                       counter_name(index), counter_late[index], value, error, done));
+      end
+      previous = counter_late[index];
+    end
+    core_period_ns = core_period_saved;
+    wait_core_cycles(4);
 
     expect_read(REG_CTRL, CTRL_RESET, "CTRL");
     send_set(4);
@@ -1739,6 +1777,7 @@ module ldpc_decoder_tb;
     enable_off_check = 1'b0;
     checks_armed = 1'b0;
     apb_edges_since_core_release = 0;
+    access_waits = 0;
     sink_beat = 0;
     sink_cut_frames = 0;
     sink_restarted = 1'b1;
