@@ -34,7 +34,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=mixed +seed=1", "+test=mixed +seed=2 +ready=30 +gap=50", "+test=startup", "+test=clean", "+test=stall +seed=3", "+test=core_reset +seed=4", "+test=apb_reset +seed=5", "+test=apb +seed=6", "+test=max_iter +seed=7", "+test=framing +seed=8", "+test=scan_mode +seed=9", "+test=core_reset_resume +seed=10", "+test=core_reset_counters +seed=11", "+test=apb_reset_counters +seed=12"]
+    "plusargs": ["+test=workload", "+test=mixed +seed=1", "+test=mixed +seed=2 +ready=30 +gap=50", "+test=startup", "+test=clean", "+test=stall +seed=3", "+test=core_reset +seed=4", "+test=apb_reset +seed=5", "+test=apb +seed=6", "+test=max_iter +seed=7", "+test=framing +seed=8", "+test=scan_mode +seed=9"]
   },
   "spec": "doc/plan.rst",
   "model": "model/decoder.py",

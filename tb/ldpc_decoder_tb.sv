@@ -880,6 +880,14 @@ module ldpc_decoder_tb;
     repeat (3) @(posedge apb_clk);
   endtask
 
+  // Both domains are reset between the sequences of a run, so that each sequence starts from
+  // the state after power-up.
+  task automatic restart_bench();
+    wait_drained();
+    core_domain_lost();
+    start_bench();
+  endtask
+
   // WAITING
   task automatic wait_core_cycles(input int cycles);
     repeat (cycles) @(posedge core_clk);
@@ -1068,17 +1076,35 @@ module ldpc_decoder_tb;
   endtask
 
   task automatic run_core_reset();
+    load_set("mixed");
+    start_watchdog(set_frames * 6500 + 200000);
+    start_bench();
+    core_reset_traffic();
+    restart_bench();
+    core_reset_resume();
+    restart_bench();
+    core_reset_counters();
+  endtask
+
+  task automatic run_apb_reset();
+    load_set("mixed");
+    start_watchdog(set_frames * 4500 + 100000);
+    start_bench();
+    apb_reset_traffic();
+    restart_bench();
+    apb_reset_counters();
+  endtask
+
+  // CORE RESET IN TRAFFIC
+  task automatic core_reset_traffic();
     int requeued;
     int edges;
     logic [31:0] value;
     logic error;
     bit done;
-    load_set("mixed");
-    start_watchdog(set_frames * 2000 + 40000);
     llr_gap_percent = 10;
     ready_mode = READY_RANDOM;
     ready_percent = 80;
-    start_bench();
     write_register(REG_CTRL, 32'h0000_00F1, "CTRL");
     expect_read(REG_CTRL, 32'h0000_00F1, "CTRL");
     send_set(set_frames);
@@ -1133,16 +1159,14 @@ module ldpc_decoder_tb;
     expect_read(REG_STATUS, STATUS_IDLE, "STATUS");
   endtask
 
-  task automatic run_apb_reset();
+  // APB RESET IN TRAFFIC
+  task automatic apb_reset_traffic();
     logic [31:0] value;
     logic error;
     bit done;
-    load_set("mixed");
-    start_watchdog(set_frames * 2500 + 40000);
     llr_gap_percent = 10;
     ready_mode = READY_RANDOM;
     ready_percent = 80;
-    start_bench();
     write_register(REG_CTRL, 32'h0000_00F1, "CTRL");
     expect_read(REG_CTRL, 32'h0000_00F1, "CTRL");
     send_set(set_frames);
@@ -1353,17 +1377,17 @@ module ldpc_decoder_tb;
   // The LLR source is not reset. It offers the rest of the cut frame without llr_first from the
   // reset on and then the next frames, so beat 100 transfers at the first edge where llr_ready
   // is 1 and every later frame must still be framed on llr_first.
-  task automatic run_core_reset_resume();
+  task automatic core_reset_resume();
     localparam int CUT_FRAME = 6;
     localparam int CUT_BEATS = 100;
     int cycles;
     int edges;
     int out_before;
-    load_set("mixed");
-    start_watchdog(set_frames * 2500 + 40000);
+    int cut_before;
+    llr_gap_percent = 0;
     ready_mode = READY_RANDOM;
     ready_percent = 80;
-    start_bench();
+    cut_before = sink_cut_frames;
     for (int frame = 0; frame < CUT_FRAME; frame++) begin
       send_frame(frame);
     end
@@ -1414,8 +1438,8 @@ module ldpc_decoder_tb;
       fail($sformatf("%0d frames out after the core reset, %0d whole frames sent after it",
                      frames_out_total - out_before, set_frames - CUT_FRAME - 1));
     end
-    if (sink_cut_frames != 1) begin
-      fail($sformatf("bench sequence error: %0d payload frames open at the core reset, expected 1", sink_cut_frames));
+    if (sink_cut_frames - cut_before != 1) begin
+      fail($sformatf("bench sequence error: %0d payload frames open at the core reset, expected 1", sink_cut_frames - cut_before));
     end
     if (counter_late[FRAMING_ERRORS] != LLR_BEATS - CUT_BEATS) begin
       fail($sformatf("bench sequence error: %0d framing errors counted", counter_late[FRAMING_ERRORS]));
@@ -1465,7 +1489,7 @@ module ldpc_decoder_tb;
     end
   endtask
 
-  task automatic run_core_reset_counters();
+  task automatic core_reset_counters();
     const real release_phases [4] = '{0.25, 0.95, 0.25, 0.95};
     // Cut points in core_clk cycles after the apb_clk edge that samples the setup phase. With a
     // 1 ns core_clk the core raises the acknowledge 2.1 ns after that edge, so the first cut falls
@@ -1482,9 +1506,8 @@ module ldpc_decoder_tb;
     int cut_outcomes [2];
     real offset_ns;
     real width_ns;
-    load_set("mixed");
-    start_watchdog(set_frames * 2000 + 120000);
-    start_bench();
+    llr_gap_percent = 0;
+    ready_mode = READY_ALWAYS;
     send_set(4);
     wait_drained();
     check_counters();
@@ -1619,7 +1642,7 @@ module ldpc_decoder_tb;
   // The reset falls at steps across a read, and the first access after it, set up in the
   // apb_clk cycle of the release, reads another counter with another value. A second read
   // follows back to back.
-  task automatic run_apb_reset_counters();
+  task automatic apb_reset_counters();
     logic [31:0] value;
     logic error;
     bit done;
@@ -1630,9 +1653,8 @@ module ldpc_decoder_tb;
     int previous;
     real offset_ns;
     real core_period_saved;
-    load_set("mixed");
-    start_watchdog(set_frames * 2000 + 60000);
-    start_bench();
+    llr_gap_percent = 0;
+    ready_mode = READY_ALWAYS;
     send_set(6);
     send_beats(0, 150, -1);
     wait_drained();
@@ -1817,9 +1839,6 @@ module ldpc_decoder_tb;
       "apb": run_apb();
       "max_iter": run_max_iter();
       "framing": run_framing();
-      "core_reset_resume": run_core_reset_resume();
-      "core_reset_counters": run_core_reset_counters();
-      "apb_reset_counters": run_apb_reset_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
