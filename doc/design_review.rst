@@ -212,7 +212,8 @@ them.
        llr_ready high and drops them as framing errors until llr_first, so only the cut frame is
        lost. The payload side ends the cut frame without pay_last and resumes with pay_first on a
        whole frame. Specified in the interface, sections Framing errors and Core reset alone.
-     - +test=core_reset_resume
+     - +test=core_reset, its second sequence, in which the source runs on through a core reset
+       after beat 99
    * - R20
      - A counter read could hang or return another counter's value when one domain is reset alone
      - A read of a counter while rst_core_n is held low waits for an acknowledge that never comes.
@@ -226,5 +227,13 @@ them.
        is 0. A read cut by a short core reset is acknowledged again after the release (R13). Every
        access completes. Specified in the interface, sections Error responses, Counter reads and
        Core reset alone.
-     - +test=core_reset_counters, +test=apb_reset_counters, and the testbench's check that the
-       request rises only with the acknowledge low
+     - +test=core_reset and +test=apb_reset, at the ports. Every access during a core reset
+       must end with pslverr = 1, prdata = 0 and no wait states. The first read after a core
+       release must return the count since the release, also when no counter access comes
+       between the release and STATUS.core_ready = 1, so a request raised during the reset
+       would show. Reads cut by either reset, and the reads that follow them, must return their
+       own counter or an error. The rule that a request rises only with the synchronized
+       acknowledge at 0 changes no data at 1 GHz, because the acknowledge falls before the next
+       apb_clk edge. It is checked by back-to-back reads with core_clk slowed to 30 ns and cannot
+       be seen at the ports at 1 GHz. A request that rises and falls again within a core reset
+       leaves no trace at the ports and is not checked.
