@@ -5,8 +5,8 @@ Junebug-LDPC design review
 R1 to R10 are the findings of the review of the architecture plan, made before any design work
 from the requirements and the plan alone. R11 to R18 were found by working concrete cases through
 the schedule, the interfaces and the budgets of the Junebug-LDPC plan of record and the
-Junebug-LDPC interface, and R19 and R20 by working a reset of one clock domain alone through the
-ports in the same way. Every fix is now part of those two documents, and no requirement was
+Junebug-LDPC interface, R19 and R20 by working a reset of one clock domain alone through the
+ports in the same way, and R21 by working the payload output budget through the clock plan. Every fix is now part of those two documents, and no requirement was
 eased. Tests are named by their testbench run and layout checks by the run record that will hold
 them.
 
@@ -237,3 +237,18 @@ them.
        apb_clk edge. It is checked by back-to-back reads with core_clk slowed to 30 ns and cannot
        be seen at the ports at 1 GHz. A request that rises and falls again within a core reset
        leaves no trace at the ports and is not checked.
+   * - R21
+     - The plan named no reference edge for the top's port delays
+     - Counted from the edge at the core_clk pin, a payload output must be valid 1,000 - 450 - 30
+       = 520 ps after it at SS. A tree built to the 595 ps insertion and 100 ps skew budgets
+       clocks the earliest payload register at about 495 ps, which leaves 25 ps for
+       clock-to-output, the valid gate and the output buffer, and the late derate on the clock
+       cells takes even that. llr_ready has the same limit.
+     - medium
+     - The constraints already counted every top port delay from the mean clock arrival at the
+       port registers, as sign-off times them, and the integration notes asked the DSP to treat
+       the core_clk pin as a sink with the block's insertion behind it. The plan now says so in
+       section Clocking. The payload budget then leaves 520 ps from the port register's own edge
+       at any insertion delay, and the port registers take their clock from the same tree level
+       as the top's other registers instead of a budget of their own.
+     - top sign-off, slack output_setup and clocks port skew, in runs/ldpc_decoder_signoff.rst
