@@ -721,9 +721,12 @@ run                covers
 +test=clean        frames without channel errors, converged after the init pass
 +test=stall        back-pressure on both the LLR and the payload port
 +test=core_reset   rst_core_n alone in mid-traffic, counter reads across it, a payload frame cut
-                   short, a beat offered in the first cycle after release (R3, R13, R18)
+                   short, a beat offered in the first cycle after release; the LLR source
+                   running on through the reset from beat 99; counter reads during, across and
+                   right after long and short core resets (R3, R13, R18, R19, R20)
 +test=apb_reset    rst_apb_n alone in mid-traffic, a counter read cut off by it, an access in the
-                   first cycle after release (R3)
+                   first cycle after release; counter reads cut at 40 points, and back-to-back
+                   reads with core_clk slowed to 30 ns (R3, R20)
 +test=apb          register map, error responses, counters and CLEAR during traffic, enable = 0
                    in mid-frame (R14)
 +test=max_iter     max_iter changed between frames, values 0 and 9 to 15 acting as 8 (R16)
