@@ -65,10 +65,10 @@ check_antennas -report_file $reports/antenna.rpt
 
 # REPAIR ON THE ROUTES
 # The router's detours leave slews and setup that the global route did not show. Sign-off read
-# four inputs of repair buffers over the SRAM rows up to 7 ps slower than this extraction does,
-# so the repair aims 10 ps under the slew limit.
+# the inputs of repair buffers at the end of long wires over the SRAM rows up to 15 ps slower
+# than this extraction does, so the repair aims 15 ps under the slew limit.
 source tools/hooks/routed_repair.tcl
-set_max_transition 90 [current_design]
+set_max_transition 85 [current_design]
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 routed_repair $eco_setup_margin $eco_hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_max_transition 100 [current_design]
