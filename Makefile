@@ -111,9 +111,12 @@ $(FINAL)/gds.done: $(B)/finish/finish.odb scripts/gds_merge.py
 	touch $@
 
 # CLOCK LAYERS
-# Exits 1 if a clock net above the last buffer level has wire below M5.
+# Exits 1 if a clock net above the last buffer level has wire below M5 in the slice or M6 at the top.
+CLOCK_LOWEST_ldpc_slice := M5
+CLOCK_LOWEST_ldpc_decoder := M6
 clock-layers: $(B)/finish/finish.odb
-	python3 scripts/clock_layers.py --def $(FINAL)/$(LEVEL).def --lowest M5 --report $(FINAL)/clock_layers.rpt
+	python3 scripts/clock_layers.py --def $(FINAL)/$(LEVEL).def --lowest $(CLOCK_LOWEST_$(LEVEL)) \
+	  --report $(FINAL)/clock_layers.rpt
 
 # SIGN-OFF
 # signoff rebuilds both levels from the RTL to GDS and runs the sign-off command on each, the slice
@@ -123,8 +126,8 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=ldpc_slice lib finish views gds clock-layers || status=1; \
 	signoff run signoff/ldpc_slice.toml -j 6 --record || status=1; \
-	$(MAKE) --no-print-directory LEVEL=ldpc_decoder finish top-gds || status=1; \
-	signoff run signoff/ldpc_decoder.toml -j 4 --record || status=1; \
+	$(MAKE) --no-print-directory LEVEL=ldpc_decoder finish top-gds clock-layers || status=1; \
+	signoff run signoff/ldpc_decoder.toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

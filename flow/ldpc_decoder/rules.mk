@@ -54,7 +54,7 @@ top-slack: $(TOP)/finish/finish.odb
 	signoff run signoff/ldpc_decoder.toml --only slack,electrical --out $(BUILD)/signoff/ldpc_decoder.slack -j 4
 
 top-signoff:
-	signoff run signoff/ldpc_decoder.toml -j 4
+	signoff run signoff/ldpc_decoder.toml -j 8
 
 # PICTURE
 # STAGE picks the database, place by default.
