@@ -14,6 +14,8 @@ run                 stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow   D
 `top_route`_        GDS, sign-off     -55.2     -1.77     +13.1     0          0     178,177
 `top_route2`_       GDS, sign-off     -24.2     -0.10     +12.7     0          0     178,086
 `slice_signoff`_    SIGNOFF PASS      +1.0      0         +13.1     0          0     19,429
+`top_route3`_       GDS, sign-off     +20.5     0         +13.4     0          0     177,745
+`top_signoff`_ A    SIGNOFF FAIL      +30.0     0         +13.2     0          0     177,745
 =================== ================= ========= ========= ========= ========== ===== ==========
 
 .. _slice_signoff: slice_signoff.rst
@@ -61,5 +63,17 @@ without drc.
 
 .. _top_route2: ldpc_decoder_route2.rst
 
+The third routed top is built on the views and GDS of the slice that passed its whole run, with
+the clock tree built without placement regions, the M8 and M9 straps at half the pitch and the
+ECO's repair on the extracted routes. Its figures are the flow's, after fill.
+
+.. _top_route3: ldpc_decoder_route3.rst
+
 .. image:: ldpc_decoder_finish.png
    :width: 700
+
+The top_signoff row is the sign-off command's own figures of its whole run A on the third
+layout. It failed on ir alone (2.49% against 2.0% at the slices' pins), with three slew pins
+open; every other check passed, drc and levels among them.
+
+.. _top_signoff: ldpc_decoder_signoff.rst

@@ -1,0 +1,98 @@
+Top sign-off
+============
+
+Whole sign-off runs of ``ldpc_decoder`` (``signoff run signoff/ldpc_decoder.toml -j 8 --record``).
+The four slices are the layout of the slice's run D (runs/slice_signoff.rst), which passed whole,
+so the levels check reads that run.
+
+Run A
+-----
+
+Run A judged the third routed top (runs/ldpc_decoder_route3.rst), which make built from commit
+9bd6dda. It took 76 minutes on eight cores. drc ran on 470 of the die's 2,346 windows.
+
+``SIGNOFF FAIL ldpc_decoder (not signed off): 27 passed; failed: ir; open: electrical``
+
+============ ========= ======================================================================
+check        verdict   figure or failed item
+============ ========= ======================================================================
+lock         PASS      the limits as locked
+design       PASS
+size         PASS      18,176 synthesized cells, 131,240 over both levels
+structure    PASS      27 unread inputs listed
+equiv        PASS      compared with scan_en at 0
+rtl          PASS
+bench        PASS      12 runs, bench_frame_cycles 216
+coverage     PASS      lines 100%, branches 98.8%
+crossings    PASS
+placement    PASS
+gatesim      PASS      24 runs on the synthesized and the final netlist
+mutants      PASS      29 of 30 and 19 of 20, survivors 10 and 104 (tb/pending)
+lvs          PASS      ldpc_slice traced to its pins, fakeram7_64x256 as LEF pins
+grid         PASS
+electrical   OPEN      3 pins over the 100 ps slew limit at SS (tb/pending), TT and FF pass
+parasitics   PASS
+slack        PASS      setup +30.0 / +214.1 / +280.9 ps at SS / TT / FF, hold +13.2 ps (FF)
+corners      PASS
+macros       PASS
+power        PASS      336.9 mW, 312.1 mW of it in the four slices and ten SRAMs
+exceptions   PASS      15 exceptions over 950 endpoints
+clocks       PASS      latency 510 ps at SS over the top's registers, skew 25 ps, port skew
+                       14 ps, clock slew 18 ps
+constrained  PASS
+sdc          PASS
+ir           FAIL      VDD and VSS 2.49% (17.4 mV) against 2.0%, at u_slice2 and u_slice1
+routing      PASS      0 router violations, 873 mm of wire
+drc          PASS      0 markers beyond the stock classes, 303,139 in 13 stock classes
+levels       PASS      the slice's run D on the same GDS and RTL
+goals        PASS      payload 53.3 Gb/s
+============ ========= ======================================================================
+
+frozen, antenna, rebuilt, faults and record were not applicable (record wrote 15 figures to
+runs/signoff.csv).
+
+IR drop
+~~~~~~~
+
+The slices now count with the 64.7 mW of their own run, where the second layout's runs gave them
+none. A slice draws 92 mA in 195 by 200 um, 2.4 W/mm2, and the top's grid must bring it from the
+bumps to the slice's M6 straps through the M9, M8 and M7 straps. The EM currents show up to
+7.3 mA in an M9 strap and 5.0 mA in an M8 strap, against 1.9 mA in the slice-pin M6 segments and
+their M6 to M7 vias, so the drop lies in the M8 and M9 straps. The core region reads 1.56% at
+most and the channels under 0.1%. The sum over the levels is 2.77%, under the 3% total, but the
+top's own 2.0% share is missed.
+
+Slew
+~~~~
+
+rebuffer11399/A (103.6 ps), load_slew37659/A (101.9 ps) and rebuffer25224/A (100.2 ps) are far
+loads of two nets that a BUFx12f or BUFx16f near (500, 122) um drives north over the LLR SRAM
+row to its west and east ends at y = 203 um. The router's full extraction reads 93 to 98 ps
+there, under the limit, so its repair leaves them.
+
+DRC
+~~~
+
+The window reports hold 315 GCUT.AUX.1, 164 M4.W.5, 22 M5.W.5, 13 V1.M2.EN.2, 10 M2.A.1 and one
+M3.A.1 marker beyond the stock classes, and none of them is among the markers that the check
+counted (violations.txt holds only stock classes). They lie in the margin round a window, where
+shapes that touch the margin are written whole and their neighbours are not. Each of the 315 gate
+cut markers was looked up in the full GDS: every flagged gate cut meets a gate there, which lies
+just outside the margin. The same markers were taken for the top's own faults in the stopped
+DRC of the second layout.
+
+Lines from run A::
+
+    PASS  slack        39 of 39 items passed, 1991 s
+    OPEN  electrical   11 of 13 items passed, 1988 s
+            fail slew/func/SS: 3 pins over; worst rebuffer11399/A 0.1036 ns (at most 0.1),
+            load_slew37659/A 0.1019 ns (at most 0.1)
+    FAIL  ir           0 of 2 items passed, 3040 s
+            fail drop/VDD: 2.4893 % (at most 2), 17.4 mV at u_slice2 (700.83, 110.024)
+            fail drop/VSS: 2.488 % (at most 2), 17.4 mV at u_slice1 (310.65, 111.8)
+    PASS  drc          3 of 3 items passed, 4579 s
+            note: the deck ran on 470 of the die's 2346 windows; --seed draws others
+            note: 303139 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL ldpc_decoder (not signed off): 27 passed; failed: ir; open: electrical; not
+    applicable: frozen, antenna, rebuilt, faults, record
