@@ -64,14 +64,10 @@ detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -or_seed 0 -drou
 check_antennas -report_file $reports/antenna.rpt
 
 # REPAIR ON THE ROUTES
-# The router's detours leave slews and setup that the global route did not show. Sign-off read
-# the inputs of repair buffers at the end of long wires over the SRAM rows up to 15 ps slower
-# than this extraction does, so the repair aims 15 ps under the slew limit.
+# The router's detours leave slews and setup that the global route did not show.
 source tools/hooks/routed_repair.tcl
-set_max_transition 85 [current_design]
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 routed_repair $eco_setup_margin $eco_hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules
-set_max_transition 100 [current_design]
 check_antennas -report_file $reports/antenna_final.rpt
 save_stage eco
 

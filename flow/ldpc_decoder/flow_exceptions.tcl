@@ -6,6 +6,10 @@
 # The reset bypass would time rst_apb_n into apb_pready within one core cycle. scan_mode is static.
 set_case_analysis 0 [get_ports scan_mode]
 
+# Sign-off read the far loads of long nets over the SRAM rows up to 15% slower than the router's
+# extraction, so every repair aims at 85 ps instead of the 100 ps limit.
+set_max_transition 85 [current_design]
+
 # Repair leaves the nets of a constant port alone, but sign-off judges their slew in both modes, so
 # the case analysis is lifted while ports are buffered and limits repaired.
 proc repair_design_with_scan_mode {args} {

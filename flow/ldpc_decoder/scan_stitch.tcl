@@ -356,20 +356,18 @@ while {$removed} {
 }
 
 # PORT BUFFERS
-# The gates made here sit on the scan ports themselves, so each port gets a buffer of its own.
+# The gates made here sit on the scan ports themselves, so each port gets a buffer of its own. A
+# repair buffer on a port does not count, because later repairs may remove it. The port buffers
+# are kept from removal.
 set port_buffer_index 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match scan_* $name] || [set net [$bterm getNet]] eq "NULL"} {
     continue
   }
-  set buffered 1
-  foreach iterm [$net getITerms] {
-    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 0
-    }
-  }
-  if {$buffered} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^(input|output)[0-9]+$} [[[lindex $iterms 0] getInst] getName]]} {
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
     continue
   }
   lassign [pin_location $name] x y
@@ -377,6 +375,9 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell $port_buffer_master -net [get_nets [$net getName]] \
     -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
     -buffer_name scan_port_buffer_$port_buffer_index -net_name scan_port_net_$port_buffer_index
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
   incr port_buffer_index
 }
 puts "$port_buffer_index scan ports buffered"
