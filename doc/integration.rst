@@ -87,13 +87,13 @@ pin as a sink with 595 ps of insertion behind it.
 Power
 =====
 
-The supply enters on M8 and M9. The block's M8 and M9 straps are 1.6 um wide, one strap of each
-rail every 12.5 um, and its M9 straps are the pins that the DSP's bumps connect to. The grid is
-planned for 16 um bumps on a 50 um pitch for each rail, which puts about 16 bumps of each rail
-over a slice. The IR analysis places the first VDD bump at (14.53, 30) um and the first VSS bump
-at (36.33, 55) um from the block's origin, so that each pad covers two straps of its rail. A
-bump map that covers only one strap under each pad carries about twice the current in each strap
-near the bump, and its drop should be checked with the block's grid again.
+The supply enters on M8 and M9. The block's M8 and M9 straps are 2.0 um wide, the largest width
+of these layers, with one strap of each rail every 6.25 um, and its M9 straps are the pins that
+the DSP's bumps connect to. The grid is planned for 16 um bumps on a 50 um pitch for each rail,
+which puts about 16 bumps of each rail over a slice. The IR analysis places the first VDD bump at
+(14.455, 30) um and the first VSS bump at (36.33, 55) um from the block's origin, so that each pad
+covers three straps of its rail. A bump map that covers fewer straps under each pad carries more
+current in each strap near the bump, and its drop should be checked with the block's grid again.
 
 The static IR drop limit of 3% per rail is split between the levels, because their drops add:
 

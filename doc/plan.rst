@@ -658,9 +658,10 @@ drops of the two levels add. At the typical 0.70 V these are 7 mV and 14 mV. Eac
 2.5 mW.
 
 * Power enters on M8 and M9 from a bump array on a 50 um pitch for each rail, which puts about 16
-  bumps of each rail over a slice. The top's M8 and M9 straps are 1.6 um wide with one strap of
-  each rail every 12.5 um, so that each 16 um bump covers two straps of its rail. On a 25 um pitch
-  each strap carried up to 9 mA from its bump into the core region, and VDD dropped 2.49%.
+  bumps of each rail over a slice. The top's M8 and M9 straps are 2.0 um wide, the largest width
+  of these layers, with one strap of each rail every 6.25 um, so that each 16 um bump covers three
+  straps of its rail. The slices draw 92 mA each through this grid. With 1.6 um straps on a
+  12.5 um pitch the top dropped 2.49% at the slices' pins (runs/ldpc_decoder_signoff.rst, run A).
 * The top carries M7 straps down to each slice's M6 strap pins.
 * The slice grid is M1 and M2 rails under the cell rows, M5 straps north-south, connected to the
   SRAMs' M4 supply pins, and M6 strap pairs east-west.

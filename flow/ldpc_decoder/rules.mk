@@ -71,4 +71,4 @@ top-bumps: $(TOP)/finish/finish.odb
 	python3 scripts/bump_sources.py --def $(TOP_FINAL)/ldpc_decoder.def --config signoff/ldpc_decoder.toml \
 	  --width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(TOP_FINAL)/ldpc_decoder.def) \
 	  --height $$(awk '/^DIEAREA/ {print $$8 / 1000}' $(TOP_FINAL)/ldpc_decoder.def) \
-	  --vdd 14.53 30 --vss 36.33 55
+	  --vdd 14.455 30 --vss 36.33 55

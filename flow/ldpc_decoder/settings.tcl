@@ -79,13 +79,13 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
-set m8_strap_width 1.6
-set m8_strap_spacing 1.6
-set m8_strap_pitch 12.5                ;# two straps of each rail under every 16 um bump
+set m8_strap_width 2.0                ;# the layer's largest width
+set m8_strap_spacing 1.125
+set m8_strap_pitch 6.25                ;# three straps of each rail under every 16 um bump
 set m8_strap_offset 4.0
-set m9_strap_width 1.6
-set m9_strap_spacing 1.6
-set m9_strap_pitch 12.5
+set m9_strap_width 2.0
+set m9_strap_spacing 1.125
+set m9_strap_pitch 6.25
 set m9_strap_offset 4.0
 set strap_pin_keepout 0.1
 
