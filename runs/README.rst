@@ -16,6 +16,7 @@ run                 stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow   D
 `slice_signoff`_    SIGNOFF PASS      +1.0      0         +13.1     0          0     19,429
 `top_route3`_       GDS, sign-off     +20.5     0         +13.4     0          0     177,745
 `top_signoff`_ A    SIGNOFF FAIL      +30.0     0         +13.2     0          0     177,745
+`top_route4`_       GDS, sign-off     +23.7     0         +14.5     0          0     178,451
 =================== ================= ========= ========= ========= ========== ===== ==========
 
 .. _slice_signoff: slice_signoff.rst
@@ -77,3 +78,8 @@ layout. It failed on ir alone (2.49% against 2.0% at the slices' pins), with thr
 open; every other check passed, drc and levels among them.
 
 .. _top_signoff: ldpc_decoder_signoff.rst
+
+The fourth routed top has the M8 and M9 straps at 2.0 um on a 6.25 um pitch, every repair aimed
+at 85 ps of slew and a kept buffer on each scan port. Its figures are the flow's, after fill.
+
+.. _top_route4: ldpc_decoder_route4.rst
