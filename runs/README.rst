@@ -17,6 +17,7 @@ run                 stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow   D
 `top_route3`_       GDS, sign-off     +20.5     0         +13.4     0          0     177,745
 `top_signoff`_ A    SIGNOFF FAIL      +30.0     0         +13.2     0          0     177,745
 `top_route4`_       GDS, sign-off     +23.7     0         +14.5     0          0     178,451
+`top_signoff`_ B    SIGNOFF PASS      +25.8     0         +14.1     0          0     178,451
 =================== ================= ========= ========= ========= ========== ===== ==========
 
 .. _slice_signoff: slice_signoff.rst
@@ -73,9 +74,9 @@ ECO's repair on the extracted routes. Its figures are the flow's, after fill.
 .. image:: ldpc_decoder_finish.png
    :width: 700
 
-The top_signoff row is the sign-off command's own figures of its whole run A on the third
-layout. It failed on ir alone (2.49% against 2.0% at the slices' pins), with three slew pins
-open; every other check passed, drc and levels among them.
+The top_signoff rows are the sign-off command's own figures of its whole runs. Run A, on the
+third layout, failed on ir alone (2.49% against 2.0% at the slices' pins), with three slew pins
+open. Run B, on the fourth layout, passed every check.
 
 .. _top_signoff: ldpc_decoder_signoff.rst
 

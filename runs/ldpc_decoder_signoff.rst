@@ -96,3 +96,52 @@ Lines from run A::
     PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF FAIL ldpc_decoder (not signed off): 27 passed; failed: ir; open: electrical; not
     applicable: frozen, antenna, rebuilt, faults, record
+
+Run B
+-----
+
+Run B judged the fourth routed top (runs/ldpc_decoder_route4.rst), which make built from commit
+dd6114c, with the M8 and M9 straps at 2.0 um on a 6.25 um pitch, every repair aimed at 85 ps of
+slew and a kept buffer on each scan port. It took 78 minutes on eight cores.
+
+``SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``
+
+================================ =============== =============== =========
+figure                           run A           run B           limit
+================================ =============== =============== =========
+setup slack, SS / TT / FF (ps)   +30.0 / +214.1  +25.8 / +209.6  0
+                                 / +280.9        / +271.7
+hold slack, worst (ps)           +13.2           +14.1           0
+pins over the slew limit         3 at SS         0               0
+IR drop, VDD / VSS               2.49% / 2.49%   1.61% / 1.63%   2.0%
+clock latency, top registers     510 ps          515 ps
+clock skew, top registers        25 ps           22 ps
+port skew                        14 ps           10 ps           30 ps
+clock slew                       18 ps           16 ps           50 ps
+power                            336.9 mW        338.8 mW
+placed cells                     50,669          54,401
+DRC beyond the stock classes     0               0               0
+router violations                0               0               0
+================================ =============== =============== =========
+
+Every check that passed in run A passed again, and ir and electrical now pass. The window reports
+of drc again hold gate-cut, M4 and M5 width and small-area markers at the outer edges of window
+margins, none of them counted (violations.txt holds only stock classes).
+
+Lines from run B::
+
+    PASS  electrical   13 of 13 items passed, 1935 s
+    PASS  slack        39 of 39 items passed, 1938 s
+    PASS  clocks       16 of 16 items passed, 2568 s
+    PASS  ir           2 of 2 items passed, 2887 s
+            note: static, with ideal supplies: VDD at the 720 points of power.sources; VSS at the
+            720 points of power.sources
+    PASS  drc          3 of 3 items passed, 4374 s
+            note: the deck ran on 470 of the die's 2346 windows; --seed draws others
+            note: 438427 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks on run B's netlists and parasitics (runs/checks.rst): flat setup +2.3 ps
+at SS and +240.8 ps at FF, hold +37.0 and +11.6 ps, insertion 577.3 ps and skew 57.3 ps at SS,
+IR sum 0.28% + 1.63% = 1.92% of 3%, scan shift of all 25 chains, reset, SLVT and channels.

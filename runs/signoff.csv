@@ -1,19 +1,19 @@
 name,figure,value
 ldpc_decoder,bench_frame_cycles,216
-ldpc_decoder,cell_area_um2,6684.38
+ldpc_decoder,cell_area_um2,7390.86
 ldpc_decoder,core_area_um2,221839
 ldpc_decoder,die_area_um2,224499
 ldpc_decoder,excepted_endpoints,950
 ldpc_decoder,exceptions,15
-ldpc_decoder,hold_slack_ns,0.013238
+ldpc_decoder,hold_slack_ns,0.014055
 ldpc_decoder,max_delays_ns,1
 ldpc_decoder,payload_gbps,53.3333
 ldpc_decoder,period_ns,1
-ldpc_decoder,power_mw,336.897
-ldpc_decoder,setup_slack_ns,0.030022
+ldpc_decoder,power_mw,338.797
+ldpc_decoder,setup_slack_ns,0.025783
 ldpc_decoder,synth_cells,18176
 ldpc_decoder,timed_endpoints,37869
-ldpc_decoder,wire_length_um,873473
+ldpc_decoder,wire_length_um,859230
 ldpc_slice,bench_frame_cycles,216
 ldpc_slice,cell_area_um2,6980.15
 ldpc_slice,core_area_um2,37935.3
