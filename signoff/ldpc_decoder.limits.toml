@@ -105,3 +105,10 @@ max = 216
 figure = "payload_gbps"
 value = "11520 / (bench_frame_cycles * period_core_clk_ns)"
 min = 53.0
+
+# OUTLINE
+# Fixed at RTL freeze: four slice outlines, the core region and channels of at most 12 um,
+# in a strip about 4.5 times as long as it is tall.
+[[goal]]
+figure = "die_area_um2"
+max = 225000

@@ -40,3 +40,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# Fixed at RTL freeze: the slice outline that 46% utilization gives (plan of record, Slice area).
+[[goal]]
+figure = "die_area_um2"
+max = 38900
