@@ -16,6 +16,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M4
 
+# CROSSINGS
+source flow/ldpc_slice/feedthrough.tcl
+plan_feedthroughs
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement

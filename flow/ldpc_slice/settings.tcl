@@ -65,6 +65,14 @@ set scan_share_min 100.0
 
 # PLACEMENT
 set place_density 0.60
-set dont_use_cells {DFFHQx4_* DFFLQ* SDF* ICG* *_ASAP7_75t_SL *_ASAP7_75t_SRAM}
-set setup_margin 0.0
+set dont_use_cells {DFFHQx4_* DFFLQ* SDFL* ICG* *_ASAP7_75t_SL *_ASAP7_75t_SRAM}
+set setup_margin 25.0
 set hold_margin 0.0
+
+# CROSSINGS
+set feed_buffer BUFx6f_ASAP7_75t_L
+set feed_local_buffer BUFx2_ASAP7_75t_L
+set feed_gate XNOR2x2_ASAP7_75t_L
+set feed_reach 50.0                ;# a middle buffer where the west one is further away
+set feed_sram_clearance 2.0        ;# from an SRAM's edge into a logic column
+set feed_edge_clearance 2.0        ;# from the core's edge
