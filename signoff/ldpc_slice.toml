@@ -99,6 +99,14 @@ name = "scan_out*"
 output_ns = [0.0, 0.625]
 load_ff = 5
 
+# EXTRA BENCH
+# The slice at its own ports, with init beats that come with gaps between them as the interface
+# allows and the top's stager never sends. It counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "ldpc_slice_tb"
+files = ["tb/ldpc_slice_tb.sv"]
+plusargs = ["+test=init_burst", "+test=init_gaps"]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
