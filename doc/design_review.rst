@@ -8,7 +8,9 @@ the schedule, the interfaces and the budgets of the Junebug-LDPC plan of record 
 Junebug-LDPC interface, R19 and R20 by working a reset of one clock domain alone through the
 ports in the same way, and R21 by working the payload output budget through the clock plan. Every fix is now part of those two documents, and no requirement was
 eased. Tests are named by their testbench run and layout checks by the run record that will hold
-them.
+them. Runs of the slice's own bench, tb/ldpc_slice_tb.sv (the plan of record, section
+Verification), are named as the slice bench's. That bench counts for the slice's coverage and
+mutants checks but not at a release, where only the top's testbench binds.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +84,7 @@ them.
        cycles late.
      - low
      - Two visits of staging in each slice, with the stager running ahead.
-     - +test=startup
+     - +test=startup. At the slice's ports, the slice bench's +test=init_burst (not at a release)
    * - R8
      - Some inputs of the outermost slices had no driver
      - u_slice0's inner-edge thru inputs face u_slice1's outputs only through its own ports, so a

@@ -735,6 +735,23 @@ run                covers
 +test=scan_mode    the clean set with scan_mode at 1, so both reset synchronizers are bypassed
 ================== ===========================================================================
 
+The slice has a bench of its own, tb/ldpc_slice_tb.sv, written from the interface, section Slice
+ports. It drives ``ldpc_slice`` alone at its ports with init visits, drains each of them without
+iterations, and checks dec_data against the signs of the LLRs sent (LLR m of beat b in lane
+32b + m), flip_out against the same signs rotated by the visit's shifts, and the feedthroughs. It
+is an extra bench in signoff/ldpc_slice.toml: it counts for the slice's coverage and mutants
+checks, but not at a release, where only the top's testbench binds.
+
+================== ===========================================================================
+run                covers
+================== ===========================================================================
++test=init_burst   the four beats of each visit back to back, as the top's stager sends them,
+                   with issues late enough that beats wait for the staging buffer that the
+                   visit two back frees at E + 3
++test=init_gaps    gaps of one to three cycles between the beats of a visit and before its
+                   beat 0, which the interface allows and the top's stager never sends
+================== ===========================================================================
+
 Outside the testbench, the scan shift simulation shifts through all chains, a four-state
 simulation checks that no control output is unknown after reset, and flat timing is run across the
 hierarchy. What each run showed goes into runs/.
