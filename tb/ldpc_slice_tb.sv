@@ -1,7 +1,4 @@
-// Slice bench of ldpc_slice at its own ports: init visits whose four beats come back to back or
-// with gaps between them, each drained without iterations. dec_data must give the sign of every
-// LLR sent in its lane (LLR m of beat b in lane 32b + m), and flip_out the same signs rotated by
-// the visit's shifts. Written from the interface, section Slice ports.
+// Testbench of ldpc_slice at its own ports.
 module ldpc_slice_tb;
 
   // Delays are in nanoseconds with picosecond steps whatever the simulator's default timescale.
