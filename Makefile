@@ -61,7 +61,7 @@ floorplan: $(B)/floorplan/floorplan.odb
 pdn: $(B)/pdn/pdn.odb
 place: $(B)/place/place.odb
 
-LAYOUT_INPUTS = $(SDC) $(FLOW_COMMON) $(FLOW_SETTINGS) tools/tools.mk
+LAYOUT_INPUTS = $(SDC) $(FLOW_COMMON) $(FLOW_SETTINGS) tools/tools.mk $(wildcard tools/hooks/*.tcl)
 
 $(B)/floorplan/floorplan.sha: $(B)/synth/netlist.v flow/$(LEVEL)/floorplan.tcl $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),,$(LIB_FILES))

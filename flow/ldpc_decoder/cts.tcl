@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/$::env(LEVEL)/settings.tcl
+source tools/hooks/layout.tcl
 set_thread_count $::env(THREADS)
 
 read_kit_lef
@@ -93,7 +94,7 @@ foreach port {core_clk apb_clk} {
     lappend upper [$net getName]
   }
 }
-set_net_routing -layers $clock_layers [get_nets $upper]
+hold_nets_to_layers $clock_layers [get_nets $upper]
 puts "[llength $upper] upper clock nets on $clock_layers"
 set listing [open $::env(BUILD_DIR)/cts/upper_clock_nets.txt w]
 puts $listing [join $upper \n]

@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/$::env(LEVEL)/settings.tcl
+source tools/hooks/layout.tcl
 set_thread_count $::env(THREADS)
 
 read_kit_lef
@@ -27,7 +28,7 @@ set reports $::env(BUILD_DIR)/eco
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set listing [open $::env(BUILD_DIR)/cts/upper_clock_nets.txt]
-set_net_routing -layers $clock_layers [get_nets [split [string trim [read $listing]] \n]]
+hold_nets_to_layers $clock_layers [get_nets [split [string trim [read $listing]] \n]]
 close $listing
 
 # EXTRACTED TIMING

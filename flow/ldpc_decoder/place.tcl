@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/$::env(LEVEL)/settings.tcl
+source tools/hooks/layout.tcl
 set_thread_count $::env(THREADS)
 
 read_kit_lef
@@ -13,7 +14,8 @@ source flow/common/constraints.tcl
 require_constrained $::env(BUILD_DIR)/place/check_setup.rpt
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
-set_opt_config -area_per_period $area_per_period -close_reachable 1
+repair_area_price $area_per_period
+repair_reachable_ends
 
 source flow/ldpc_decoder/regions.tcl
 

@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/$::env(LEVEL)/settings.tcl
+source tools/hooks/layout.tcl
 set_thread_count $::env(THREADS)
 
 read_kit_lef
@@ -32,7 +33,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set listing [open $::env(BUILD_DIR)/cts/upper_clock_nets.txt]
 set upper [split [string trim [read $listing]] \n]
 close $listing
-set_net_routing -layers $clock_layers [get_nets $upper]
+hold_nets_to_layers $clock_layers [get_nets $upper]
 set_wire_rc -clock -layers $clock_wire_layers
 set_wire_rc -signal -layer M4
 

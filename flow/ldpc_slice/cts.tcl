@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/pins.tcl
 source flow/$::env(LEVEL)/settings.tcl
+source tools/hooks/layout.tcl
 set_thread_count $::env(THREADS)
 
 read_kit_lef
@@ -90,7 +91,7 @@ set upper {}
 foreach net [lindex [clock_network core_clk] 1] {
   lappend upper [$net getName]
 }
-set_net_routing -layers M5-M6 [get_nets $upper]
+hold_nets_to_layers M5-M6 [get_nets $upper]
 puts "[llength $upper] upper clock nets on M5-M6"
 set listing [open $::env(BUILD_DIR)/cts/upper_clock_nets.txt w]
 puts $listing [join $upper \n]
@@ -111,7 +112,7 @@ report_worst_slack -min
 
 # The feedthrough ends miss far more than the rest, and the repair would stop at them. Ends within
 # reach, such as ctl_ inputs into the SRAM enables, are closed on their own.
-set_opt_config -close_reachable 1
+repair_reachable_ends
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

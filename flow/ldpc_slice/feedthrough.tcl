@@ -1,7 +1,7 @@
 # Planned repeaters for the parity and flip crossings. Each parity crossing gets a fixed buffer
 # near each of its pins (in the logic column where the pin lies over an SRAM row), on the row of
 # its pins, so that every bit sees the same straight wire. A flip crossing gets the same, with
-# its XNOR in place of the east buffer. The nets between these buffers
+# its XNOR fixed beside the east buffer. The nets between these buffers
 # and the ports are kept from repair, which had strung five to eleven cells, hold buffers among
 # them, on the shared part of the net.
 
@@ -151,8 +151,10 @@ proc plan_feedthroughs {} {
   set parity_bits [llength [get_ports {par_in[*]}]]
 
   # PARITY
-  # par_in -> east buffer -> west buffer -> par_out, with P1 behind a buffer of its own on the
-  # east buffer's net, so that its hold delay stays off the crossing.
+  # par_in -> east buffer -> west buffer -> par_out, with P1 behind delay cells of its own on
+  # the east buffer's net, so that its hold delay stays off the crossing. P1's gated clock comes
+  # about 50 ps after the mean arrival that par_in counts from, and sign-off, whose reference
+  # register differs from the flow's, gave P1 only 7 ps of hold at FF behind one delay cell.
   for {set bit 0} {$bit < $parity_bits} {incr bit} {
     set in_net [[$block findBTerm "par_in\[$bit\]"] getNet]
     set out_net [[$block findBTerm "par_out\[$bit\]"] getNet]
@@ -172,7 +174,15 @@ proc plan_feedthroughs {} {
     set sites [feed_sites [pin_y "par_in\[$bit\]"]]
     set east [feed_buffer "par_feed_east\[$bit\]" $::feed_buffer $in_net $crossing]
     set west [feed_buffer "par_feed_west\[$bit\]" $::feed_buffer $crossing $out_net]
-    set near [feed_buffer "par_local_buffer\[$bit\]" $::feed_local_buffer $crossing $local]
+    set near_in $crossing
+    set stage 0
+    foreach master [lrange $::feed_local_cells 0 end-1] {
+      set near_out [odb::dbNet_create $block "par_local\[$bit\]_$stage"]
+      lappend kept_cells [feed_buffer "par_local_delay\[$bit\]_$stage" $master $near_in $near_out]
+      set near_in $near_out
+      incr stage
+    }
+    set near [feed_buffer "par_local_delay\[$bit\]_$stage" [lindex $::feed_local_cells end] $near_in $local]
     feed_place $east [dict get $sites east] [pin_y "par_in\[$bit\]"]
     feed_place $west [dict get $sites middle] [pin_y "par_out\[$bit\]"]
     lappend kept_nets $in_net $crossing $out_net
@@ -180,8 +190,8 @@ proc plan_feedthroughs {} {
   }
 
   # FLIPS
-  # flip_in -> west buffer (-> middle buffer) -> XNOR with P4 at the east end -> flip_out. The
-  # XNOR is fixed next to flip_out, because P4 to flip_out has the tighter bound, and the
+  # flip_in -> west buffer (-> middle buffer) -> XNOR with P4 -> east buffer -> flip_out. The
+  # XNOR is fixed next to the east buffer, because P4 to flip_out has the tighter bound, and the
   # placer had pulled it back toward the west buffer. The nets from P4 stay free.
   for {set bit 0} {$bit < $parity_bits} {incr bit} {
     set in_net [[$block findBTerm "flip_in\[$bit\]"] getNet]
@@ -216,9 +226,18 @@ proc plan_feedthroughs {} {
         $iterm connect $crossing
       }
     }
-    feed_place $gate [dict get $sites east] $y
-    lappend kept_nets $in_net $crossing $out_net
-    lappend kept_cells $gate
+    set gate_out [odb::dbNet_create $block "flip_feed_out\[$bit\]"]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] eq $gate} {
+        $iterm disconnect
+        $iterm connect $gate_out
+      }
+    }
+    set east [feed_buffer "flip_feed_east\[$bit\]" $::feed_buffer $gate_out $out_net]
+    feed_place $east [dict get $sites east] $y
+    feed_place $gate [expr {[dict get $sites east] - $::feed_gate_offset}] $y
+    lappend kept_nets $in_net $crossing $gate_out $out_net
+    lappend kept_cells $gate $east
   }
 
   foreach net $kept_nets {

@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/pins.tcl
 source flow/$::env(LEVEL)/settings.tcl
+source tools/hooks/layout.tcl
 set_thread_count $::env(THREADS)
 
 read_kit_lef
@@ -45,7 +46,7 @@ set_routing_layers -signal M2-$top_signal_layer -clock M2-$top_signal_layer
 set listing [open $::env(BUILD_DIR)/cts/upper_clock_nets.txt]
 set upper [split [string trim [read $listing]] \n]
 close $listing
-set_net_routing -layers M5-M6 [get_nets $upper]
+hold_nets_to_layers M5-M6 [get_nets $upper]
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M4
 
@@ -89,7 +90,7 @@ report_worst_slack -min
 global_route -start_incremental
 # The feedthrough ends miss far more than the rest, and the repair would stop at them. Ends within
 # reach, such as ctl_ inputs into the SRAM enables, are closed on their own.
-set_opt_config -close_reachable 1
+repair_reachable_ends
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # Detailed routing took up to 12 ps of hold from the global-route estimate, so hold is repaired

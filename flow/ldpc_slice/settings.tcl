@@ -71,8 +71,9 @@ set hold_margin 0.0
 
 # CROSSINGS
 set feed_buffer BUFx6f_ASAP7_75t_L
-set feed_local_buffer BUFx2_ASAP7_75t_L
+set feed_local_cells {HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set feed_gate XNOR2x2_ASAP7_75t_L
+set feed_gate_offset 1.0           ;# XNOR west of the east buffer
 set feed_reach 50.0                ;# a middle buffer where the west one is further away
 set feed_sram_clearance 2.0        ;# from an SRAM's edge into a logic column
 set feed_edge_clearance 2.0        ;# from the core's edge
