@@ -57,12 +57,15 @@ top-signoff:
 	signoff run signoff/ldpc_decoder.toml -j 8
 
 # PICTURE
-# STAGE picks the database, place by default.
-STAGE ?= place
-top-picture: $(TOP)/$(STAGE)/$(STAGE).odb flow/ldpc_decoder/picture.tcl $(SLICE_FINAL)/ldpc_slice.lef
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/$(STAGE)/$(STAGE).def IMAGE=$(TOP)/$(STAGE)/picture.png \
-	  openroad -exit flow/ldpc_decoder/picture.tcl > $(TOP)/$(STAGE)/picture.log 2>&1
-	convert $(TOP)/$(STAGE)/picture.png -resize 800x -colors 64 PNG8:runs/ldpc_decoder_$(STAGE).png
+# The routed top with each slice's placement drawn in at its four instances, coloured by unit. It
+# reads the final DEFs as they stand and never rebuilds them. LAYOUT_COMMIT names the commit that
+# the layout was built from, for the picture's source line.
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+top-picture: scripts/picture_top.py scripts/layout_def.py
+	python3 scripts/picture_top.py --def $(TOP_FINAL)/ldpc_decoder.def --slice-def $(SLICE_FINAL)/ldpc_slice.def \
+	  --slice-lef $(SLICE_FINAL)/ldpc_slice.lef --platform $(PLATFORM_DIR) \
+	  --label "ldpc_decoder, final DEF of commit $(LAYOUT_COMMIT), with the placement of its ldpc_slice" \
+	  --out runs/ldpc_decoder_units.png
 
 # BUMP POINTS
 # Rewrites the IR analysis's bump points in signoff/ldpc_decoder.toml from the routed DEF's M9 straps.
