@@ -69,9 +69,22 @@ top-picture: scripts/picture_top.py scripts/layout_def.py
 
 # BUMP POINTS
 # Rewrites the IR analysis's bump points in signoff/ldpc_decoder.toml from the routed DEF's M9 straps.
-.PHONY: top-bumps
+# The centres of the first VDD and VSS bumps are in um from the die origin.
+BUMP_VDD := 14.455 30
+BUMP_VSS := 36.33 55
+.PHONY: top-bumps integration-tables
 top-bumps: $(TOP)/finish/finish.odb
 	python3 scripts/bump_sources.py --def $(TOP_FINAL)/ldpc_decoder.def --config signoff/ldpc_decoder.toml \
 	  --width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(TOP_FINAL)/ldpc_decoder.def) \
 	  --height $$(awk '/^DIEAREA/ {print $$8 / 1000}' $(TOP_FINAL)/ldpc_decoder.def) \
-	  --vdd 14.455 30 --vss 36.33 55
+	  --vdd $(BUMP_VDD) --vss $(BUMP_VSS)
+
+# INTEGRATION TABLES
+# The outline, pin, keep-out, strap and bump tables of the integration notes, from the routed top.
+# Like the picture, it reads the final DEFs as they stand.
+integration-tables: scripts/integration_tables.py scripts/layout_def.py scripts/bump_sources.py
+	python3 scripts/integration_tables.py --def $(TOP_FINAL)/ldpc_decoder.def \
+	  --slice-def $(SLICE_FINAL)/ldpc_slice.def --slice-lef $(SLICE_FINAL)/ldpc_slice.lef \
+	  --sram-lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --settings flow/ldpc_decoder/settings.tcl \
+	  --config signoff/ldpc_decoder.toml --vdd $(BUMP_VDD) --vss $(BUMP_VSS) \
+	  --layout $(LAYOUT_COMMIT) --out $(BUILD)/integration_tables.rst
