@@ -14,42 +14,68 @@ the ports and registers is specified in the Junebug-LDPC interface.
 Outline
 =======
 
-The figures below are those of the first top placement (runs/ldpc_decoder_place.rst). The plan
-of record estimated 1,023 x 224 um. The core region came out wider than planned because its
-eight LLR buffers stood in one row, and the outline will change if they are rearranged.
+The tables of this section and of Pins, Power and Routing layers are written by
+scripts/integration_tables.py from the routed layout of commit d90ff9c: the top's final DEF, the
+slice's DEF and LEF, the top's settings and the bump points of the top's sign-off configuration.
+On a new layout, ``make integration-tables`` writes them to build/integration_tables.rst, with
+LAYOUT_COMMIT set to the commit that the layout was built from, and they are copied here
+unchanged. The script stops on a missing input and on straps or bump points that do not agree
+with the settings.
 
-=================== ==========================================================================
-item                value
-=================== ==========================================================================
-die                 1,143.936 x 221.940 um, about 0.254 mm2
-core area           1.080 um inside the die on every side
-slices              195.156 x 198.720 um each at y = 11.520 um, u_slice0 and u_slice1 (R0) west
-                    of the core region, u_slice2 and u_slice3 (MY) east of it
-core region         x = 402.228 to 741.684 um, 339.456 um wide
-north channel       11.700 um, clock trunk
-south channel       11.520 um, APB, reset and scan from the west end
-slice channels      10.812 um
-=================== ==========================================================================
+The plan of record estimated 1,023 x 224 um (section Floorplan, Core region and strip). The core
+region is 195 um wide as planned, with its eight LLR buffers in two rows under the north edge, and
+every channel came out under 12 um, so the die is slightly smaller than the estimate.
 
-The block can be placed R0 or MY. Both keep LLRs on the north edge and payload on the south edge.
-MY moves the APB, scan, reset and apb_clk pins to the east end.
+============================== ===============================================
+item                           value
+============================== ===============================================
+die                            1,011.528 x 221.94 um, 224,499 um2
+core area                      1.08 um inside the die on every side
+rows                           814 rows of 0.27 um
+slice outline                  195.156 x 198.72 um (ldpc_slice)
+u_slice0                       R0 at (7.104, 11.52), x 7.104 to 202.26 um
+u_slice1                       R0 at (213.072, 11.52), x 213.072 to 408.228 um
+u_slice2                       MY at (603.252, 11.52), x 603.252 to 798.408 um
+u_slice3                       MY at (809.22, 11.52), x 809.22 to 1,004.376 um
+core region                    x 408.228 to 603.252 um, 195.024 um wide
+channel, north                 11.7 um
+channel, south                 11.52 um
+channel, u_slice0 and u_slice1 10.812 um
+channel, u_slice2 and u_slice3 10.812 um
+west end                       7.104 um
+east end                       7.152 um
+LLR buffer row                 4 SRAMs at y 174.048 um, x 412.24 to 599.24 um
+LLR buffer row                 4 SRAMs at y 127.056 um, x 412.24 to 599.24 um
+decision buffer row            2 SRAMs at y 1.104 um, x 458.99 to 552.49 um
+============================== ===============================================
+
+Positions are in um from the block's origin at its south-west corner. The block can be placed R0
+or MY. Both keep LLRs on the north edge and payload on the south edge. MY moves the APB, scan,
+reset and apb_clk pins to the east end.
 
 Pins
 ====
 
-====== ============================================================== ===== ==================
-edge   ports                                                          pins  layer
-====== ============================================================== ===== ==================
-north  llr_data[255:0], llr_first, llr_valid, llr_ready, over the     260   M5
-       core region
-north  core_clk, at the middle of the core region, with 2 um kept     1     M5
-       clear on each side
-south  pay_data[63:0], pay_first, pay_last, pay_status[7:0],          76    M5
-       pay_valid, pay_ready, over the core region
-west   apb_*, scan_en, scan_mode, scan_in[20:0], scan_out[20:0],      128   M4 and M6, within
-       rst_core_n, rst_apb_n, apb_clk                                       the south channel
-east   none                                                           0
-====== ============================================================== ===== ==================
+===== ========================================= ==== ========= ==================== =========
+edge  ports                                     pins layer     position (um)        step (um)
+===== ========================================= ==== ========= ==================== =========
+north core_clk                                  1    M5        x 505.74
+north llr_data[255:0], llr_first, llr_ready,    259  M5        x 419.052 to 592.428 0.672
+      llr_valid
+south pay_data[63:0], pay_first, pay_last,      76   M5        x 467.916 to 543.564 1.008
+      pay_ready, pay_status[7:0], pay_valid
+west  apb_clk, apb_paddr[11:0], apb_penable,    82   M4 and M6 y 0.528 to 7.568     0.096
+      apb_prdata[31:0], apb_pready, apb_psel,
+      apb_pslverr, apb_pwdata[31:0], apb_pwrite
+west  rst_apb_n, rst_core_n                     2    M4        y 0.54 to 0.636      0.096
+west  scan_en, scan_in[20:0], scan_mode,        44   M4 and M6 y 0.732 to 10.908    0.096
+      scan_out[20:0]
+east  none                                      0
+===== ========================================= ==== ========= ==================== =========
+
+Positions are pin centres along the edge, and step is the most common distance between
+neighbouring pins of a row. The north pins leave out the M5 supply straps, so their spacing is not
+uniform.
 
 The port budgets (400 ps into the LLR inputs, 450 ps out of the payload, 5 ns on APB and 3 ns on
 every port in shift mode) are given in the interface, section Top ports. The demapper and the
@@ -87,13 +113,42 @@ pin as a sink with 595 ps of insertion behind it.
 Power
 =====
 
-The supply enters on M8 and M9. The block's M8 and M9 straps are 2.0 um wide, the largest width
-of these layers, with one strap of each rail every 6.25 um, and its M9 straps are the pins that
-the DSP's bumps connect to. The grid is planned for 16 um bumps on a 50 um pitch for each rail,
-which puts about 16 bumps of each rail over a slice. The IR analysis places the first VDD bump at
-(14.455, 30) um and the first VSS bump at (36.33, 55) um from the block's origin, so that each pad
-covers three straps of its rail. A bump map that covers fewer straps under each pad carries more
-current in each strap near the bump, and its drop should be checked with the block's grid again.
+The supply enters on M9. The block's M9 straps are its supply pins, and the DSP's bumps connect to
+them. Below them, M8 and M7 bring the supply down to the slices' M6 straps, and M5, M6 and the
+cell rails feed the logic of the core region and channels. The M8 and M9 straps have the largest
+width that these layers allow.
+
+========= ========== ===== ===== ===== ========= ========= ========= ==================
+layer     direction  width pitch gap   first VDD first VSS count     extent
+========= ========== ===== ===== ===== ========= ========= ========= ==================
+M1 rails  horizontal 0.018 0.54  0.252 y 1.35    y 1.08    407 / 408 outside the slices
+M2 rails  horizontal 0.018 0.54  0.252 y 1.35    y 1.08    407 / 408 outside the slices
+M5 straps vertical   0.12  4.32  0.072 x 2.272   x 2.08    236 / 236 outside the slices
+M6 straps horizontal 0.288 8.64  0.096 y 5.464   y 5.08    25 / 25   outside the slices
+M7 straps vertical   0.544 10.8  0.544 x 4.168   x 3.08    94 / 94   whole die
+M8 straps horizontal 2     6.25  1.125 y 8.205   y 5.08    35 / 35   whole die
+M9 straps vertical   2     6.25  1.125 x 8.205   x 5.08    161 / 161 whole die
+========= ========== ===== ===== ===== ========= ========= ========= ==================
+
+All figures are in um, and positions are strap centres from the block's origin. Pitch is between
+straps of the same rail, gap is the space between a strap and its neighbour of the other rail,
+count is the number of VDD and of VSS straps, and extent tells whether the straps also pass over
+the slices.
+
+The grid is planned for a square bump array of each rail. The IR analysis places the bumps as
+below, and each pad feeds every M9 strap of its rail under it at three points along the strap.
+The array is given as columns x rows, and per slice counts the bumps whose centres lie over one
+slice.
+
+==== =============== ========== ======== ====== ================ ========= =========
+rail first bump (um) pitch (um) pad (um) array  straps under pad per slice IR points
+==== =============== ========== ======== ====== ================ ========= =========
+VDD  (14.455, 30)    50         16       20 x 4 3                16        720
+VSS  (36.33, 55)     50         16       20 x 4 3                16        720
+==== =============== ========== ======== ====== ================ ========= =========
+
+A bump map that covers fewer straps under each pad carries more current in each strap near the
+bump, and its drop must be checked with the block's grid again.
 
 The static IR drop limit of 3% per rail is split between the levels, because their drops add:
 
@@ -115,7 +170,8 @@ Routing layers
 ======= ================================== ==================================
 layer   top                                slice
 ======= ================================== ==================================
-M1, M2  signals (M2), supply rails         signals, supply rails
+M1, M2  pin access (M1), signals (M2),     signals, supply rails
+        supply rails
 M3, M4  signals                            signals
 M5, M6  signals, supply straps, clock (M6) signals, supply straps, clock
 M7      signals, clock, supply straps      not used
@@ -124,8 +180,16 @@ M8, M9  supply grid only                   not used
 
 Clock wiring above the last buffer level stays on M6 and M7 at the top and on M5 and M6 in the
 slices. The slices' supply pins are their M6 straps, which the top's M7 straps reach. The block
-uses every layer up to M7 for signals and M8 and M9 for its grid, so DSP signals should be routed
-around it.
+has wiring on every layer over its whole outline, so DSP signals must be routed around it:
+
+============= ================ =======================================
+keep-out      layers           extent
+============= ================ =======================================
+signal wiring M1 to M7         whole die, M1 to M6 inside the slices
+supply grid   M1, M2, M5 to M9 whole die
+core_clk pin  M5               no other pin from x 503.74 to 507.74 um
+DEF blockages                  none
+============= ================ =======================================
 
 Hand-off views
 ==============

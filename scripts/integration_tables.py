@@ -303,7 +303,7 @@ def straps_table(top, block, settings):
                      f"{axis} {um(centres['VSS'][0])}", f"{len(centres['VDD'])} / {len(centres['VSS'])}", extent))
     if not any(row[0].startswith("M9") for row in rows):
         raise LayoutError(f"{top.path}: no M9 supply straps")
-    return table(("layer", "direction", "width", "pitch", "gap", "first VDD", "first VSS", "VDD / VSS count", "extent"),
+    return table(("layer", "direction", "width", "pitch", "gap", "first VDD", "first VSS", "count", "extent"),
                  rows), straps
 
 
@@ -337,8 +337,8 @@ def bump_table(top, block, straps, config, firsts, pitch, pad):
                   for x0, y0, x1, y1 in boxes]
         rows.append((net, f"({um(first_x)}, {um(first_y)})", um(pitch), um(pad), f"{len(columns)} x {len(lines)}",
                      spread(covered), spread(inside), len(found)))
-    return table(("rail", "first centre (um)", "pitch (um)", "pad (um)", "columns x rows", "M9 straps under a pad",
-                  "over a slice", "IR points"), rows)
+    return table(("rail", "first bump (um)", "pitch (um)", "pad (um)", "array", "straps under pad", "per slice",
+                  "IR points"), rows)
 
 
 def main():
