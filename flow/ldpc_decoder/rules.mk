@@ -31,7 +31,7 @@ endif
 TOP := $(BUILD)/ldpc_decoder
 TOP_FINAL := $(TOP)/final
 
-.PHONY: top-picture top-congestion top-gds top-slack top-signoff
+.PHONY: top-picture top-stage-picture top-congestion top-gds top-slack top-signoff
 
 # CONGESTION
 # Share of each 5.4 um tile's tracks that the global route's guides take, worst layer.
@@ -66,6 +66,14 @@ top-picture: scripts/picture_top.py scripts/layout_def.py
 	  --slice-lef $(SLICE_FINAL)/ldpc_slice.lef --platform $(PLATFORM_DIR) \
 	  --label "ldpc_decoder, final DEF of commit $(LAYOUT_COMMIT), with the placement of its ldpc_slice" \
 	  --out runs/ldpc_decoder_units.png
+
+# The run records' pictures of a stage's database, with the slices as outlines. STAGE picks the
+# stage, place by default.
+STAGE ?= place
+top-stage-picture: $(TOP)/$(STAGE)/$(STAGE).odb flow/ldpc_decoder/picture.tcl $(SLICE_FINAL)/ldpc_slice.lef
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/$(STAGE)/$(STAGE).def IMAGE=$(TOP)/$(STAGE)/picture.png \
+	  openroad -exit flow/ldpc_decoder/picture.tcl > $(TOP)/$(STAGE)/picture.log 2>&1
+	convert $(TOP)/$(STAGE)/picture.png -resize 800x -colors 64 PNG8:runs/ldpc_decoder_$(STAGE).png
 
 # BUMP POINTS
 # Rewrites the IR analysis's bump points in signoff/ldpc_decoder.toml from the routed DEF's M9 straps.
