@@ -31,7 +31,7 @@ endif
 TOP := $(BUILD)/ldpc_decoder
 TOP_FINAL := $(TOP)/final
 
-.PHONY: top-picture top-congestion top-gds top-slack top-signoff
+.PHONY: top-picture top-stage-picture top-congestion top-gds top-slack top-signoff
 
 # CONGESTION
 # Share of each 5.4 um tile's tracks that the global route's guides take, worst layer.
@@ -57,18 +57,42 @@ top-signoff:
 	signoff run signoff/ldpc_decoder.toml -j 8
 
 # PICTURE
-# STAGE picks the database, place by default.
+# The routed top with each slice's placement drawn in at its four instances, coloured by unit. It
+# reads the final DEFs as they stand and never rebuilds them. LAYOUT_COMMIT names the commit that
+# the layout was built from, for the picture's source line.
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+top-picture: scripts/picture_top.py scripts/layout_def.py
+	python3 scripts/picture_top.py --def $(TOP_FINAL)/ldpc_decoder.def --slice-def $(SLICE_FINAL)/ldpc_slice.def \
+	  --slice-lef $(SLICE_FINAL)/ldpc_slice.lef --platform $(PLATFORM_DIR) \
+	  --label "ldpc_decoder, final DEF of commit $(LAYOUT_COMMIT), with the placement of its ldpc_slice" \
+	  --out runs/ldpc_decoder_units.png
+
+# The run records' pictures of a stage's database, with the slices as outlines. STAGE picks the
+# stage, place by default.
 STAGE ?= place
-top-picture: $(TOP)/$(STAGE)/$(STAGE).odb flow/ldpc_decoder/picture.tcl $(SLICE_FINAL)/ldpc_slice.lef
+top-stage-picture: $(TOP)/$(STAGE)/$(STAGE).odb flow/ldpc_decoder/picture.tcl $(SLICE_FINAL)/ldpc_slice.lef
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/$(STAGE)/$(STAGE).def IMAGE=$(TOP)/$(STAGE)/picture.png \
 	  openroad -exit flow/ldpc_decoder/picture.tcl > $(TOP)/$(STAGE)/picture.log 2>&1
 	convert $(TOP)/$(STAGE)/picture.png -resize 800x -colors 64 PNG8:runs/ldpc_decoder_$(STAGE).png
 
 # BUMP POINTS
 # Rewrites the IR analysis's bump points in signoff/ldpc_decoder.toml from the routed DEF's M9 straps.
-.PHONY: top-bumps
+# The centres of the first VDD and VSS bumps are in um from the die origin.
+BUMP_VDD := 14.455 30
+BUMP_VSS := 36.33 55
+.PHONY: top-bumps integration-tables
 top-bumps: $(TOP)/finish/finish.odb
 	python3 scripts/bump_sources.py --def $(TOP_FINAL)/ldpc_decoder.def --config signoff/ldpc_decoder.toml \
 	  --width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(TOP_FINAL)/ldpc_decoder.def) \
 	  --height $$(awk '/^DIEAREA/ {print $$8 / 1000}' $(TOP_FINAL)/ldpc_decoder.def) \
-	  --vdd 14.455 30 --vss 36.33 55
+	  --vdd $(BUMP_VDD) --vss $(BUMP_VSS)
+
+# INTEGRATION TABLES
+# The outline, pin, keep-out, strap and bump tables of the integration notes, from the routed top.
+# Like the picture, it reads the final DEFs as they stand.
+integration-tables: scripts/integration_tables.py scripts/layout_def.py scripts/bump_sources.py
+	python3 scripts/integration_tables.py --def $(TOP_FINAL)/ldpc_decoder.def \
+	  --slice-def $(SLICE_FINAL)/ldpc_slice.def --slice-lef $(SLICE_FINAL)/ldpc_slice.lef \
+	  --sram-lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --settings flow/ldpc_decoder/settings.tcl \
+	  --config signoff/ldpc_decoder.toml --vdd $(BUMP_VDD) --vss $(BUMP_VSS) \
+	  --layout $(LAYOUT_COMMIT) --out $(BUILD)/integration_tables.rst
