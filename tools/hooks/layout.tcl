@@ -14,3 +14,16 @@ proc repair_reachable_ends {} {
 proc repair_area_price {percent} {
   set_opt_config -area_per_period $percent
 }
+
+# CLOCK TREE
+# The tree builder's own limits on skew and slew; the sink slew and cluster limits are optional.
+proc build_clock_tree {buffers root skew slew {sink_slew ""} {cluster_size ""} {cluster_diameter ""}} {
+  set options [list -buf_list $buffers -root_buf $root -max_skew $skew -max_slew $slew -apply_ndr none]
+  if {$sink_slew ne ""} {
+    lappend options -max_sink_slew $sink_slew
+  }
+  if {$cluster_size ne ""} {
+    lappend options -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter
+  }
+  clock_tree_synthesis {*}$options
+}
