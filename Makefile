@@ -69,7 +69,7 @@ $(B)/floorplan/floorplan.sha: $(B)/synth/netlist.v flow/$(LEVEL)/floorplan.tcl $
 $(B)/pdn/pdn.sha: $(B)/floorplan/floorplan.odb flow/$(LEVEL)/pdn.tcl $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),,$(LIB_FILES))
 
-$(B)/place/place.sha: $(B)/pdn/pdn.odb flow/$(LEVEL)/place.tcl $(LAYOUT_INPUTS) FORCE
+$(B)/place/place.sha: $(B)/pdn/pdn.odb flow/$(LEVEL)/place.tcl $(wildcard flow/$(LEVEL)/feedthrough.tcl) $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),,$(LIB_FILES))
 
 # Scan chains are stitched by location on the placed design.

@@ -46,10 +46,8 @@ foreach region [[ord::get_db_block] getRegions] {
 # The builder balances the slice pins with the insertion that the slice's view gives, so the top's
 # own registers and SRAMs come out level with the registers inside the slices. Small leaf clusters
 # and no BUFx4 keep the parity store's clock pins under 50 ps, where the first tree gave 63.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -max_sink_slew $clock_max_sink_slew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -apply_ndr none
+build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew \
+  $clock_max_sink_slew $clock_cluster_size $clock_cluster_diameter
 
 # CLOCK NETWORK
 # Traced from the port through buffers, inverters and clock gates. A leaf net drives register,

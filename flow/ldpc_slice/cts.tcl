@@ -46,8 +46,7 @@ set_wire_rc -signal -layer M4
 # CLOCK TREE
 # LVT buffers throughout: the slice's 345 ps share of the insertion closes at SS only with these.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -max_skew 40 -max_slew 45 -apply_ndr none
+build_clock_tree $clock_buffers BUFx12f_ASAP7_75t_L 40 $clock_slew_aim
 
 # CLOCK NETWORK
 # Traced from the port through buffers, inverters and clock gates. A leaf net drives register or

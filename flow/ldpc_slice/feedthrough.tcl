@@ -1,3 +1,6 @@
+# New cells and nets take names without brackets and never share a name, because a parasitics
+# reader took a net named like a cell for that cell's pin and dropped the net.
+
 # Planned repeaters for the parity and flip crossings. Each parity crossing gets a fixed buffer
 # near each of its pins (in the logic column where the pin lies over an SRAM row), on the row of
 # its pins, so that every bit sees the same straight wire. A flip crossing gets the same, with
@@ -151,8 +154,10 @@ proc plan_feedthroughs {} {
   set parity_bits [llength [get_ports {par_in[*]}]]
 
   # PARITY
-  # par_in -> east buffer -> west buffer -> par_out, with P1 behind delay cells of its own on
-  # the east buffer's net, so that its hold delay stays off the crossing. P1's gated clock comes
+  # par_in -> east buffer (-> middle buffer) -> west buffer -> par_out, with a buffer next to
+  # each pin, because the top buffered again every par_out that a buffer in the middle drove
+  # with 100 ps of slew. P1 sits behind a tap buffer next to the east buffer and delay cells of
+  # its own, so that neither its wire nor its hold delay loads the crossing. P1's gated clock comes
   # about 50 ps after the mean arrival that par_in counts from, and sign-off, whose reference
   # register differs from the flow's, gave P1 only 7 ps of hold at FF behind one delay cell.
   for {set bit 0} {$bit < $parity_bits} {incr bit} {
@@ -165,26 +170,39 @@ proc plan_feedthroughs {} {
       }
     }
     set local_loads [$in_net getITerms]
-    set crossing [odb::dbNet_create $block "par_feed\[$bit\]"]
-    set local [odb::dbNet_create $block "par_local\[$bit\]"]
+    set crossing [odb::dbNet_create $block "par_cross_$bit"]
+    set local [odb::dbNet_create $block "par_local_net_$bit"]
     foreach iterm $local_loads {
       $iterm disconnect
       $iterm connect $local
     }
-    set sites [feed_sites [pin_y "par_in\[$bit\]"]]
-    set east [feed_buffer "par_feed_east\[$bit\]" $::feed_buffer $in_net $crossing]
-    set west [feed_buffer "par_feed_west\[$bit\]" $::feed_buffer $crossing $out_net]
-    set near_in $crossing
+    set y [pin_y "par_in\[$bit\]"]
+    set sites [feed_sites $y]
+    set east [feed_buffer "par_feed_east_$bit" $::feed_buffer $in_net $crossing]
+    feed_place $east [dict get $sites east] $y
+    set west_in $crossing
+    if {[dict get $sites east] - [dict get $sites west] > $::feed_span} {
+      set west_in [odb::dbNet_create $block "par_cross_middle_$bit"]
+      set middle [feed_buffer "par_feed_middle_$bit" $::feed_buffer $crossing $west_in]
+      feed_place $middle [dict get $sites middle] $y
+      lappend kept_nets $west_in
+      lappend kept_cells $middle
+    }
+    set west [feed_buffer "par_feed_west_$bit" $::feed_buffer $west_in $out_net]
+    feed_place $west [dict get $sites west] $y
+    set tap_net [odb::dbNet_create $block "par_tap_net_$bit"]
+    set tap [feed_buffer "par_tap_$bit" $::feed_tap_buffer $crossing $tap_net]
+    feed_place $tap [dict get $sites east] $y
+    lappend kept_cells $tap
+    set near_in $tap_net
     set stage 0
     foreach master [lrange $::feed_local_cells 0 end-1] {
-      set near_out [odb::dbNet_create $block "par_local\[$bit\]_$stage"]
-      lappend kept_cells [feed_buffer "par_local_delay\[$bit\]_$stage" $master $near_in $near_out]
+      set near_out [odb::dbNet_create $block "par_local_net_${bit}_$stage"]
+      lappend kept_cells [feed_buffer "par_local_delay_${bit}_$stage" $master $near_in $near_out]
       set near_in $near_out
       incr stage
     }
-    set near [feed_buffer "par_local_delay\[$bit\]_$stage" [lindex $::feed_local_cells end] $near_in $local]
-    feed_place $east [dict get $sites east] [pin_y "par_in\[$bit\]"]
-    feed_place $west [dict get $sites middle] [pin_y "par_out\[$bit\]"]
+    set near [feed_buffer "par_local_delay_${bit}_$stage" [lindex $::feed_local_cells end] $near_in $local]
     lappend kept_nets $in_net $crossing $out_net
     lappend kept_cells $east $west $near
   }
@@ -208,13 +226,13 @@ proc plan_feedthroughs {} {
     $gate swapMaster [feed_master $::feed_gate]
     set y [pin_y "flip_in\[$bit\]"]
     set sites [feed_sites $y]
-    set crossing [odb::dbNet_create $block "flip_feed\[$bit\]"]
-    set west [feed_buffer "flip_feed_west\[$bit\]" $::feed_buffer $in_net $crossing]
+    set crossing [odb::dbNet_create $block "flip_cross_$bit"]
+    set west [feed_buffer "flip_feed_west_$bit" $::feed_buffer $in_net $crossing]
     feed_place $west [dict get $sites west] $y
     lappend kept_cells $west
-    if {[dict get $sites middle] > [dict get $sites west] + $::feed_reach} {
-      set far [odb::dbNet_create $block "flip_feed_middle\[$bit\]"]
-      set middle [feed_buffer "flip_feed_middle\[$bit\]" $::feed_buffer $crossing $far]
+    if {[dict get $sites east] - [dict get $sites west] > $::feed_span} {
+      set far [odb::dbNet_create $block "flip_cross_middle_$bit"]
+      set middle [feed_buffer "flip_feed_middle_$bit" $::feed_buffer $crossing $far]
       feed_place $middle [dict get $sites middle] $y
       lappend kept_cells $middle
       lappend kept_nets $crossing
@@ -226,14 +244,14 @@ proc plan_feedthroughs {} {
         $iterm connect $crossing
       }
     }
-    set gate_out [odb::dbNet_create $block "flip_feed_out\[$bit\]"]
+    set gate_out [odb::dbNet_create $block "flip_gate_out_$bit"]
     foreach iterm [$out_net getITerms] {
       if {[$iterm getInst] eq $gate} {
         $iterm disconnect
         $iterm connect $gate_out
       }
     }
-    set east [feed_buffer "flip_feed_east\[$bit\]" $::feed_buffer $gate_out $out_net]
+    set east [feed_buffer "flip_feed_east_$bit" $::feed_buffer $gate_out $out_net]
     feed_place $east [dict get $sites east] $y
     feed_place $gate [expr {[dict get $sites east] - $::feed_gate_offset}] $y
     lappend kept_nets $in_net $crossing $gate_out $out_net
@@ -247,4 +265,40 @@ proc plan_feedthroughs {} {
     $inst setDoNotTouch 1
   }
   puts "planned crossings: $parity_bits parity and $parity_bits flip bits, [llength $kept_cells] buffers"
+}
+
+# SRAM CONTROLS
+# The visit controls that reach the SRAM pins without a register go from a buffer at their pin
+# to one at the middle of the slice, and fan out from there. The SRAMs next to the pins then
+# see about the same wire as the far ones, and need less hold delay, which had cost the near
+# SRAMs three times as much at SS as it gave at FF.
+proc plan_sram_controls {} {
+  set block [ord::get_db_block]
+  set core_east [expr {$::core_margin + $::core_sites * $::site_width}]
+  set core_north [expr {$::core_margin + $::core_rows * $::row_height}]
+  set center_x [expr {($::core_margin + $core_east) / 2}]
+  set center_y [expr {($::core_margin + $core_north) / 2}]
+  set count 0
+  foreach port [get_ports $::center_ports] {
+    set name [get_full_name $port]
+    set in_net [[$block findBTerm $name] getNet]
+    set loads [$in_net getITerms]
+    set base [string map {[ _ ] {}} $name]
+    set trunk [odb::dbNet_create $block "${base}_trunk"]
+    set fanout [odb::dbNet_create $block "${base}_center"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $fanout
+    }
+    set y [pin_y $name]
+    set pin_buffer [feed_buffer "${base}_pin_buffer" $::feed_buffer $in_net $trunk]
+    set center_buffer [feed_buffer "${base}_center_buffer" $::center_buffer $trunk $fanout]
+    feed_place $pin_buffer [dict get [feed_sites $y] east] $y
+    feed_place $center_buffer $center_x $center_y
+    foreach object [list $in_net $trunk $pin_buffer $center_buffer] {
+      $object setDoNotTouch 1
+    }
+    incr count
+  }
+  puts "SRAM controls from the middle: $count ports"
 }

@@ -19,6 +19,7 @@ set_wire_rc -signal -layer M4
 # CROSSINGS
 source flow/ldpc_slice/feedthrough.tcl
 plan_feedthroughs
+plan_sram_controls
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density

@@ -70,10 +70,18 @@ set setup_margin 25.0
 set hold_margin 0.0
 
 # CROSSINGS
-set feed_buffer BUFx6f_ASAP7_75t_L
+set feed_buffer BUFx12f_ASAP7_75t_L
+set feed_tap_buffer BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+set clock_slew_aim 45
+set clock_slew_fix 40              ;# a clock gate above this gets a buffer of its own
+set clock_fix_buffer BUFx6f_ASAP7_75t_L
 set feed_local_cells {HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set feed_gate XNOR2x2_ASAP7_75t_L
 set feed_gate_offset 1.0           ;# XNOR west of the east buffer
-set feed_reach 50.0                ;# a middle buffer where the west one is further away
+set feed_span 110.0                ;# a middle buffer on longer spans
+set center_ports {ctl_addr[*] ctl_bank ctl_iter ctl_init ctl_drain}
+set center_buffer BUFx12f_ASAP7_75t_L
 set feed_sram_clearance 2.0        ;# from an SRAM's edge into a logic column
 set feed_edge_clearance 2.0        ;# from the core's edge
