@@ -19,6 +19,117 @@ repair_reachable_ends
 
 source flow/ldpc_decoder/regions.tcl
 
+# FIXED CELLS
+# Free sites are looked up in a map of the placed cells by row, which each fixed cell updates.
+proc site_map {} {
+  global site_taken
+  array unset site_taken
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isPlaced]} {
+      set box [$inst getBBox]
+      foreach row [rows_under [$box yMin] [$box yMax]] {
+        lappend site_taken($row) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+proc rows_under {low high} {
+  global row_boxes
+  if {![info exists row_boxes]} {
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      lappend row_boxes([$box yMin]) [list [$box xMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth] [lindex [$row getOrigin] 0]]
+    }
+  }
+  set found {}
+  foreach bottom [array names row_boxes] {
+    set top [lindex [lindex $row_boxes($bottom) 0] 2]
+    if {$bottom < $high && $top > $low} {
+      lappend found $bottom
+    }
+  }
+  return $found
+}
+
+# Fixes an instance at the free site nearest to x y (DBU), along both axes, within reach.
+proc fix_near {inst x y} {
+  global site_taken row_boxes
+  set width [[$inst getMaster] getWidth]
+  set reach [expr {round($::anchor_reach * 1000)}]
+  set best ""
+  foreach bottom [array names row_boxes] {
+    set dy [expr {abs($bottom - $y)}]
+    if {$dy > $reach || ($best ne "" && $dy >= [lindex $best 0])} {
+      continue
+    }
+    set taken [expr {[info exists site_taken($bottom)] ? $site_taken($bottom) : {}}]
+    foreach segment $row_boxes($bottom) {
+      lassign $segment left right top orient site origin
+      if {$x < $left - $reach || $x > $right + $reach} {
+        continue
+      }
+      set start [expr {$origin + (($x - $origin) / $site) * $site}]
+      for {set step 0} {$step < 2 * $reach / $site} {incr step} {
+        set low [expr {$start + (($step + 1) / 2) * ($step % 2 ? 1 : -1) * $site}]
+        set cost [expr {$dy + abs($low - $x)}]
+        if {$best ne "" && $cost >= [lindex $best 0]} {
+          break
+        }
+        if {$low < $left || $low + $width > $right} {
+          continue
+        }
+        set free 1
+        foreach span $taken {
+          if {$low < [lindex $span 1] && $low + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best [list $cost $low $bottom $orient]
+          break
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free site for [$inst getName]"
+  }
+  lassign $best cost low bottom orient
+  $inst setOrient $orient
+  $inst setLocation $low $bottom
+  $inst setPlacementStatus FIRM
+  lappend site_taken($bottom) [list $low [expr {$low + $width}]]
+}
+
+proc pin_center {iterm_or_bterm} {
+  set box [$iterm_or_bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+site_map
+
+# OUTPUT GATES AT THEIR PINS
+# llr_ready and pay_valid are gated by rst_core_n itself, and the placer drew their gates toward
+# the reset synchronizer, 170 um from llr_ready's pin. Their registers are clocked about 150 ps
+# after the mean arrival over both levels, which left 2 ps of flat margin, so the gates are fixed
+# under their pins and the reset input travels instead.
+foreach port $anchored_outputs {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "no driver on $port"
+  }
+  fix_near $driver {*}[pin_center $bterm]
+  puts "[$driver getName] fixed at [lmap value [$driver getLocation] {expr {$value / 1000.0}}] for $port"
+}
+
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M6

@@ -47,6 +47,10 @@ set store_pattern {u_parity_store.*}
 set store_width 80.0                ;# column at the middle of the core region, across the band
 set counter_patterns {u_counters.*}
 
+# OUTPUT GATES
+set anchored_outputs {llr_ready pay_valid}
+set anchor_reach 60.0               ;# search for a free site this far from the pin
+
 # PINS
 set pin_length 0.24
 set pin_layer_vertical M5
