@@ -137,6 +137,20 @@ signoff-level: $(FINAL)/gds.done $(FINAL)/views.done
 slack: $(B)/finish/finish.odb
 	signoff run signoff/$(LEVEL).toml --only slack,electrical --out $(BUILD)/signoff/$(LEVEL).slack -j 6
 
+# HAND-OFF
+# Views, netlists, parasitics and constraints of both levels for chip integration, with a manifest,
+# in build/handoff. It builds no layout: a missing or stale input fails the target. The parasitics
+# are sign-off's, from build/signoff/LEVEL unless SLICE_SIGNOFF or TOP_SIGNOFF names another run.
+HANDOFF_THREADS := 4
+SLICE_SIGNOFF ?= $(BUILD)/signoff/ldpc_slice
+TOP_SIGNOFF ?= $(BUILD)/signoff/ldpc_decoder
+
+.PHONY: handoff
+handoff:
+	python3 scripts/handoff.py build --build $(BUILD) --out $(BUILD)/handoff --lib-dir $(LIB_DIR) \
+	  --platform $(PLATFORM_DIR) --pnr "$(PNR) -threads $(HANDOFF_THREADS)" --threads $(HANDOFF_THREADS) \
+	  --signoff ldpc_slice=$(SLICE_SIGNOFF) --signoff ldpc_decoder=$(TOP_SIGNOFF)
+
 # CHECKS
 check: $(B)/place/place.odb
 	$(PNR) -threads $(PNR_THREADS) -exit flow/common/check_floorplan.tcl

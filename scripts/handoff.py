@@ -1,0 +1,497 @@
+#!/usr/bin/env python3
+
+import argparse
+import collections
+import datetime
+import hashlib
+import json
+import os
+import re
+import shlex
+import shutil
+import statistics
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "checks"))
+import netlist  # noqa: E402
+
+LEVELS = ("ldpc_slice", "ldpc_decoder")
+SLICE, TOP = LEVELS
+CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+ROLES = {"SS": "slow", "TT": "typical", "FF": "fast"}
+SDC_CORNER = "SS"
+CLOCK_LOWEST = {SLICE: "M5", TOP: "M6"}
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+SESSION_TIMEOUT_S = 1800
+STAMP_LINE = re.compile(r"^([0-9a-f]{64})  (.+)$")
+BAD_LOG_LINE = re.compile(r"^\[ERROR|^Error|not found")
+SDC_FORBIDDEN = (
+    (re.compile(r"(^|[;\[{]\s*)source\b"), "sources a file"),
+    (re.compile(r"::env\b|\$env\(|\bgetenv\b"), "reads an environment variable"),
+    (re.compile(r"\b(at_mean_arrival|mean_clock_arrival)\b"), "calls the clock arrival helper"),
+    (re.compile(r"^\s*proc\s"), "defines a procedure"),
+)
+
+
+class HandoffError(Exception):
+    pass
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def require(paths, hint):
+    missing = [path for path in paths if not os.path.isfile(path)]
+    if missing:
+        raise HandoffError("missing " + ", ".join(missing) + "\n  " + hint)
+
+
+# SDC TEXT
+
+def sdc_text_faults(path):
+    faults = []
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        if line.lstrip().startswith("#"):
+            continue
+        for pattern, what in SDC_FORBIDDEN:
+            if pattern.search(line):
+                faults.append(f"{path}:{number}: {what}: {line.strip()[:80]}")
+    text = "\n".join(lines)
+    for command in ("current_design", "create_clock", "set_input_delay", "set_output_delay"):
+        if not re.search(rf"^{command}\b", text, re.M):
+            faults.append(f"{path}: no {command}")
+    return faults
+
+
+# LAYOUT STAMPS
+
+def stale_stamps(build, level):
+    """Files named in the level's content stamps whose sum has changed since the stamp was written."""
+    stamps = []
+    for root, _, files in os.walk(os.path.join(build, level)):
+        stamps += [os.path.join(root, name) for name in files if name.endswith(".sha")]
+    stamps.append(os.path.join(build, "lib", "lib.sha"))
+    sums = {}
+    stale = []
+    for stamp in sorted(stamps):
+        if not os.path.isfile(stamp):
+            stale.append(f"{stamp} (missing)")
+            continue
+        with open(stamp) as handle:
+            for line in handle:
+                match = STAMP_LINE.match(line.rstrip("\n"))
+                if not match:
+                    continue
+                expected, path = match.groups()
+                if path not in sums:
+                    sums[path] = sha256(path) if os.path.isfile(path) else None
+                if sums[path] != expected:
+                    stale.append(f"{path} (in {stamp})")
+    return len(stamps), stale
+
+
+# FILE CHECKS
+
+def die_size_um(def_path):
+    with open(def_path) as handle:
+        head = handle.read(1 << 16)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", head).group(1))
+    match = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", head)
+    x0, y0, x1, y1 = (int(value) for value in match.groups())
+    return (x1 - x0) / units, (y1 - y0) / units
+
+
+def port_bits(module):
+    bits = []
+    for _, name, msb, lsb in module.ports:
+        bits += netlist.bit_names(name, msb, lsb)
+    return bits
+
+
+def check_gds(path, level, die):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(path)
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [level]:
+        raise HandoffError(f"{path}: top cells {tops}, expected {level}")
+    top = layout.cell(level)
+    box = top.dbbox()
+    width, height = die
+    if box.left < -0.001 or box.bottom < -0.001 or box.right > width + 0.001 or box.top > height + 0.001:
+        raise HandoffError(f"{path}: extent {box} leaves the die of {width} x {height} um")
+    empty = sorted(layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty())
+    if [name for name in empty if not name.startswith("fakeram")]:
+        raise HandoffError(f"{path}: cells without layout: {', '.join(empty[:10])}")
+    cells = sum(1 for _ in top.each_child_cell())
+    return f"top cell {level}, {cells} cell masters, extent {box.width():.3f} x {box.height():.3f} um " \
+        f"in a {width:.3f} x {height:.3f} um die, empty: {', '.join(empty) or 'none'}"
+
+
+def check_lef(path, level, die, ports):
+    with open(path) as handle:
+        text = handle.read()
+    macro = re.search(rf"^MACRO {re.escape(level)}\s*$(.*?)^END {re.escape(level)}\s*$", text, re.M | re.S)
+    if not macro:
+        raise HandoffError(f"{path}: no MACRO {level}")
+    body = macro.group(1)
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+    if not size or abs(float(size.group(1)) - die[0]) > 0.001 or abs(float(size.group(2)) - die[1]) > 0.001:
+        raise HandoffError(f"{path}: SIZE differs from the DEF's die {die}")
+    pins = {}
+    for name, pin_body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
+        use = re.search(r"USE (\w+)", pin_body)
+        pins[name] = (use.group(1) if use else "SIGNAL", len(re.findall(r"\bRECT\b", pin_body)))
+    missing = [port for port in ports if port not in pins]
+    if missing:
+        raise HandoffError(f"{path}: no pin for ports {', '.join(missing[:10])}")
+    for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        if pins.get(supply, ("", 0))[0] != use or pins[supply][1] == 0:
+            raise HandoffError(f"{path}: no {supply} pin with USE {use} and port shapes")
+    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.M | re.S)
+    layers = re.findall(r"LAYER (\S+)", obstruction.group(1)) if obstruction else []
+    if not layers:
+        raise HandoffError(f"{path}: no obstructions")
+    supply_layers = sorted(set(re.findall(r"LAYER (\S+)", re.search(
+        r"^\s*PIN VDD\s*$(.*?)^\s*END VDD", body, re.M | re.S).group(1))))
+    return f"SIZE {size.group(1)} x {size.group(2)} um, {len(pins) - 2} signal pins, VDD {pins['VDD'][1]} and " \
+        f"VSS {pins['VSS'][1]} shapes on {', '.join(supply_layers)}, obstructions on {', '.join(layers)}"
+
+
+def clock_to_output_ps(path):
+    """Median of the first table entry of the late clock-to-output arcs, with the cell and pin names."""
+    with open(path) as handle:
+        text = handle.read()
+    library = re.search(r"^library\s*\(\s*(\S+?)\s*\)", text, re.M).group(1)
+    cell = re.search(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M).group(1)
+    pins = set(re.findall(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)", text))
+    delays = []
+    for group in re.split(r"\btiming\s*\(\s*\)\s*\{", text)[1:]:
+        if "rising_edge" not in group or "sdf_cond" in group:
+            continue
+        value = re.search(r"cell_rise\s*\(\w+\)\s*\{\s*values\s*\(\s*\"([\d.eE+-]+)", group)
+        if value:
+            delays.append(float(value.group(1)))
+    if not delays:
+        raise HandoffError(f"{path}: no clock-to-output arc")
+    return library, cell, pins, statistics.median(delays), len(delays)
+
+
+def check_liberty(paths, level, ports):
+    medians = {}
+    for corner, path in paths.items():
+        library, cell, pins, median, arcs = clock_to_output_ps(path)
+        if library != f"{level}_{corner}" or cell != level:
+            raise HandoffError(f"{path}: library {library} with cell {cell}")
+        missing = [port for port in ports if port not in pins]
+        if missing:
+            raise HandoffError(f"{path}: no pin for ports {', '.join(missing[:10])}")
+        medians[corner] = median
+    # A view written with another corner loaded would carry that corner's clock-to-output.
+    if not medians["FF"] < medians["TT"] < medians["SS"]:
+        raise HandoffError(f"{level}: clock-to-output does not fall from SS to TT to FF: {medians}")
+    return "median clock-to-output " + ", ".join(f"{corner} {medians[corner]:.1f} ps" for corner in CORNERS)
+
+
+def check_netlists(logical_path, physical_path, level):
+    logical = netlist.read(logical_path)[level]
+    physical = netlist.read(physical_path)[level]
+    masters = collections.Counter(instance.master for instance in logical.instances)
+    physical_masters = collections.Counter(instance.master for instance in physical.instances)
+    extra = [master for master in masters if master.startswith(PHYSICAL_ONLY)]
+    if extra:
+        raise HandoffError(f"{logical_path}: physical-only cells {', '.join(extra[:5])}")
+    scan_flops = sum(count for master, count in masters.items() if master.startswith("SDF"))
+    if not scan_flops or "scan_in" not in [name for _, name, _, _ in logical.ports]:
+        raise HandoffError(f"{logical_path}: no scan flops or scan ports")
+    logical_ports = port_bits(logical)
+    physical_ports = port_bits(physical)
+    if sorted(physical_ports) != sorted(logical_ports + ["VDD", "VSS"]):
+        raise HandoffError(f"{physical_path}: ports differ from the logical netlist's and VDD, VSS")
+    taps = sum(count for master, count in physical_masters.items() if master.startswith("TAPCELL"))
+    fill = sum(count for master, count in physical_masters.items() if master.startswith("FILLER"))
+    unsupplied = [instance.name for instance in physical.instances
+                  if instance.master.startswith(("TAPCELL", "FILLER"))
+                  and (instance.pins.get("VDD") != ["VDD"] or instance.pins.get("VSS") != ["VSS"])]
+    if not taps or not fill or unsupplied:
+        raise HandoffError(f"{physical_path}: {taps} taps, {fill} fillers, {len(unsupplied)} without VDD and VSS")
+    logical_count = len(logical.instances)
+    if len(physical.instances) != logical_count + sum(
+            count for master, count in physical_masters.items() if master.startswith(PHYSICAL_ONLY)):
+        raise HandoffError(f"{physical_path}: functional cells differ from the logical netlist's")
+    return logical_ports, (f"logical {logical_count} cells with {scan_flops} scan flops, "
+                           f"physical adds {taps} taps and {fill} fillers, all on VDD and VSS")
+
+
+def check_spef(path, level):
+    with open(path) as handle:
+        head = handle.read(4096)
+    design = re.search(r'^\*DESIGN\s+"([^"]+)"', head, re.M)
+    if not design or design.group(1) != level:
+        raise HandoffError(f"{path}: *DESIGN is not {level}")
+
+
+# HAND-OFF
+
+class Handoff:
+    def __init__(self, args):
+        self.args = args
+        self.build = args.build
+        self.out = args.out
+        self.logs = args.out + ".logs"
+        self.pnr = shlex.split(args.pnr)
+        self.signoff = dict(item.split("=", 1) for item in args.signoff)
+        self.checks = []
+
+    def final(self, level, name):
+        return os.path.join(self.build, level, "final", name)
+
+    def deliverable(self, level, name):
+        return os.path.join(self.out, level, name)
+
+    def note(self, what, result):
+        self.checks.append((what, result))
+        print(f"ok  {what}: {result}", flush=True)
+
+    def session(self, script, log, **variables):
+        environment = dict(os.environ, THREADS=str(self.args.threads), LIB_DIR=self.args.lib_dir,
+                           PLATFORM_DIR=self.args.platform, SLOW_CORNER=SDC_CORNER)
+        environment.update(variables)
+        log_path = os.path.join(self.logs, log)
+        with open(log_path, "w") as handle:
+            try:
+                status = subprocess.run(self.pnr + ["-exit", script], env=environment, stdout=handle,
+                                        stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT_S).returncode
+            except subprocess.TimeoutExpired:
+                raise HandoffError(f"{script} timed out after {SESSION_TIMEOUT_S} s, see {log_path}")
+        with open(log_path) as handle:
+            text = handle.read()
+        bad = [line for line in text.splitlines() if BAD_LOG_LINE.search(line)]
+        if status != 0 or bad:
+            detail = "\n  ".join(bad[:10] or text.splitlines()[-10:])
+            raise HandoffError(f"{script} failed (exit {status}), see {log_path}\n  {detail}")
+        return text
+
+    def inputs(self):
+        slice_final = os.path.join(self.build, SLICE, "final")
+        for level in LEVELS:
+            require([self.final(level, f"{level}.{suffix}") for suffix in ("odb", "def", "spef", "gds")],
+                    f"build both levels first: make finish views gds LEVEL={SLICE}, then make finish top-gds "
+                    f"LEVEL={TOP}")
+        require([os.path.join(slice_final, f"{SLICE}.lef")] +
+                [os.path.join(slice_final, f"{SLICE}_{corner}.lib") for corner in CORNERS],
+                f"the slice's views come from make views LEVEL={SLICE}")
+        for corner in CORNERS:
+            folder = os.path.join(self.args.lib_dir, corner)
+            if not os.path.isdir(folder) or not any(name.endswith(".lib") for name in os.listdir(folder)):
+                raise HandoffError(f"no Liberty in {folder}\n  the derived Liberty comes from make lib")
+        for level in LEVELS:
+            folder = self.signoff[level]
+            require([os.path.join(folder, "parasitics", f"{corner}.spef") for corner in CORNERS] +
+                    [os.path.join(folder, "report.json")],
+                    f"the parasitics come from sign-off: run make signoff, or name the folder of a sign-off run "
+                    f"of {level} that kept them")
+
+    def check_sources(self):
+        for level in LEVELS:
+            count, stale = stale_stamps(self.build, level)
+            if stale:
+                raise HandoffError(f"the layout of {level} was built from other inputs than this checkout:\n  " +
+                                   "\n  ".join(stale[:10]))
+            gds = self.final(level, f"{level}.gds")
+            if os.path.getmtime(gds) < os.path.getmtime(self.final(level, f"{level}.def")):
+                raise HandoffError(f"{gds} is older than the final DEF: merge it again")
+            self.note(f"{level} layout", f"{count} content stamps match this checkout")
+
+            # The sign-off run must have extracted this layout, not an earlier one.
+            folder = self.signoff[level]
+            with open(os.path.join(folder, "report.json")) as handle:
+                report = json.load(handle)
+            layout = os.path.join(self.build, level, "final", f"{level}.def")
+            signed = report.get("inputs", {}).get(layout)
+            if signed != sha256(layout):
+                raise HandoffError(f"{folder} was run on another {layout} than the one built")
+            self.signoff_verdicts = getattr(self, "signoff_verdicts", {})
+            self.signoff_verdicts[level] = report.get("verdict", "unknown")
+
+    def level(self, level):
+        os.makedirs(os.path.join(self.out, level))
+        die = die_size_um(self.final(level, f"{level}.def"))
+        slice_final = os.path.join(self.build, SLICE, "final")
+        block = {} if level == SLICE else {"BLOCK_LEF": os.path.join(slice_final, f"{SLICE}.lef")}
+        sdc = os.path.join("constraints", f"{level}.sdc")
+        common = dict(LEVEL=level, BUILD_DIR=os.path.join(self.build, level), SDC=sdc)
+
+        # NETLISTS
+        logical = self.deliverable(level, f"{level}.v")
+        physical = self.deliverable(level, f"{level}_physical.v")
+        self.session("flow/handoff/netlists.tcl", f"{level}_netlists.log", LOGICAL_NETLIST=logical,
+                     PHYSICAL_NETLIST=physical, **common, **block)
+        ports, result = check_netlists(logical, physical, level)
+        self.note(f"{level} netlists", result)
+
+        # TIMING VIEWS AND ABSTRACT
+        # The slice's come from its own flow, the top's are written here one session a corner.
+        if level == TOP:
+            for corner in CORNERS:
+                self.session(f"flow/{TOP}/abstract.tcl", f"{TOP}_abstract_{corner}.log", CORNER=corner,
+                             SLICE_VIEWS=slice_final, **common)
+        libraries = {}
+        for corner in CORNERS:
+            libraries[corner] = self.deliverable(level, f"{level}_{corner}.lib")
+            shutil.copyfile(self.final(level, f"{level}_{corner}.lib"), libraries[corner])
+        self.note(f"{level} Liberty", check_liberty(libraries, level, ports))
+        lef = self.deliverable(level, f"{level}.lef")
+        shutil.copyfile(self.final(level, f"{level}.lef"), lef)
+        self.note(f"{level} LEF", check_lef(lef, level, die, ports))
+
+        # GDS
+        gds = self.deliverable(level, f"{level}.gds")
+        shutil.copyfile(self.final(level, f"{level}.gds"), gds)
+        self.note(f"{level} GDS", check_gds(gds, level, die))
+
+        # PARASITICS
+        spefs = {}
+        for corner in CORNERS:
+            spefs[corner] = self.deliverable(level, f"{level}_{corner}.spef")
+            shutil.copyfile(os.path.join(self.signoff[level], "parasitics", f"{corner}.spef"), spefs[corner])
+            check_spef(spefs[corner], level)
+        self.note(f"{level} SPEF", f"SS, TT and FF from {self.signoff[level]} "
+                                   f"(verdict {self.signoff_verdicts[level]}), design {level}")
+
+        # CONSTRAINTS
+        block_lib = {} if level == SLICE else {"BLOCK_LIB": self.deliverable(SLICE, f"{SLICE}_{SDC_CORNER}.lib")}
+        for mode in MODES:
+            written = self.deliverable(level, f"{level}_{mode}.sdc")
+            self.session("flow/handoff/write_sdc.tcl", f"{level}_sdc_{mode}.log", CORNER=SDC_CORNER, MODE=mode,
+                         SPEF=spefs[SDC_CORNER], OUT=written + ".tmp", **common, **block, **block_lib)
+            with open(written + ".tmp") as handle:
+                body = handle.read()
+            os.remove(written + ".tmp")
+            with open(written, "w") as handle:
+                handle.write(f"# {level}, mode {mode}, resolved from {sdc} at {SDC_CORNER} "
+                             f"with the {ROLES[SDC_CORNER]} role's derates.\n"
+                             f"# Port delays refer to the clock pin of the register nearest the mean clock "
+                             f"arrival at {SDC_CORNER}.\n")
+                handle.write(body)
+            faults = sdc_text_faults(written)
+            if faults:
+                raise HandoffError("\n  ".join(faults))
+            text = self.session("flow/handoff/read_back.tcl", f"{level}_read_back_{mode}.log", LEVEL=level,
+                                CORNER=SDC_CORNER, MODE=mode, NETLIST=logical, SDC=written,
+                                SPEF_FILES=" ".join(spefs[corner] for corner in ("FF", "TT", "SS")), **block_lib)
+            slack = re.search(r"^read back .*$", text, re.M)
+            if not slack:
+                raise HandoffError(f"the read-back of {written} printed no slack")
+            self.note(f"{level} SDC {mode}", f"standalone, reads back on the logical netlist with every "
+                                             f"corner's SPEF; {slack.group(0)[10:]}")
+
+        # CLOCK LAYERS
+        report = self.deliverable(level, "clock_layers.rpt")
+        status = subprocess.run([sys.executable, "scripts/clock_layers.py", "--def",
+                                 self.final(level, f"{level}.def"), "--lowest", CLOCK_LOWEST[level],
+                                 "--report", report], capture_output=True, text=True)
+        if status.returncode != 0:
+            raise HandoffError(f"clock layers of {level}:\n{status.stdout}{status.stderr}")
+        self.note(f"{level} clock layers", status.stdout.strip().splitlines()[-1] + f", none below {CLOCK_LOWEST[level]}")
+
+    def liberty_comparison(self):
+        folder = os.path.join(self.out, "liberty")
+        os.makedirs(folder)
+        report = os.path.join(folder, "compare_liberty.rpt")
+        with open(report, "w") as handle:
+            status = subprocess.run([sys.executable, "scripts/compare_liberty.py", "--derived", self.args.lib_dir,
+                                     "--jobs", "2"], stdout=handle, stderr=subprocess.STDOUT)
+        with open(report) as handle:
+            lines = handle.read().splitlines()
+        if status.returncode != 0 or not lines:
+            raise HandoffError(f"the derived Liberty differs from the kit's in more than tightened limits, see {report}")
+        shutil.copyfile("scripts/derive_liberty.py", os.path.join(folder, "derive_liberty.py"))
+        self.note("derived Liberty", lines[-1])
+
+    def manifest(self, start):
+        head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True,
+                                 check=True).stdout.splitlines()
+        with open(os.path.join(self.out, "checks.txt"), "w") as handle:
+            for what, result in self.checks:
+                handle.write(f"{what}: {result}\n")
+        rows = []
+        for root, _, files in os.walk(self.out):
+            for name in files:
+                path = os.path.join(root, name)
+                if path != os.path.join(self.out, "MANIFEST.txt"):
+                    rows.append((os.path.relpath(path, self.out), os.path.getsize(path), sha256(path)))
+        with open(os.path.join(self.out, "MANIFEST.txt"), "w") as handle:
+            handle.write(f"commit {head}\n")
+            if changed:
+                handle.write(f"tree dirty, {len(changed)} changed files:\n")
+                handle.writelines(f"  {line}\n" for line in changed)
+            else:
+                handle.write("tree clean\n")
+            handle.write(f"built {start:%Y-%m-%d %H:%M} UTC\n")
+            for level in LEVELS:
+                handle.write(f"parasitics of {level} from {self.signoff[level]}, sign-off verdict "
+                             f"{self.signoff_verdicts[level]}\n")
+            handle.write(f"constraints resolved at {SDC_CORNER}\n\n")
+            handle.write(f"{'bytes':>12}  {'sha256':64}  file\n")
+            for name, size, digest in sorted(rows):
+                handle.write(f"{size:>12}  {digest}  {name}\n")
+        return len(rows)
+
+    def run(self):
+        start = datetime.datetime.now(datetime.timezone.utc)
+        self.inputs()
+        self.check_sources()
+        shutil.rmtree(self.out, ignore_errors=True)
+        shutil.rmtree(self.logs, ignore_errors=True)
+        os.makedirs(self.logs)
+        for level in LEVELS:
+            self.level(level)
+        self.liberty_comparison()
+        files = self.manifest(start)
+        seconds = (datetime.datetime.now(datetime.timezone.utc) - start).total_seconds()
+        print(f"hand-off of {', '.join(LEVELS)}: {files} files in {self.out} in {seconds:.0f} s")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes and checks the hand-off views of both levels.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    build = commands.add_parser("build")
+    build.add_argument("--build", default="build")
+    build.add_argument("--out", default="build/handoff")
+    build.add_argument("--pnr", required=True, help="layout tool command with its thread option")
+    build.add_argument("--threads", type=int, default=4)
+    build.add_argument("--lib-dir", default="build/lib")
+    build.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    build.add_argument("--signoff", action="append", default=[], metavar="LEVEL=FOLDER")
+    check = commands.add_parser("check-sdc")
+    check.add_argument("files", nargs="+")
+    args = parser.parse_args()
+
+    if args.command == "check-sdc":
+        faults = [fault for path in args.files for fault in sdc_text_faults(path)]
+        print("\n".join(faults) or f"{len(args.files)} SDC files are standalone")
+        sys.exit(1 if faults else 0)
+
+    for level in LEVELS:
+        if not any(item.startswith(level + "=") for item in args.signoff):
+            args.signoff.append(f"{level}={os.path.join(args.build, 'signoff', level)}")
+    try:
+        Handoff(args).run()
+    except (HandoffError, OSError, netlist.NetlistError) as error:
+        sys.exit(f"FAIL hand-off: {error}")
+
+
+if __name__ == "__main__":
+    main()
