@@ -47,10 +47,9 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def require(paths, hint):
+def missing_files(paths, hint):
     missing = [path for path in paths if not os.path.isfile(path)]
-    if missing:
-        raise HandoffError("missing " + ", ".join(missing) + "\n  " + hint)
+    return ["missing " + ", ".join(missing) + "\n  " + hint] if missing else []
 
 
 # SDC TEXT
@@ -284,23 +283,26 @@ class Handoff:
 
     def inputs(self):
         slice_final = os.path.join(self.build, SLICE, "final")
+        faults = []
         for level in LEVELS:
-            require([self.final(level, f"{level}.{suffix}") for suffix in ("odb", "def", "spef", "gds")],
-                    f"build both levels first: make finish views gds LEVEL={SLICE}, then make finish top-gds "
-                    f"LEVEL={TOP}")
-        require([os.path.join(slice_final, f"{SLICE}.lef")] +
-                [os.path.join(slice_final, f"{SLICE}_{corner}.lib") for corner in CORNERS],
-                f"the slice's views come from make views LEVEL={SLICE}")
+            faults += missing_files([self.final(level, f"{level}.{suffix}") for suffix in ("odb", "def", "spef", "gds")],
+                                    f"the layouts come from make finish views gds LEVEL={SLICE}, then make finish "
+                                    f"top-gds LEVEL={TOP}")
+        faults += missing_files([os.path.join(slice_final, f"{SLICE}.lef")] +
+                                [os.path.join(slice_final, f"{SLICE}_{corner}.lib") for corner in CORNERS],
+                                f"the slice's views come from make views LEVEL={SLICE}")
         for corner in CORNERS:
             folder = os.path.join(self.args.lib_dir, corner)
             if not os.path.isdir(folder) or not any(name.endswith(".lib") for name in os.listdir(folder)):
-                raise HandoffError(f"no Liberty in {folder}\n  the derived Liberty comes from make lib")
+                faults.append(f"no Liberty in {folder}\n  the derived Liberty comes from make lib")
         for level in LEVELS:
             folder = self.signoff[level]
-            require([os.path.join(folder, "parasitics", f"{corner}.spef") for corner in CORNERS] +
-                    [os.path.join(folder, "report.json")],
-                    f"the parasitics come from sign-off: run make signoff, or name the folder of a sign-off run "
-                    f"of {level} that kept them")
+            faults += missing_files([os.path.join(folder, "parasitics", f"{corner}.spef") for corner in CORNERS] +
+                                    [os.path.join(folder, "report.json")],
+                                    f"the parasitics come from sign-off: run make signoff, or name the folder of "
+                                    f"another sign-off run of {level} in {'SLICE' if level == SLICE else 'TOP'}_SIGNOFF")
+        if faults:
+            raise HandoffError("\n".join(faults))
 
     def check_sources(self):
         for level in LEVELS:
