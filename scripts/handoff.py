@@ -251,6 +251,8 @@ class Handoff:
         self.pnr = shlex.split(args.pnr)
         self.signoff = dict(item.split("=", 1) for item in args.signoff)
         self.checks = []
+        self.stamp_counts = {}
+        self.signoff_verdicts = {}
 
     def final(self, level, name):
         return os.path.join(self.build, level, "final", name)
@@ -314,6 +316,7 @@ class Handoff:
             if os.path.getmtime(gds) < os.path.getmtime(self.final(level, f"{level}.def")):
                 raise HandoffError(f"{gds} is older than the final DEF: merge it again")
             self.note(f"{level} layout", f"{count} content stamps match this checkout")
+            self.stamp_counts[level] = count
 
             # The sign-off run must have extracted this layout, not an earlier one.
             folder = self.signoff[level]
@@ -323,7 +326,6 @@ class Handoff:
             signed = report.get("inputs", {}).get(layout)
             if signed != sha256(layout):
                 raise HandoffError(f"{folder} was run on another {layout} than the one built")
-            self.signoff_verdicts = getattr(self, "signoff_verdicts", {})
             self.signoff_verdicts[level] = report.get("verdict", "unknown")
 
     def level(self, level):
@@ -443,6 +445,8 @@ class Handoff:
                 handle.write("tree clean\n")
             handle.write(f"built {start:%Y-%m-%d %H:%M} UTC\n")
             for level in LEVELS:
+                handle.write(f"layout of {level} matches its {self.stamp_counts[level]} content stamps in this "
+                             f"checkout\n")
                 handle.write(f"parasitics of {level} from {self.signoff[level]}, sign-off verdict "
                              f"{self.signoff_verdicts[level]}\n")
             handle.write(f"constraints resolved at {SDC_CORNER}\n\n")
