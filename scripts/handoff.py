@@ -468,6 +468,10 @@ class Handoff:
         files = self.manifest(start)
         seconds = (datetime.datetime.now(datetime.timezone.utc) - start).total_seconds()
         print(f"hand-off of {', '.join(LEVELS)}: {files} files in {self.out} in {seconds:.0f} s")
+        unsigned = [f"{level} {verdict}" for level, verdict in self.signoff_verdicts.items() if verdict != "PASS"]
+        if unsigned:
+            print(f"note: the parasitics come from sign-off runs that did not pass ({', '.join(unsigned)}), "
+                  f"so these views are not of a signed-off layout")
 
 
 def main():
