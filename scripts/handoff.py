@@ -268,6 +268,9 @@ class Handoff:
         environment = dict(os.environ, THREADS=str(self.args.threads), LIB_DIR=self.args.lib_dir,
                            PLATFORM_DIR=self.args.platform, SLOW_CORNER=SDC_CORNER)
         environment.update(variables)
+        # A mode or role left in the caller's shell would change what the constraints resolve to.
+        for name in ("SIGNOFF_MODE", "SIGNOFF_ROLE"):
+            environment.pop(name, None)
         log_path = os.path.join(self.logs, log)
         with open(log_path, "w") as handle:
             try:
