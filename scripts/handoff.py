@@ -249,9 +249,11 @@ class Handoff:
         self.out = args.out
         self.logs = args.out + ".logs"
         self.pnr = shlex.split(args.pnr)
+        self.sta = shlex.split(args.sta)
         self.signoff = dict(item.split("=", 1) for item in args.signoff)
         self.checks = []
         self.stamp_counts = {}
+        self.failures = []
         self.signoff_verdicts = {}
 
     def final(self, level, name):
@@ -264,7 +266,7 @@ class Handoff:
         self.checks.append((what, result))
         print(f"ok  {what}: {result}", flush=True)
 
-    def session(self, script, log, **variables):
+    def session(self, script, log, command=None, **variables):
         environment = dict(os.environ, THREADS=str(self.args.threads), LIB_DIR=self.args.lib_dir,
                            PLATFORM_DIR=self.args.platform, SLOW_CORNER=SDC_CORNER)
         environment.update(variables)
@@ -274,7 +276,7 @@ class Handoff:
         log_path = os.path.join(self.logs, log)
         with open(log_path, "w") as handle:
             try:
-                status = subprocess.run(self.pnr + ["-exit", script], env=environment, stdout=handle,
+                status = subprocess.run((command or self.pnr) + ["-exit", script], env=environment, stdout=handle,
                                         stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT_S).returncode
             except subprocess.TimeoutExpired:
                 raise HandoffError(f"{script} timed out after {SESSION_TIMEOUT_S} s, see {log_path}")
@@ -283,7 +285,8 @@ class Handoff:
         bad = [line for line in text.splitlines() if BAD_LOG_LINE.search(line)]
         if status != 0 or bad:
             detail = "\n  ".join(bad[:10] or text.splitlines()[-10:])
-            raise HandoffError(f"{script} failed (exit {status}), see {log_path}\n  {detail}")
+            raise HandoffError(f"{script} failed (exit {status}, {len(bad)} error or not-found lines), "
+                               f"see {log_path}\n  {detail}")
         return text
 
     def inputs(self):
@@ -331,54 +334,76 @@ class Handoff:
                 raise HandoffError(f"{folder} was run on another {layout} than the one built")
             self.signoff_verdicts[level] = report.get("verdict", "unknown")
 
+    def attempt(self, what, step):
+        try:
+            self.note(what, step())
+        except (HandoffError, OSError, netlist.NetlistError) as error:
+            self.failures.append(what)
+            self.checks.append((what, f"FAIL {error}"))
+            print(f"FAIL {what}: {error}", flush=True)
+
     def level(self, level):
         os.makedirs(os.path.join(self.out, level))
         die = die_size_um(self.final(level, f"{level}.def"))
         slice_final = os.path.join(self.build, SLICE, "final")
         block = {} if level == SLICE else {"BLOCK_LEF": os.path.join(slice_final, f"{SLICE}.lef")}
-        sdc = os.path.join("constraints", f"{level}.sdc")
-        common = dict(LEVEL=level, BUILD_DIR=os.path.join(self.build, level), SDC=sdc)
+        block_lib = {} if level == SLICE else {"BLOCK_LIB": self.deliverable(SLICE, f"{SLICE}_{SDC_CORNER}.lib")}
+        common = dict(LEVEL=level, BUILD_DIR=os.path.join(self.build, level), SDC=f"constraints/{level}.sdc")
+        logical = self.deliverable(level, f"{level}.v")
+        spefs = {corner: self.deliverable(level, f"{level}_{corner}.spef") for corner in CORNERS}
+        ports = []
 
         # NETLISTS
-        logical = self.deliverable(level, f"{level}.v")
-        physical = self.deliverable(level, f"{level}_physical.v")
-        self.session("flow/handoff/netlists.tcl", f"{level}_netlists.log", LOGICAL_NETLIST=logical,
-                     PHYSICAL_NETLIST=physical, **common, **block)
-        ports, result = check_netlists(logical, physical, level)
-        self.note(f"{level} netlists", result)
+        def netlists():
+            physical = self.deliverable(level, f"{level}_physical.v")
+            self.session("flow/handoff/netlists.tcl", f"{level}_netlists.log", LOGICAL_NETLIST=logical,
+                         PHYSICAL_NETLIST=physical, **common, **block)
+            bits, result = check_netlists(logical, physical, level)
+            ports.extend(bits)
+            return result
+
+        self.attempt(f"{level} netlists", netlists)
 
         # TIMING VIEWS AND ABSTRACT
         # The slice's come from its own flow, the top's are written here one session a corner.
-        if level == TOP:
+        def liberty():
+            if level == TOP:
+                for corner in CORNERS:
+                    self.session(f"flow/{TOP}/abstract.tcl", f"{TOP}_abstract_{corner}.log", CORNER=corner,
+                                 SLICE_VIEWS=slice_final, **common)
+            libraries = {}
             for corner in CORNERS:
-                self.session(f"flow/{TOP}/abstract.tcl", f"{TOP}_abstract_{corner}.log", CORNER=corner,
-                             SLICE_VIEWS=slice_final, **common)
-        libraries = {}
-        for corner in CORNERS:
-            libraries[corner] = self.deliverable(level, f"{level}_{corner}.lib")
-            shutil.copyfile(self.final(level, f"{level}_{corner}.lib"), libraries[corner])
-        self.note(f"{level} Liberty", check_liberty(libraries, level, ports))
-        lef = self.deliverable(level, f"{level}.lef")
-        shutil.copyfile(self.final(level, f"{level}.lef"), lef)
-        self.note(f"{level} LEF", check_lef(lef, level, die, ports))
+                libraries[corner] = self.deliverable(level, f"{level}_{corner}.lib")
+                shutil.copyfile(self.final(level, f"{level}_{corner}.lib"), libraries[corner])
+            return check_liberty(libraries, level, ports)
+
+        def lef():
+            path = self.deliverable(level, f"{level}.lef")
+            shutil.copyfile(self.final(level, f"{level}.lef"), path)
+            return check_lef(path, level, die, ports)
+
+        self.attempt(f"{level} Liberty", liberty)
+        self.attempt(f"{level} LEF", lef)
 
         # GDS
-        gds = self.deliverable(level, f"{level}.gds")
-        shutil.copyfile(self.final(level, f"{level}.gds"), gds)
-        self.note(f"{level} GDS", check_gds(gds, level, die))
+        def gds():
+            path = self.deliverable(level, f"{level}.gds")
+            shutil.copyfile(self.final(level, f"{level}.gds"), path)
+            return check_gds(path, level, die)
+
+        self.attempt(f"{level} GDS", gds)
 
         # PARASITICS
-        spefs = {}
-        for corner in CORNERS:
-            spefs[corner] = self.deliverable(level, f"{level}_{corner}.spef")
-            shutil.copyfile(os.path.join(self.signoff[level], "parasitics", f"{corner}.spef"), spefs[corner])
-            check_spef(spefs[corner], level)
-        self.note(f"{level} SPEF", f"SS, TT and FF from {self.signoff[level]} "
-                                   f"(verdict {self.signoff_verdicts[level]}), design {level}")
+        def parasitics():
+            for corner in CORNERS:
+                shutil.copyfile(os.path.join(self.signoff[level], "parasitics", f"{corner}.spef"), spefs[corner])
+                check_spef(spefs[corner], level)
+            return f"SS, TT and FF from {self.signoff[level]} (verdict {self.signoff_verdicts[level]}), design {level}"
+
+        self.attempt(f"{level} SPEF", parasitics)
 
         # CONSTRAINTS
-        block_lib = {} if level == SLICE else {"BLOCK_LIB": self.deliverable(SLICE, f"{SLICE}_{SDC_CORNER}.lib")}
-        for mode in MODES:
+        def constraints(mode):
             written = self.deliverable(level, f"{level}_{mode}.sdc")
             self.session("flow/handoff/write_sdc.tcl", f"{level}_sdc_{mode}.log", CORNER=SDC_CORNER, MODE=mode,
                          SPEF=spefs[SDC_CORNER], OUT=written + ".tmp", **common, **block, **block_lib)
@@ -386,7 +411,7 @@ class Handoff:
                 body = handle.read()
             os.remove(written + ".tmp")
             with open(written, "w") as handle:
-                handle.write(f"# {level}, mode {mode}, resolved from {sdc} at {SDC_CORNER} "
+                handle.write(f"# {level}, mode {mode}, resolved from {common['SDC']} at {SDC_CORNER} "
                              f"with the {ROLES[SDC_CORNER]} role's derates.\n"
                              f"# Port delays refer to the clock pin of the register nearest the mean clock "
                              f"arrival at {SDC_CORNER}.\n")
@@ -394,23 +419,40 @@ class Handoff:
             faults = sdc_text_faults(written)
             if faults:
                 raise HandoffError("\n  ".join(faults))
-            text = self.session("flow/handoff/read_back.tcl", f"{level}_read_back_{mode}.log", LEVEL=level,
-                                CORNER=SDC_CORNER, MODE=mode, NETLIST=logical, SDC=written,
-                                SPEF_FILES=" ".join(spefs[corner] for corner in ("FF", "TT", "SS")), **block_lib)
-            slack = re.search(r"^read back .*$", text, re.M)
-            if not slack:
-                raise HandoffError(f"the read-back of {written} printed no slack")
-            self.note(f"{level} SDC {mode}", f"standalone, reads back on the logical netlist with every "
-                                             f"corner's SPEF; {slack.group(0)[10:]}")
+            return f"no sourced file, environment variable or helper call, resolved at {SDC_CORNER}"
+
+        # READ-BACK
+        # The logical netlist with every corner's SPEF and the mode's SDC, in the layout tool and in
+        # OpenSTA, whose SPEF reader takes a node name that is also an instance's as a pin of it.
+        def read_back(mode):
+            written = self.deliverable(level, f"{level}_{mode}.sdc")
+            slacks = []
+            for tool, command in (("layout tool", self.pnr), ("OpenSTA", self.sta + ["-no_splash"])):
+                text = self.session("flow/handoff/read_back.tcl", f"{level}_read_back_{mode}_{command[0]}.log",
+                                    command=command, LEVEL=level, CORNER=SDC_CORNER, MODE=mode, NETLIST=logical,
+                                    SDC=written, SPEF_FILES=" ".join(spefs[corner] for corner in ("FF", "TT", "SS")),
+                                    **block_lib)
+                slack = re.search(r"^read back \S+ \S+ (.*)$", text, re.M)
+                if not slack:
+                    raise HandoffError(f"the read-back of {written} in {tool} printed no slack")
+                slacks.append(f"{slack.group(1)} in {tool}")
+            return f"at {SDC_CORNER} " + ", ".join(slacks)
+
+        for mode in MODES:
+            self.attempt(f"{level} SDC {mode}", lambda: constraints(mode))
+            self.attempt(f"{level} read-back {mode}", lambda: read_back(mode))
 
         # CLOCK LAYERS
-        report = self.deliverable(level, "clock_layers.rpt")
-        status = subprocess.run([sys.executable, "scripts/clock_layers.py", "--def",
-                                 self.final(level, f"{level}.def"), "--lowest", CLOCK_LOWEST[level],
-                                 "--report", report], capture_output=True, text=True)
-        if status.returncode != 0:
-            raise HandoffError(f"clock layers of {level}:\n{status.stdout}{status.stderr}")
-        self.note(f"{level} clock layers", status.stdout.strip().splitlines()[-1] + f", none below {CLOCK_LOWEST[level]}")
+        def clock_layers():
+            report = self.deliverable(level, "clock_layers.rpt")
+            status = subprocess.run([sys.executable, "scripts/clock_layers.py", "--def",
+                                     self.final(level, f"{level}.def"), "--lowest", CLOCK_LOWEST[level],
+                                     "--report", report], capture_output=True, text=True)
+            if status.returncode != 0:
+                raise HandoffError(f"{status.stdout}{status.stderr}".strip())
+            return status.stdout.strip().splitlines()[-1] + f", none below {CLOCK_LOWEST[level]}"
+
+        self.attempt(f"{level} clock layers", clock_layers)
 
     def liberty_comparison(self):
         folder = os.path.join(self.out, "liberty")
@@ -424,15 +466,12 @@ class Handoff:
         if status.returncode != 0 or not lines:
             raise HandoffError(f"the derived Liberty differs from the kit's in more than tightened limits, see {report}")
         shutil.copyfile("scripts/derive_liberty.py", os.path.join(folder, "derive_liberty.py"))
-        self.note("derived Liberty", lines[-1])
+        return lines[-1]
 
     def manifest(self, start):
         head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
         changed = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True,
                                  check=True).stdout.splitlines()
-        with open(os.path.join(self.out, "checks.txt"), "w") as handle:
-            for what, result in self.checks:
-                handle.write(f"{what}: {result}\n")
         rows = []
         for root, _, files in os.walk(self.out):
             for name in files:
@@ -467,7 +506,16 @@ class Handoff:
         os.makedirs(self.logs)
         for level in LEVELS:
             self.level(level)
-        self.liberty_comparison()
+        self.attempt("derived Liberty", self.liberty_comparison)
+
+        # Every check runs, so one call lists all misses. The manifest is only written for a
+        # complete hand-off.
+        with open(os.path.join(self.out, "checks.txt"), "w") as handle:
+            for what, result in self.checks:
+                handle.write(f"{what}: {result}\n")
+        if self.failures:
+            raise HandoffError(f"{len(self.failures)} checks failed ({', '.join(self.failures)}), see "
+                               f"{os.path.join(self.out, 'checks.txt')}; no manifest written")
         files = self.manifest(start)
         seconds = (datetime.datetime.now(datetime.timezone.utc) - start).total_seconds()
         print(f"hand-off of {', '.join(LEVELS)}: {files} files in {self.out} in {seconds:.0f} s")
@@ -485,6 +533,7 @@ def main():
     build.add_argument("--out", default="build/handoff")
     build.add_argument("--pnr", required=True, help="layout tool command with its thread option")
     build.add_argument("--threads", type=int, default=4)
+    build.add_argument("--sta", default="sta")
     build.add_argument("--lib-dir", default="build/lib")
     build.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     build.add_argument("--signoff", action="append", default=[], metavar="LEVEL=FOLDER")

@@ -1,5 +1,8 @@
 source flow/common/kit.tcl
-set_thread_count $::env(THREADS)
+# The same script runs in OpenSTA, which has no thread setting.
+if {[llength [info commands set_thread_count]]} {
+  set_thread_count $::env(THREADS)
+}
 set corner $::env(CORNER)
 
 read_corner_liberty $corner
