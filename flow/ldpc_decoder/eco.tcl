@@ -69,6 +69,66 @@ check_antennas -report_file $reports/antenna.rpt
 source tools/hooks/routed_repair.tcl
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 routed_repair $eco_setup_margin $eco_hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# PORT BUFFERS
+# Repair had taken the buffer off apb_paddr[4], so its pin met logic. Every port whose net
+# reaches a cell other than a buffer gets one back.
+set mended_ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] in {core_clk apb_clk}} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {![string match BUF* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+      lappend mended_ports [get_full_name $port]
+      break
+    }
+  }
+}
+puts "ports given a buffer again: $mended_ports"
+
+# WIDE WIRES FOR THE LAST SLEW MISSES
+# A few parity wires climb over the LLR SRAM rows to slice pins above them, where no buffer can
+# stand, and came out at up to 121 ps of slew at sign-off. Their wires are rebuilt at twice the width
+# and spacing on M6 and M7. Three times the width sent two of them on long detours.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set slow_nets {}
+foreach net [get_nets *] {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $eco_wide_slew} {
+      lappend slow_nets [get_full_name $net]
+      break
+    }
+  }
+}
+puts "nets rebuilt wide: [llength $slow_nets]"
+create_ndr -name wide_late -width {M4:M7 *2} -spacing {M4:M7 *2}
+global_route -start_incremental
+foreach name $mended_ports {
+  set port_net [get_nets -of_objects [get_ports $name]]
+  insert_buffer -buffer_cell $port_buffer_master -net $port_net -buffer_name port_buffer
+  set wire [[[ord::get_db_block] findNet [get_full_name $port_net]] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+if {[llength $slow_nets] > 0} {
+  hold_nets_to_layers M6-M7 [get_nets $slow_nets]
+  foreach name $slow_nets {
+    assign_ndr -ndr wide_late -net $name
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/drc_wide.rpt -droute_end_iter 64 -or_seed 0 -droute_time_limit 3600 -verbose 1
 check_antennas -report_file $reports/antenna_final.rpt
 save_stage eco
 

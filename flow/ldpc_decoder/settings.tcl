@@ -121,6 +121,7 @@ set hold_margin 15                  ;# routed metal took up to 12 ps of hold in 
 set eco_setup_margin 5
 set eco_hold_margin 5
 set eco_slew_margin 10
+set eco_wide_slew 85.0             ;# nets above this after the repair get wide wires
 
 # PLACEMENT
 set place_density 0.55
