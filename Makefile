@@ -84,7 +84,7 @@ $(B)/scan/scan.sha: $(B)/place/place.odb flow/$(LEVEL)/scan_stitch.tcl $(LAYOUT_
 
 CORNER_LIB_FILES = $(LIB_DIR)/SS/* $(LIB_DIR)/TT/* $(LIB_DIR)/FF/*
 
-$(B)/cts/cts.sha: $(B)/scan/scan.odb flow/$(LEVEL)/cts.tcl $(LAYOUT_INPUTS) FORCE
+$(B)/cts/cts.sha: $(B)/scan/scan.odb flow/$(LEVEL)/cts.tcl scripts/clock_balance_view.py $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),,$(CORNER_LIB_FILES))
 
 $(B)/route/route.sha: $(B)/cts/cts.odb flow/$(LEVEL)/route.tcl $(LAYOUT_INPUTS) FORCE

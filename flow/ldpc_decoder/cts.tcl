@@ -14,7 +14,14 @@ foreach corner $corners {
   foreach view [concat [lsearch -all -inline -not $views *fakeram*] [lsearch -all -inline $views *fakeram*]] {
     read_liberty -corner $corner $view
   }
-  read_liberty -corner $corner $::env(SLICE_VIEWS)/${slice_master}_$corner.lib
+  # The tree builder balances a slice pin against the slice's longest internal clock path, which
+  # put the top's registers 40 ps after the slices' median and 21 ps over the insertion limit.
+  # This stage reads a copy of the view whose longest path lies a quarter of the way from the
+  # shortest; the mean still left the top's SRAMs 2 ps over.
+  set balance_view $::env(BUILD_DIR)/cts/${slice_master}_${corner}_balance.lib
+  exec python3 scripts/clock_balance_view.py --view $::env(SLICE_VIEWS)/${slice_master}_$corner.lib \
+    --out $balance_view --share $clock_balance_share
+  read_liberty -corner $corner $balance_view
 }
 
 read_db [stage_database scan]

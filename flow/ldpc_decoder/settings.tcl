@@ -116,6 +116,7 @@ set clock_max_slew 40
 set clock_max_sink_slew 50          ;# the specification's clock-pin limit, aimed at 4/5 of it
 set clock_cluster_size 12
 set clock_cluster_diameter 25
+set clock_balance_share 0.25        ;# of the slice's clock path spread, for the tree builder
 set clock_wire_layers {M6 M7}
 set hold_margin 15                  ;# routed metal took up to 12 ps of hold in the slice
 set eco_setup_margin 5
