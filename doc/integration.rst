@@ -194,30 +194,30 @@ DEF blockages                  none
 Hand-off views
 ==============
 
-The views are built by make and written to build/LEVEL/final/.
+``make handoff`` writes the views of both levels into build/handoff/ldpc_slice/ and
+build/handoff/ldpc_decoder/, once the layouts are built and each level has a sign-off run. It
+builds no layout, and it fails on a missing input, on a layout that no longer matches the
+checkout and on any failed check of its files. The README's section Hand-off lists each file and
+its check.
 
-======== ================================ ========================= ===================================
-view     ldpc_slice target                file                      ldpc_decoder target
-======== ================================ ========================= ===================================
-netlist  ``make finish LEVEL=ldpc_slice`` ldpc_slice.v              ``make finish LEVEL=ldpc_decoder``
-SPEF     ``make finish LEVEL=ldpc_slice`` ldpc_slice.spef           ``make finish LEVEL=ldpc_decoder``
-LEF      ``make views LEVEL=ldpc_slice``  ldpc_slice.lef            no target yet
-Liberty  ``make views LEVEL=ldpc_slice``  ldpc_slice_SS.lib, TT, FF no target yet
-GDS      ``make gds LEVEL=ldpc_slice``    ldpc_slice.gds            ``make top-gds LEVEL=ldpc_decoder``
-SDC      constraints/ldpc_slice.sdc                                 constraints/ldpc_decoder.sdc
-======== ================================ ========================= ===================================
+========= ============================================================================
+view      content
+========= ============================================================================
+GDS       the top with the slices' and the kit's cells merged in; the SRAMs are outlines
+LEF       abstract with signal pins, obstructions by layer and the VDD and VSS pins on M9
+Liberty   timing model at SS, TT and FF from the routed level with its parasitics
+netlists  logical with scan, and physical with taps, fill and supply connections
+SPEF      sign-off's parasitics of each corner (ASAP7 has one RC set, so they are equal)
+SDC       func and shift, resolved into plain commands with no sourced file or variable
+reports   clock layers of each level, and the derived Liberty against the kit's
+manifest  size, SHA-256 and commit of every file
+========= ============================================================================
 
-* The top's files are named like the slice's (ldpc_decoder.v, ldpc_decoder.spef,
-  ldpc_decoder.gds). Its GDS merges the slice GDS into the four slice instances.
-* The top is built after the slice, because it reads the slice's LEF, Liberty and GDS and never
-  rebuilds them (``make views gds LEVEL=ldpc_slice`` first).
-* The Liberty views are written in one run per corner (SS at 0.63 V and 100 C, TT, FF), so each
-  keeps its own corner's clock-to-output.
-* The SDC files select the mode (functional, shift) and the corner role from the environment, and
-  use the sign-off installation's procedure for the mean clock arrival. A user without that
-  installation must replace those calls.
-* The LEF and Liberty of the whole decoder are still to be written. Until then the DSP can only
-  place the block from its GDS and time it flat from the netlist and SPEF.
+* Each Liberty view is written in a session of its own with only its corner loaded, and with no
+  driving cell on the clock port, so each keeps its own corner's clock-to-output.
+* The SDC's port delays are resolved at SS and count from the clock pin of the register nearest
+  the mean clock arrival there. A TT or FF analysis must set that corner's derates.
+* The top's LEF blocks M1 to M9 over the whole die, so nothing is routed over the block.
 
 Ten instances
 =============

@@ -17,6 +17,9 @@ B         FAIL            slack: par_in to par_out -377 ps at SS, the ``thru_*``
                           14 SRAM chip enables -19 ps
 C         FAIL            sdc: the ``thru_*`` inputs had a 0 ps input delay
 D         PASS            none (27 passed)
+E         FAIL            parasitics, power and ir: 7,434 nets of the planned crossings read without
+                          parasitics
+F         PASS            none (28 passed, goals among them)
 ========= =============== =========================================================================
 
 Run A was started while another flow rebuilt ``build/lib``, and its timing, power and ir sessions
@@ -80,6 +83,53 @@ Lines from run C::
             [0, 0] ns against the mean clock arrival at SS (max above 0)
     SIGNOFF FAIL ldpc_slice (not signed off): 26 passed; failed: sdc
 
+Runs E and F
+------------
+
+Runs E and F judged the slice with its crossings planned in the floorplan (runs/slice_crossings.rst).
+Run E, on the layout of commit a2ee7a3, failed its parasitics check: the new cells and nets had
+names that ended in a bit index, and a net and a cell shared the name ``flip_feed_middle[N]``, so
+the parasitics of 7,434 nets were dropped on reading, and the power and ir checks, which read
+the same files, failed with them. Its slack had passed on those incomplete parasitics. The names
+were changed and the slew of the crossings then checked on complete parasitics, which took the
+trials of the crossings record.
+
+Run F was made on the layout that make built from commit 4d27a5d and gave SIGNOFF PASS in 40
+minutes at -j 8, with the outline goal (``die_area_um2``) judged for the first time.
+
+========================= =========== =========== ===========
+figure                    run D       run F       limit
+========================= =========== =========== ===========
+setup slack, SS (ps)      +1.0        +29.4       0
+setup slack, TT (ps)      +71.6       +102.5      0
+setup slack, FF (ps)      +105.8      +134.7      0
+hold slack, worst (ps)    +13.1       +14.1       0
+clock latency (ps)        292         295         345 share
+clock skew (ps)           21          47          60 share
+port skew (ps)                        33          50
+clock slew (ps)           26.7        24.8        50
+power (mW)                64.7        66.2
+IR drop                   0.28%       0.26%       1.0%
+die area (um2)            38,781      38,781      38,900
+placed cells              62,145      58,197
+utilization               51.5%       52.7%       46% planned
+mutants                   29/30,      29/30,
+                          19/20       20/20
+========================= =========== =========== ===========
+
+Lines from run F::
+
+    PASS  slack        36 of 36 items passed, 386 s
+    PASS  electrical   13 of 13 items passed, 385 s
+    PASS  parasitics   3 of 3 items passed, 384 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS ldpc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup end is ``init_data[68]`` into the init stage (+29.4 ps), and the output bound
+P4 to ``flip_out`` has +34.2 ps. The clock skew rose from 21 to 47 ps: six clock gates far from
+their tree buffer now have a buffer of their own, which the clock slew limit wanted. The slice's
+mutants now include the extra slice bench, which catches mutant 94.
+
 Port-to-port budgets
 --------------------
 
@@ -87,4 +137,5 @@ The port delays count from a reference register's clock pin, late for the launch
 the capture, and no reconvergence credit is given between them. A feedthrough therefore also
 carries the spread between the late and early arrival at that pin, 63 ps at SS in run C's layout.
 Between rebuilds with nearly the same constraints, the flip_in to flip_out and par_in to par_out
-paths moved by 30 to 70 ps at SS, so their margin is not yet robust.
+paths moved by 30 to 70 ps at SS. With the planned crossings of run F they have +60 ps and more,
+and the SRAM control pins set the slice's margin.
