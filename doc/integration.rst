@@ -15,7 +15,7 @@ Outline
 =======
 
 The tables of this section and of Pins, Power and Routing layers are written by
-scripts/integration_tables.py from the routed layout of commit d90ff9c: the top's final DEF, the
+scripts/integration_tables.py from the routed layout of commit a1fc6d1, signed off in run D: the top's final DEF, the
 slice's DEF and LEF, the top's settings and the bump points of the top's sign-off configuration.
 On a new layout, ``make integration-tables`` writes them to build/integration_tables.rst, with
 LAYOUT_COMMIT set to the commit that the layout was built from, and they are copied here
@@ -88,8 +88,9 @@ Clocks and resets
 ======== ========= ============================================================================
 clock    frequency notes
 ======== ========= ============================================================================
-core_clk 1.0 GHz   LLR and payload ports, decoding, counters. Insertion delay 595 ps from the
-                   pin, skew 100 ps over all sinks.
+core_clk 1.0 GHz   LLR and payload ports, decoding, counters. Insertion delay at most 595 ps
+                   from the pin and skew at most 100 ps over all sinks (585.0 ps and 63.1 ps
+                   at SS, 357.2 ps and 42.7 ps at FF, in flat timing of the layout of run D).
 apb_clk  100 MHz   APB port and CTRL, asynchronous to core_clk
 ======== ========= ============================================================================
 
@@ -161,8 +162,11 @@ total                             3.0%      21 mV
 ================================= ========= ================
 
 Each SRAM is counted at 2.5 mW. One instance holds 42 SRAMs, so 105 mW of SRAM power per
-instance enters the IR analysis, and the logic's share comes from the workload's power run. The
-measured drops are in the README's table of targets, with the run that gave each.
+instance enters the IR analysis, and the logic's share comes from the workload's power run. On
+the layout of run D one instance draws 343.8 mW at TT on the workload (0.49 A at 0.70 V on each
+rail), of which each slice takes 66.2 mW. The drop came to 1.65% on VDD and 1.67% on VSS at the
+top and 0.26% inside a slice, 1.93% in all against the block's 3.0%, measured from the bump
+points of the Bumps table. The drop in the DSP's grid up to those bumps is outside this figure.
 
 Routing layers
 ==============

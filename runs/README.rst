@@ -18,6 +18,11 @@ run                 stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow   D
 `top_signoff`_ A    SIGNOFF FAIL      +30.0     0         +13.2     0          0     177,745
 `top_route4`_       GDS, sign-off     +23.7     0         +14.5     0          0     178,451
 `top_signoff`_ B    SIGNOFF PASS      +25.8     0         +14.1     0          0     178,451
+`slice_crossings`_  GDS, sign-off     +26.1     0         +14.3     0          0     19,861
+`slice_signoff`_ E  SIGNOFF FAIL      +22.7     0         +12.8     0          0     not kept
+`slice_signoff`_ F  SIGNOFF PASS      +29.4     0         +14.1     0          0     19,861
+`top_route5`_       GDS, sign-off     +36.4     0         +14.0     0          0     177,728
+`top_signoff`_ D    SIGNOFF PASS      +35.2     0         +13.7     0          0     177,728
 =================== ================= ========= ========= ========= ========== ===== ==========
 
 .. _slice_signoff: slice_signoff.rst
@@ -84,3 +89,20 @@ The fourth routed top has the M8 and M9 straps at 2.0 um on a 6.25 um pitch, eve
 at 85 ps of slew and a kept buffer on each scan port. Its figures are the flow's, after fill.
 
 .. _top_route4: ldpc_decoder_route4.rst
+
+The slice_crossings row is the flow's own timing of the slice with its crossings planned in the
+floorplan, which run F then judged whole. Run E, on an earlier layout of them, failed its
+parasitics check on the new cells' names, and its slack figures read the planned nets without
+parasitics.
+
+.. _slice_crossings: slice_crossings.rst
+
+The fifth routed top is built on the slice of run F, with the output gates of llr_ready and
+pay_valid fixed at their pins, wide wires for the last slew misses over the LLR SRAM rows, and a
+clock tree balanced against a quarter of the slice's clock path spread. Its figures are the flow's,
+after fill. Run D is the sign-off command's whole run on it.
+
+.. _top_route5: ldpc_decoder_route5.rst
+
+.. image:: ldpc_decoder_units.png
+   :width: 700

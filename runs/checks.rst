@@ -84,9 +84,9 @@ checks on routed levels with parasitics, and the IR sum, which needs both sign-o
 Final run
 ---------
 
-``make checks`` on the slice of runs/slice_signoff.rst (run D) and the fourth routed top
-(runs/ldpc_decoder_route4.rst), with the netlists and parasitics of the top's whole sign-off run B
-(runs/ldpc_decoder_signoff.rst):
+``make checks`` on the slice of run F (runs/slice_signoff.rst) and the fifth routed top
+(runs/ldpc_decoder_route5.rst), the layouts that make builds from commit a1fc6d1, with the
+netlists and parasitics of the whole sign-off runs F and D:
 
 ========================= ================================================ =========
 check                     figure                                           result
@@ -95,23 +95,26 @@ reset, RTL                27 control bits known for 200 cycles             pass
 reset, top netlist        synthesized top, slices as RTL                   pass
 scan shift, slice         4 chains of 1,416 flops, 512 bits compared       pass
 scan shift, top           21 chains, 28,845 flops, 6,078 bits compared     pass
-clock, flat, SS           insertion 577.3 ps (an LLR beat register),       pass
-                          skew 57.3 ps over 28,839 sinks, slice pins
-                          237.8 to 243.1 ps
-clock, flat, FF           insertion 340.8 ps, skew 29.8 ps, slice pins     pass
-                          146.2 to 153.3 ps
-flat slack, SS            setup +2.3 ps, hold +37.0 ps                     pass
-flat slack, FF            setup +240.8 ps, hold +11.6 ps                   pass
-SLVT share                0% of 62,145 (slice), 0% of 54,401 (top)         pass
-slice utilization         51.5% (19,541 of 37,935 um2), routed             pass
+clock, flat, SS           insertion 585.0 ps (an init stage register of    pass
+                          u_slice2), skew 63.1 ps over 28,839 sinks,
+                          slice pins 240.2 to 241.9 ps
+clock, flat, FF           insertion 357.2 ps, skew 42.7 ps, slice pins     pass
+                          146.8 to 149.5 ps
+flat slack, SS            setup +33.6 ps, hold +31.6 ps                    pass
+flat slack, FF            setup +284.3 ps, hold +13.7 ps                   pass
+SLVT share                0% of 58,197 (slice), 0% of 52,968 (top)         pass
+slice utilization         52.7% (19,973 of 37,935 um2), routed             pass
 channels                  10.812, 10.812, north 11.700, south 11.520 um    pass
-IR sum                    0.28% (slice) + 1.63% (top) = 1.92% of 3%        pass
+IR sum                    0.26% (slice) + 1.67% (top) = 1.93% of 3%        pass
 ========================= ================================================ =========
 
-The earliest sink at SS is an accumulator SRAM of u_slice0 at 520.0 ps, so the top's own sinks lie
-inside the slices' spread. The second layout read 671 ps of insertion and 168 ps of skew here.
-The worst flat path at SS runs from u_llr_stager.port_ready to the llr_ready output (+2.3 ps),
-where the top's sign-off timing reads more (+25.8 ps worst over all ends), and the worst
-register-to-register path lies inside the slices (+24.5 ps). On the third
-layout (run A) the same checks gave setup +24.5 ps, insertion 578.1 ps and skew 57.4 ps at SS, and
-an IR sum of 2.77%.
+The worst flat setup path at SS runs from the parity store through u_slice2 into u_slice3's P1
+(+33.6 ps), and the worst hold at FF lies between registers of the parity store (+13.7 ps). The
+path from u_llr_stager.port_ready to llr_ready, the worst of the previous layout at +2.3 ps, has
+left the list of the worst paths since its output gate was fixed at the pin
+(runs/ldpc_decoder_route5.rst).
+
+On the layout of run B the same checks gave setup +2.3 ps, insertion 577.3 ps and skew 57.3 ps at
+SS, and an IR sum of 1.92%. The layout of the stopped run C, with the slice of run F but the clock
+tree before its change, failed the clock check: insertion 615.7 ps and slice pins up to 254.5 ps
+at SS in the flow's flat session.

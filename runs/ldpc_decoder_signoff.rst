@@ -2,8 +2,8 @@ Top sign-off
 ============
 
 Whole sign-off runs of ``ldpc_decoder`` (``signoff run signoff/ldpc_decoder.toml -j 8 --record``).
-The four slices are the layout of the slice's run D (runs/slice_signoff.rst), which passed whole,
-so the levels check reads that run.
+Runs A and B read the slices of the slice's run D, and run D those of its run F
+(runs/slice_signoff.rst), each of which passed whole, so the levels check reads that run.
 
 Run A
 -----
@@ -145,3 +145,32 @@ Lines from run B::
 The project's own checks on run B's netlists and parasitics (runs/checks.rst): flat setup +2.3 ps
 at SS and +240.8 ps at FF, hold +37.0 and +11.6 ps, insertion 577.3 ps and skew 57.3 ps at SS,
 IR sum 0.28% + 1.63% = 1.92% of 3%, scan shift of all 25 chains, reset, SLVT and channels.
+
+Run D
+-----
+
+Run D judged the fifth routed top (runs/ldpc_decoder_route5.rst), which make built from commit
+a1fc6d1 on the slice of run F. It took 54 minutes on eight cores. A run C on the layout before
+the clock tree change was stopped after flat timing of that layout failed the insertion limit.
+
+``SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``
+
+============ ========= ======================================================================
+check        verdict   figure or item
+============ ========= ======================================================================
+slack        PASS      setup +35.2 / +224.2 / +285.8 ps at SS / TT / FF, hold +13.7 ps
+electrical   PASS      no pin over a slew, capacitance or port-buffer limit
+clocks       PASS      latency 507 ps at SS over the top's registers, skew 24 ps, port skew
+                       12 ps, clock slew 16 ps
+ir           PASS      VDD 1.65% (11.5 mV at u_slice2), VSS 1.67% (11.7 mV at u_slice1)
+power        PASS      343.8 mW on the workload at TT
+mutants      PASS      29 of 30 and 19 of 20, survivors 10 and 104 (tb/pending)
+coverage     PASS      lines 100%, branches 98.8%
+drc          PASS      0 markers beyond the stock classes, 436,628 stock markers
+levels       PASS      the slice's run F
+goals        PASS      216 cycles a frame, 53.3 Gb/s, die 224,499 um2 (at most 225,000)
+============ ========= ======================================================================
+
+Every other check passed as in run B. Against run B the SS setup margin rose from +25.8 to
++35.2 ps, the top's cell area fell from 7,391 to 7,042 um2, and power rose from 338.8 to
+343.8 mW with the slice's planned crossings.

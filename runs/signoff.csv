@@ -1,30 +1,30 @@
 name,figure,value
 ldpc_decoder,bench_frame_cycles,216
-ldpc_decoder,cell_area_um2,7390.86
+ldpc_decoder,cell_area_um2,7041.62
 ldpc_decoder,core_area_um2,221839
 ldpc_decoder,die_area_um2,224499
 ldpc_decoder,excepted_endpoints,950
 ldpc_decoder,exceptions,15
-ldpc_decoder,hold_slack_ns,0.014055
+ldpc_decoder,hold_slack_ns,0.013674
 ldpc_decoder,max_delays_ns,1
 ldpc_decoder,payload_gbps,53.3333
 ldpc_decoder,period_ns,1
-ldpc_decoder,power_mw,338.797
-ldpc_decoder,setup_slack_ns,0.025783
+ldpc_decoder,power_mw,343.762
+ldpc_decoder,setup_slack_ns,0.035217
 ldpc_decoder,synth_cells,18176
 ldpc_decoder,timed_endpoints,37869
-ldpc_decoder,wire_length_um,859230
+ldpc_decoder,wire_length_um,853065
 ldpc_slice,bench_frame_cycles,216
-ldpc_slice,cell_area_um2,6980.15
+ldpc_slice,cell_area_um2,7412.69
 ldpc_slice,core_area_um2,37935.3
 ldpc_slice,die_area_um2,38781.4
 ldpc_slice,excepted_endpoints,1536
 ldpc_slice,exceptions,3
-ldpc_slice,hold_slack_ns,0.013135
+ldpc_slice,hold_slack_ns,0.014127
 ldpc_slice,max_delays_ns,0.55
 ldpc_slice,period_ns,1
-ldpc_slice,power_mw,64.6976
-ldpc_slice,setup_slack_ns,0.001018
+ldpc_slice,power_mw,66.2494
+ldpc_slice,setup_slack_ns,0.029386
 ldpc_slice,synth_cells,29365
 ldpc_slice,timed_endpoints,30914
-ldpc_slice,wire_length_um,788232
+ldpc_slice,wire_length_um,777336
