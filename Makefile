@@ -122,13 +122,31 @@ clock-layers: $(B)/finish/finish.odb
 # signoff rebuilds both levels from the RTL to GDS and runs the sign-off command on each, the slice
 # first because the top's levels check reads the slice's verdict, then the project's own checks.
 # Every step runs even after a failure, so one call lists all misses; the exit status is the worst.
+# SIGNOFF_FLAGS is --record while closing, so that a run renews runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=ldpc_slice lib finish views gds clock-layers || status=1; \
-	signoff run signoff/ldpc_slice.toml -j 6 --record || status=1; \
+	signoff run signoff/ldpc_slice.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=ldpc_decoder finish top-gds clock-layers || status=1; \
-	signoff run signoff/ldpc_decoder.toml -j 8 --record || status=1; \
+	signoff run signoff/ldpc_decoder.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# RELEASE
+# From a fresh clone with an empty build folder: both levels signed off at the release bars, the
+# own checks, and the hand-off build. Figures are compared with the committed runs/signoff.csv,
+# not recorded. The log and the start and end times go to build/release.
+.PHONY: release
+release:
+	@mkdir -p $(BUILD)/release; status=0; \
+	echo "commit $$(git rev-parse HEAD)" > $(BUILD)/release/times.txt; \
+	echo "start $$(date -u +%FT%TZ)" >> $(BUILD)/release/times.txt; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	echo "signoff-end $$(date -u +%FT%TZ) status $$status" >> $(BUILD)/release/times.txt; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	echo "end $$(date -u +%FT%TZ) status $$status" >> $(BUILD)/release/times.txt; \
 	exit $$status
 
 signoff-level: $(FINAL)/gds.done $(FINAL)/views.done
