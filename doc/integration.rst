@@ -77,10 +77,9 @@ Positions are pin centres along the edge, and step is the most common distance b
 neighbouring pins of a row. The north pins leave out the M5 supply straps, so their spacing is not
 uniform.
 
-The port budgets (400 ps into the LLR inputs, 450 ps out of the payload, 5 ns on APB and 3 ns on
-every port in shift mode) are given in the interface, section Top ports. The demapper and the
-outer decoder must meet them at the pins. They count from the mean arrival of core_clk or apb_clk
-at the block's registers.
+The functional port budgets (400 ps into the LLR inputs, 450 ps out of the payload and 5 ns on
+APB) are given in the interface, section Top ports. The demapper and the outer decoder must meet
+them at the pins. They count from the mean arrival of core_clk or apb_clk at the block's registers.
 
 Clocks and resets
 =================
@@ -94,8 +93,8 @@ core_clk 1.0 GHz   LLR and payload ports, decoding, counters. Insertion delay at
 apb_clk  100 MHz   APB port and CTRL, asynchronous to core_clk
 ======== ========= ============================================================================
 
-In shift mode both clocks run at 100 MHz. The DSP's clock tree should treat the block's core_clk
-pin as a sink with 595 ps of insertion behind it.
+The DSP's clock tree should treat the block's core_clk pin as a sink with 595 ps of insertion
+behind it.
 
 * rst_core_n and rst_apb_n are active low. Each may be asserted asynchronously, and each is
   released through a two-flop synchronizer in its own domain, so the block leaves reset two edges
@@ -107,9 +106,151 @@ pin as a sink with 595 ps of insertion behind it.
   takes place on a port whose logic is in reset.
 * Each slice registers its reset once at its pin, so slice state enters and leaves reset one
   core_clk cycle after the top's. This is not visible at the ports.
-* scan_mode must be 0 in the functional mode. With scan_mode at 1 the synchronizers are bypassed
-  and the reset pins act directly, for test.
-* scan_en must be 0 in the functional mode. It also opens every clock gate.
+
+Scan chains
+===========
+
+Every flop of the block is a muxed-D scan flop (SDFH) on one of 21 chains, except the four flops
+of the two reset synchronizers. Each slice has four chains of its own, which the top takes to its
+ports. The top's own flops form four core_clk chains and one apb_clk chain. The figures of this
+section come from the scan check on the layouts of commit a1fc6d1 (top run D, slice run F).
+
+============== === ===== ======== ============================================================
+port           dir width clock    function
+============== === ===== ======== ============================================================
+scan_mode      in  1              1 bypasses both reset synchronizers, so that rst_core_n and
+                                  rst_apb_n act directly on the block's resets
+scan_en        in  1              1 selects the scan input of each scan flop, holds all 166 clock
+                                  gates open and passes the chain inputs and outputs. 0 holds
+                                  the chain inputs at 0 inside the block and scan_out at 0
+scan_in[19:0]  in  20    core_clk inputs of chains 0 to 19
+scan_in[20]    in  1     apb_clk  input of chain 20
+scan_out[19:0] out 20    core_clk outputs of chains 0 to 19
+scan_out[20]   out 1     apb_clk  output of chain 20
+============== === ===== ======== ============================================================
+
+The functional mode holds scan_mode and scan_en at 0. scan_mode has no other use. The nine
+two-flop synchronizers that carry CTRL, busy, the core reset state and the counter handshake
+between the clocks stay in their paths in test and are on chains 16 and 20 like any other flop.
+The clock gates (10 at the top, 39 in each slice) are opened by scan_en alone, through their test
+enable.
+
+Each chain runs from scan_in[n] to scan_out[n] within one clock domain. Slice s carries chains
+4s to 4s + 3, which are its own chains 0 to 3 (the slice's scan_in[3:0] and scan_out[3:0]). The
+top adds no flop and no inversion to them, only an AND with scan_en at the west end and another
+beside each slice output pin. Chains 16 to 19 hold the top's core_clk flops, mostly the parity
+store, with the LLR stager, the output packer, the controller, the counters and the core_clk
+synchronizers. Chain 20 holds the 50 flops of the APB registers.
+
+===== ========================= ======== ================= ===== ========== =======
+chain ports                     clock    flops in          flops inversions inverts
+===== ========================= ======== ================= ===== ========== =======
+0     scan_in[0], scan_out[0]   core_clk u_slice0, chain 0 1,416 1,452      no
+1     scan_in[1], scan_out[1]   core_clk u_slice0, chain 1 1,416 1,426      no
+2     scan_in[2], scan_out[2]   core_clk u_slice0, chain 2 1,416 1,440      no
+3     scan_in[3], scan_out[3]   core_clk u_slice0, chain 3 1,416 1,442      no
+4     scan_in[4], scan_out[4]   core_clk u_slice1, chain 0 1,416 1,452      no
+5     scan_in[5], scan_out[5]   core_clk u_slice1, chain 1 1,416 1,426      no
+6     scan_in[6], scan_out[6]   core_clk u_slice1, chain 2 1,416 1,440      no
+7     scan_in[7], scan_out[7]   core_clk u_slice1, chain 3 1,416 1,442      no
+8     scan_in[8], scan_out[8]   core_clk u_slice2, chain 0 1,416 1,452      no
+9     scan_in[9], scan_out[9]   core_clk u_slice2, chain 1 1,416 1,426      no
+10    scan_in[10], scan_out[10] core_clk u_slice2, chain 2 1,416 1,440      no
+11    scan_in[11], scan_out[11] core_clk u_slice2, chain 3 1,416 1,442      no
+12    scan_in[12], scan_out[12] core_clk u_slice3, chain 0 1,416 1,452      no
+13    scan_in[13], scan_out[13] core_clk u_slice3, chain 1 1,416 1,426      no
+14    scan_in[14], scan_out[14] core_clk u_slice3, chain 2 1,416 1,440      no
+15    scan_in[15], scan_out[15] core_clk u_slice3, chain 3 1,416 1,442      no
+16    scan_in[16], scan_out[16] core_clk top               1,534 1,534      no
+17    scan_in[17], scan_out[17] core_clk top               1,535 1,535      yes
+18    scan_in[18], scan_out[18] core_clk top               1,535 1,535      yes
+19    scan_in[19], scan_out[19] core_clk top               1,535 1,535      yes
+20    scan_in[20], scan_out[20] apb_clk  top               50    50         no
+===== ========================= ======== ================= ===== ========== =======
+
+Inversions count one for each flop, whose scan output is inverted, and one for each inverter on
+the path. Chains 17 to 19 have an odd count, so a bit leaves them as the complement of the bit
+shifted in. The other chains return it unchanged. The slices hold 22,656 of the 28,845 flops on
+chains and the top 6,189.
+
+* The flops of u_core_reset_sync and u_apb_reset_sync (meta_n and sync_n in each) are on no
+  chain. They are the block's only flops with an asynchronous reset, and ASAP7 has no scan flop
+  with a reset pin. With scan_mode at 1 the reset pins bypass them, so their state does not
+  matter in test.
+* No chain starts or ends on a synchronizer's first stage (meta). Where a first stage would end a
+  chain, the stitch moves the nearest flop that is none to the end.
+
+Running the chains
+------------------
+
+In test, scan_mode is held at 1 and both reset pins high throughout. The block's resets are then
+released at once, whatever the synchronizers hold, so no reset sequence is needed before the
+first load. A reset pin pulled low with scan_mode at 1 would reach the port gating and the
+registers' synchronous resets with no register in between. That path is not timed, because the
+functional mode sets scan_mode to 0 and the shift mode holds both resets inactive.
+
+Shift runs with scan_en at 1 and both clocks at 100 MHz, and the flops shift on the rising edge.
+The shift mode of the constraints, which sign-off checks besides the functional mode, times both
+clocks at 100 MHz in phase. It gives every port, the scan ports included, 3 ns of input delay and
+3 ns of output delay (the interface, section Top ports), counted from the mean clock arrival at
+the block's registers as under Pins. Loading or unloading all chains takes 1,535 shift cycles,
+the length of chains 17 to 19, which is 15.35 us at 100 MHz.
+
+Capture runs with scan_en at 0 and scan_mode still at 1. The clock gates then follow their
+functional enables, and scan_out reads 0 until scan_en returns to 1. The capture paths are the
+functional ones, signed off at 1 GHz on core_clk and 100 MHz on apb_clk, and with the reset pins
+high the bypass adds none. Two points are not covered by the timing:
+
+* Both modes hold scan_en constant, so its change between shift and capture is not timed. It must
+  settle at the flops and clock gates of the whole strip before the next clock edge. These notes
+  give no figure for its delay.
+* Hold is not checked on the crossings between core_clk and apb_clk (into the synchronizers'
+  first stages and out of the registers held by the counter handshake). A capture should pulse
+  only one of the two clocks, or ATPG must mask the flops at the end of those paths.
+
+The 42 SRAMs have no bypass, wrapper or test mode. They stay on core_clk in scan with their
+enables driven by the logic, so they can be read and written as the chain contents pass, and
+their contents are not kept through a shift. ATPG must treat them as black boxes whose read data
+is unknown, and the logic that only feeds their inputs is not observed.
+
+Chain check
+-----------
+
+``make check-scan-slice`` checks the slice's final netlist against its chain file, and
+``make check-scan-top`` the top's final netlist, with the slice netlist under it, against both
+chain files. The trace is scripts/checks/scan_chains.py. Each target:
+
+* traces each chain from scan_in[n] through buffers, inverters, the AND gates on scan_en and the
+  slices' own chains to a scan_out, and fails on a break, a fork, a loop, an empty chain, a chain
+  that ends on another bit of scan_out, or an order or parity that differs from the chain file.
+* fails on any flop on no chain, except those of u_core_reset_sync and u_apb_reset_sync at the
+  top.
+* writes the chain list to chains.rpt in build/checks/scan_slice or build/checks/scan_top.
+* shifts the final netlists in the simulator, with the kit's cell models and the SRAM model and
+  no delays. scan_en, scan_mode and both resets are held at 1 and the other inputs at 0, and both
+  clocks run in phase at 100 MHz. A pseudo-random bit enters each chain at each falling edge for
+  the longest chain plus 128 cycles. From cycle N on, where N is the chain's length, each bit at
+  scan_out is compared with the bit shifted in N cycles before, inverted by the chain's parity.
+  The target passes when the simulator exits 0 and prints PASS scan shift.
+
+On the layouts of commit a1fc6d1 both targets pass. The slice's four chains of 1,416 flops
+compared 512 bits, and the top's 21 chains, which hold 28,845 flops, compared 6,078. The check
+only shifts, so capture and the clock gates' functional enables are not exercised and nothing is
+checked of the SRAMs in scan. It runs without delays and checks no timing, which is left to the
+shift mode of sign-off.
+
+The scan stage of ``make finish`` writes the chain order of each level to
+build/ldpc_decoder/scan/chains.txt and build/ldpc_slice/scan/chains.txt. Each line gives the
+chain, the position from scan_in (0 first), the flop's instance name as in the logical netlist
+and the parity of the inversions from scan_in to that flop's scan input. A last line for each
+chain gives ``out``, the scan_out port and the parity there. The top's file covers chains 16 to
+20. For chains 0 to 15 the slice's file applies to each slice unchanged, with the slice's
+instance name (u_slice0 to u_slice3) in front of each flop.
+
+The hand-off holds the logical netlists with scan of both levels, which are the netlists that the
+check traced, and the shift-mode constraints. It holds no chain file, no test protocol and no
+ATPG pattern set. No ATPG run is recorded for the block, so there is no fault coverage figure
+either.
 
 Power
 =====
