@@ -248,9 +248,9 @@ chain gives ``out``, the scan_out port and the parity there. The top's file cove
 instance name (u_slice0 to u_slice3) in front of each flop.
 
 The hand-off holds the logical netlists with scan of both levels, which are the netlists that the
-check traced, and the shift-mode constraints. It holds no chain file, no test protocol and no
-ATPG pattern set. No ATPG run is recorded for the block, so there is no fault coverage figure
-either.
+check traced, the shift-mode constraints and the two chain files (LEVEL_chains.txt), each checked
+against its level's logical netlist. It holds no test protocol and no ATPG pattern set. No ATPG
+run is recorded for the block, so there is no fault coverage figure either.
 
 Power
 =====

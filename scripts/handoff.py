@@ -232,6 +232,42 @@ def check_netlists(logical_path, physical_path, level):
                            f"physical adds {taps} taps and {fill} fillers, all on VDD and VSS")
 
 
+def check_chains(path, logical_path, level):
+    logical = netlist.read(logical_path)[level]
+    flops = {instance.name.replace("\\", "") for instance in logical.instances if instance.master.startswith("SDF")}
+    scan_out = set(logical.port_bits("scan_out"))
+    chains = collections.defaultdict(list)
+    outputs = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 4 or fields[3] not in ("0", "1"):
+                raise HandoffError(f"{path}:{number}: not 'chain position instance parity'")
+            chain, position, name = fields[0], fields[1], fields[2].replace("\\", "")
+            if position == "out":
+                if name not in scan_out or chain in outputs:
+                    raise HandoffError(f"{path}:{number}: chain {chain} ends on {name}")
+                outputs[chain] = name
+            elif int(position) != len(chains[chain]) or chain in outputs:
+                raise HandoffError(f"{path}:{number}: position {position} out of order in chain {chain}")
+            else:
+                chains[chain].append(name)
+    listed = [name for names in chains.values() for name in names]
+    unknown = [name for name in listed if name not in flops]
+    repeated = [name for name, count in collections.Counter(listed).items() if count > 1]
+    unlisted = sorted(flops - set(listed))
+    open_chains = sorted(set(chains) - set(outputs))
+    if unknown or repeated or unlisted or open_chains:
+        raise HandoffError(f"{path}: {len(unknown)} flops not in {logical_path} ({', '.join(unknown[:3])}), "
+                           f"{len(repeated)} listed twice, {len(unlisted)} scan flops on no chain "
+                           f"({', '.join(unlisted[:3])}), chains without scan_out: {', '.join(open_chains)}")
+    lengths = sorted(len(names) for names in chains.values())
+    return (f"{len(chains)} chains ({', '.join(sorted(chains, key=int))}), {len(listed)} scan flops, "
+            f"{lengths[0]} to {lengths[-1]} a chain, every scan flop of the logical netlist on one chain")
+
+
 def check_spef(path, level):
     with open(path) as handle:
         head = handle.read(4096)
@@ -453,6 +489,15 @@ class Handoff:
             return status.stdout.strip().splitlines()[-1] + f", none below {CLOCK_LOWEST[level]}"
 
         self.attempt(f"{level} clock layers", clock_layers)
+
+        # SCAN CHAINS
+        # The top's file lists its own chains. Each slice's chains pass through the top unchanged.
+        def chains():
+            path = self.deliverable(level, f"{level}_chains.txt")
+            shutil.copyfile(os.path.join(self.build, level, "scan", "chains.txt"), path)
+            return check_chains(path, logical, level)
+
+        self.attempt(f"{level} scan chains", chains)
 
     def liberty_comparison(self):
         folder = os.path.join(self.out, "liberty")
