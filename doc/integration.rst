@@ -364,6 +364,23 @@ manifest  size, SHA-256 and commit of every file
   the mean clock arrival there. A TT or FF analysis must set that corner's derates.
 * The top's LEF blocks M1 to M9 over the whole die, so nothing is routed over the block.
 
+Estimated figures
+=================
+
+Some figures of these notes rest on models rather than on a characterized part:
+
+* The kit's SRAM (fakeram7_64x256) has one timing view, at typical conditions, and the same view
+  stands at SS, TT and FF. The constraints put a cell-delay derate on it of 1.16 late at SS, 1.10
+  late at TT and FF and 0.90 early at every corner. Paths into and out of the 42 SRAMs must be
+  timed again once a view characterized at each corner replaces it.
+* Each SRAM is counted at 2.5 mW in the power and IR figures, a fixed value and not one from the
+  workload.
+* The SRAMs are empty outlines in the GDS, so the rule deck and the layout-versus-netlist check
+  see only their pins. ASAP7 has no LVS deck, and sign-off traces the metal and vias to the cells'
+  pins without extracting devices.
+* Power is given at TT on the workload of the sign-off run. No figure at SS or FF is computed.
+* The IR drop assumes the bump map of the Bumps table.
+
 Ten instances
 =============
 
