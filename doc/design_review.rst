@@ -52,7 +52,7 @@ mutants checks but not at a release, where only the top's testbench binds.
        and are bypassed by scan_mode. llr_ready, pay_valid and apb_pready are forced low by the
        synchronizer outputs.
      - scan shift simulation through all chains with the list of flops left out,
-       runs/scan_shift.rst. +test=core_reset, +test=apb_reset
+       runs/checks.rst. +test=core_reset, +test=apb_reset
    * - R4
      - Gating a slice by one slot's state corrupts the other slots in its pipeline
      - In the first frame after reset, with four slots empty, a slice gated by the active slot's
@@ -98,7 +98,7 @@ mutants checks but not at a release, where only the top's testbench binds.
        SS, below the 1.11 of the standard cells. The 218 ps read was timed 13 ps short.
      - low
      - 1.16 late and 0.90 early on the SRAM at the slow corner, 1.10 and 0.90 at the others.
-     - sign-off sdc check, SRAM arc with its derate in runs/slice_timing.rst
+     - sign-off sdc check, SRAM arc with its derate in runs/slice_signoff.rst
    * - R10
      - Cell ceilings are twice the estimates
      - The ceilings of 54,000 cells (slice) and 34,000 (top) read as three times the estimates
@@ -167,7 +167,7 @@ mutants checks but not at a release, where only the top's testbench binds.
      - Each chain's scan_in passes an AND with scan_en at the west end and its scan_out an AND
        with scan_en beside the last flop. The functional mode sets scan_en to 0 by case analysis,
        and the shift mode times the ports against 3 ns at 100 MHz.
-     - top sign-off timing in both modes, runs/top_timing.rst, scan shift simulation
+     - top sign-off timing in both modes, runs/ldpc_decoder_signoff.rst, scan shift simulation
    * - R16
      - max_iter can reach a frame as a mixture of old and new bits
      - max_iter changes from 4 (0100) to 3 (0011). The per-bit synchronizers can resolve the bits
@@ -191,7 +191,7 @@ mutants checks but not at a release, where only the top's testbench binds.
        registers to flip_out keeps u_slice0's register path at 200 ps to its pin. The par and
        thru feedthroughs get 250 ps across the slice from their port delays (the plan, section
        Slice port budgets).
-     - slice sign-off timing, flat timing across the hierarchy in runs/flat_timing.rst
+     - slice sign-off timing, flat timing across the hierarchy in runs/checks.rst
    * - R18
      - A core reset cuts a payload frame short
      - A core reset during payload beat 100 of a frame forces pay_valid low. The frame never gets

@@ -144,7 +144,7 @@ Lines from run B::
 
 The project's own checks on run B's netlists and parasitics (runs/checks.rst): flat setup +2.3 ps
 at SS and +240.8 ps at FF, hold +37.0 and +11.6 ps, insertion 577.3 ps and skew 57.3 ps at SS,
-IR sum 0.28% + 1.63% = 1.92% of 3%, scan shift of all 25 chains, reset, SLVT and channels.
+IR sum 0.28% + 1.63% = 1.92% of 3%, scan shift of the slice's 4 chains and the top's 21, reset, SLVT and channels.
 
 Run D
 -----
@@ -170,6 +170,21 @@ drc          PASS      0 markers beyond the stock classes, 436,628 stock markers
 levels       PASS      the slice's run F
 goals        PASS      216 cycles a frame, 53.3 Gb/s, die 224,499 um2 (at most 225,000)
 ============ ========= ======================================================================
+
+Both modes are timed at every corner. In shift mode, with both clocks at 100 MHz and 3 ns on
+every port, the SS items of the slack check read:
+
+============ =========== ===================================================================
+item         slack       path
+============ =========== ===================================================================
+setup        +257.9 ps   u_apb_regs.select[2] to u_counters.hold[3] (a crossing under its
+                         own max delay)
+output_setup +4,972.6 ps u_slice3/scan_out[3] to scan_out[15]
+hold         +36.1 ps    llr_valid to u_llr_stager.stage_valid
+============ =========== ===================================================================
+
+In the functional mode scan_out is held at 0 by scan_en, so the long chain ends at the west end
+are not timed against the 1 GHz port budgets.
 
 Every other check passed as in run B. Against run B the SS setup margin rose from +25.8 to
 +35.2 ps, the top's cell area fell from 7,391 to 7,042 um2, and power rose from 338.8 to

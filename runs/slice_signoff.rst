@@ -139,3 +139,20 @@ carries the spread between the late and early arrival at that pin, 63 ps at SS i
 Between rebuilds with nearly the same constraints, the flip_in to flip_out and par_in to par_out
 paths moved by 30 to 70 ps at SS. With the planned crossings of run F they have +60 ps and more,
 and the SRAM control pins set the slice's margin.
+
+SRAM read arc
+-------------
+
+The SRAM view is typical only, so its arcs carry their own cell-delay derate. In OpenSTA, on the
+hand-off files of run F (func constraints resolved at SS, sign-off's SS parasitics), the read arc
+of ``u_group0.u_bank0.u_macro`` takes the view's 218 ps times 1.16 late and 0.90 early:
+
+::
+
+    max  252.88  552.45 ^ u_group0.u_bank0.u_macro/rd_out[0] (fakeram7_64x256)
+         617.19   slack (MET)   to u_group0.p2_word[0]$_DFF_P_/D
+    min  196.20  446.79 v u_group0.u_bank0.u_macro/rd_out[0] (fakeram7_64x256)
+         191.23   slack (MET)
+
+The sign-off sdc check reads the same derates at all three corners (derate/func and
+derate/shift hold at 3 corners).
