@@ -247,7 +247,7 @@ def check_chains(path, logical_path, level):
                 raise HandoffError(f"{path}:{number}: not 'chain position instance parity'")
             chain, position, name = fields[0], fields[1], fields[2].replace("\\", "")
             if position == "out":
-                if name not in scan_out or chain in outputs:
+                if name not in scan_out or chain in outputs or name in outputs.values():
                     raise HandoffError(f"{path}:{number}: chain {chain} ends on {name}")
                 outputs[chain] = name
             elif int(position) != len(chains[chain]) or chain in outputs:
@@ -584,7 +584,18 @@ def main():
     build.add_argument("--signoff", action="append", default=[], metavar="LEVEL=FOLDER")
     check = commands.add_parser("check-sdc")
     check.add_argument("files", nargs="+")
+    chains = commands.add_parser("check-chains")
+    chains.add_argument("--netlist", required=True)
+    chains.add_argument("--level", required=True)
+    chains.add_argument("chains")
     args = parser.parse_args()
+
+    if args.command == "check-chains":
+        try:
+            print(check_chains(args.chains, args.netlist, args.level))
+        except (HandoffError, OSError, netlist.NetlistError) as error:
+            sys.exit(f"FAIL {error}")
+        sys.exit(0)
 
     if args.command == "check-sdc":
         faults = [fault for path in args.files for fault in sdc_text_faults(path)]
