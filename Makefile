@@ -6,7 +6,7 @@ BUILD := build
 B := $(BUILD)/$(LEVEL)
 SLOW_CORNER := SS
 LIB_DIR ?= $(BUILD)/lib
-SDC ?= constraints/$(LEVEL).sdc
+SDC := constraints/$(LEVEL).sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 export LEVEL LIB_DIR SLOW_CORNER SDC PLATFORM_DIR
