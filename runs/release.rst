@@ -1,0 +1,117 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 8b8a1794c1194d09b9204aad9aa81ebceb3f3482 (tag 1.0). It was built by
+``make release`` in a fresh clone with an empty build folder: both levels from the RTL to GDS, the
+sign-off command on each at its release bars (``signoff run --release``, with the figures
+compared against the committed runs/signoff.csv rather than recorded), the project's own checks
+and the hand-off build.
+
+======================= =========================================================
+item                    value
+======================= =========================================================
+commit                  8b8a179, tree clean
+start                   2026-12-20 17:37:00 UTC
+sign-off and checks end 2026-12-20 19:17:14 UTC, exit status 0
+hand-off end            2026-12-20 19:24:14 UTC, exit status 0
+sign-off command        version 1.6d, -j 6 on the slice and -j 8 on the top
+======================= =========================================================
+
+Verdicts::
+
+    SIGNOFF PASS ldpc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both report.json files carry ``"release": true`` and an empty ``not_run`` list. The record check
+ran at both levels (it is not applicable under ``--record``) and found every figure within its
+tolerance of runs/signoff.csv.
+
+Same layouts as the closure runs
+--------------------------------
+
+The clean rebuild wrote the same final DEFs, byte for byte, as the layouts of commit a1fc6d1 that
+slice run F and top run D signed off:
+
+============ ================================================================
+final DEF    SHA-256
+============ ================================================================
+ldpc_slice   18e1eb3ab9e1d95cdd3f7e2314ae4c97e1cc09a8240da23fea698c8a71e126a2
+ldpc_decoder 59b876afc5f526556a7276f5be02513b4ef500deeded3c2d7c79997972a0e004
+============ ================================================================
+
+Every figure of the README's targets table therefore comes out unchanged:
+
+=============================== ==================================== =========================
+target                          release 1.0                          closure (runs F and D)
+=============================== ==================================== =========================
+slice setup, SS / TT / FF       +29.4 / +102.5 / +134.7 ps           the same
+slice hold                      +14.1 ps (FF)                        the same
+top setup, SS / TT / FF         +35.2 / +224.2 / +285.8 ps           the same
+top hold                        +13.7 ps (FF)                        the same
+flat setup, SS / FF             +33.6 / +284.3 ps                    the same
+flat hold, SS / FF              +31.6 / +13.7 ps                     the same
+insertion, SS                   585.0 ps, slice pins 240.2-241.9 ps  the same
+skew, all core_clk sinks        63.1 ps (SS), 42.7 ps (FF)           the same
+skew inside a slice             47 ps                                the same
+clock slew                      25 ps (slice), 16 ps (top)           the same
+port skew                       33 ps (slice), 12 ps (top)           the same
+die area                        38,781 / 224,499 um2                 the same
+IR drop                         0.26% + 1.67% = 1.93%                the same
+power at TT                     66.2 mW (slice), 343.8 mW (top)      the same
+payload rate                    216 cycles a frame, 53.3 Gb/s        the same
+mutants, all / control          96.7% / 95.0% at both levels         see below
+=============================== ==================================== =========================
+
+At a release only the top's testbench counts, so the slice's extra bench no longer takes part in
+its mutants check. Survivor 94 of the slice (the init stage's beat count) then survives again,
+and the slice's control draw reads 19 of 20 (95%, bar 70%) where run F read 20 of 20. It is
+listed in tb/pending with its reason. The other survivors are the three already listed.
+
+Own checks
+----------
+
+``make checks`` on the release build:
+
+========================= ================================================ ======
+check                     figure                                           result
+========================= ================================================ ======
+reset, RTL and netlist    27 control outputs known for 200 core cycles     pass
+scan shift, slice         4 chains, 512 bits compared                      pass
+scan shift, top           21 chains, 6,078 bits compared                   pass
+clock, flat, SS and FF    insertion 585.0 / 357.2 ps, skew 63.1 / 42.7 ps  pass
+flat slack, SS            setup +33.6 ps, hold +31.6 ps                    pass
+flat slack, FF            setup +284.3 ps, hold +13.7 ps                   pass
+SLVT share                0% of 58,197 (slice) and of 52,968 (top)         pass
+floorplan targets         utilization 52.7%, channels 10.8 to 11.7 um      pass
+IR sum                    0.26% + 1.67% = 1.93% of 3.0%                    pass
+========================= ================================================ ======
+
+The clock layer checks of both levels passed in the build (129 and 141 upper nets, none below M6
+at the top or M5 in the slice), and ``make handoff`` passed every check of its 31 files in 419 s
+(runs/handoff.rst).
+
+Earlier attempts
+----------------
+
+Two attempts came first, each in a fresh clone:
+
+* At commit f71dc23 the slice passed at the release bars (29 passed). The run was stopped while
+  the top was being synthesized, to add the scan chain files to the hand-off first.
+* At commit 9c0d57a the slice passed again, and the top stopped at its floorplan with "a
+  constraint names an object that does not exist". The sub-make for the top had inherited the
+  slice's SDC from the environment, since the Makefile set it with ``?=`` and exported it, so the
+  top had been synthesized against the slice's constraints. The top's sign-off then had no DEF,
+  and the own checks that read the top failed on missing files. No earlier run had built both
+  levels in one ``make signoff`` from a clean folder, since the closure runs built each level
+  from its own make call. Commit 8b8a179 derives SDC from LEVEL, and the top of the release build
+  was synthesized against its own constraints.
+
+Not run
+-------
+
+* The sign-off command's frozen, antenna, rebuilt and faults checks were not applicable at both
+  levels: the configuration freezes nothing, the kit has no antenna rules, no rebuilt view is
+  listed and no fault is configured. levels is not applicable to the slice, which holds no
+  hardened block.
+* CI ran separately on the release commit, not as part of ``make release``.
+* The release build has no ATPG run and no pattern set (integration notes, section Scan chains).
