@@ -23,13 +23,13 @@ run                 stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow   D
 `slice_signoff`_ F  SIGNOFF PASS      +29.4     0         +14.1     0          0     19,861
 `top_route5`_       GDS, sign-off     +36.4     0         +14.0     0          0     177,728
 `top_signoff`_ D    SIGNOFF PASS      +35.2     0         +13.7     0          0     177,728
-`release`_ 1.0 slice SIGNOFF PASS     +29.4     0         +14.1     0          0     19,861
-`release`_ 1.0 top  SIGNOFF PASS      +35.2     0         +13.7     0          0     177,728
+`release`_ slice     SIGNOFF PASS      +29.4     0         +14.1     0          0     19,861
+`release`_ top       SIGNOFF PASS      +35.2     0         +13.7     0          0     177,728
 =================== ================= ========= ========= ========= ========== ===== ==========
 
 .. _release: release.rst
 
-The release rows are the clean rebuild of commit 8b8a179 at the sign-off command's release bars,
+The release rows (release 1.0) are the clean rebuild of commit 8b8a179 at the sign-off command's release bars,
 with the same final DEFs as runs F and D.
 
 .. _slice_signoff: slice_signoff.rst
