@@ -113,5 +113,6 @@ Not run
   levels: the configuration freezes nothing, the kit has no antenna rules, no rebuilt view is
   listed and no fault is configured. levels is not applicable to the slice, which holds no
   hardened block.
-* CI ran separately on the release commit, not as part of ``make release``.
+* CI is not part of ``make release``. It ran separately on the release commit in a fresh clone
+  with an empty HOME: 15 passed, 0 failed, in 619 s.
 * The release build has no ATPG run and no pattern set (integration notes, section Scan chains).
