@@ -24,6 +24,7 @@ $(CHECKS_DIR)/cells/files.f: scripts/checks/cell_models.py
 RESET_RTL_DIR ?= rtl
 RESET_NETLIST ?= $(BUILD)/ldpc_decoder/synth/netlist.v
 RESET_OUT ?= $(CHECKS_DIR)/reset
+RESET_TB_DIR ?= tests/reset
 RESET_RTL_FILES = $(RESET_RTL_DIR)/ldpc_pkg.sv $(RESET_RTL_DIR)/ldpc_shift_pkg.sv \
   $(filter-out %_pkg.sv,$(wildcard $(RESET_RTL_DIR)/*.sv))
 
@@ -31,7 +32,7 @@ check-reset: check-reset-rtl check-reset-netlist
 
 check-reset-rtl:
 	@mkdir -p $(RESET_OUT)
-	@printf '%s\n' $(RESET_RTL_FILES) $(SRAM_MODEL) tb/cells/ICGx1_ASAP7_75t_R.sv tests/reset/ldpc_reset_tb.sv > $(RESET_OUT)/rtl.f
+	@printf '%s\n' $(RESET_RTL_FILES) $(SRAM_MODEL) tb/cells/ICGx1_ASAP7_75t_R.sv $(RESET_TB_DIR)/ldpc_reset_tb.sv > $(RESET_OUT)/rtl.f
 	@echo "reset simulation, RTL"
 	@timeout $(CHECK_TIMEOUT) $(SIM) sim -f $(RESET_OUT)/rtl.f --top ldpc_reset_tb > $(RESET_OUT)/rtl.log 2>&1; \
 	$(call judge_log,$(RESET_OUT)/rtl.log,PASS reset)
@@ -40,7 +41,7 @@ check-reset-netlist: $(CHECKS_DIR)/cells/files.f
 	@for file in $(RESET_NETLIST); do test -f $$file || { echo "FAIL reset: missing netlist $$file"; exit 1; }; done
 	@mkdir -p $(RESET_OUT)
 	@printf '%s\n' $(RESET_NETLIST) $(filter-out %/ldpc_decoder.sv,$(RESET_RTL_FILES)) $(SRAM_MODEL) \
-	  tests/reset/ldpc_reset_tb.sv > $(RESET_OUT)/netlist.f
+	  $(RESET_TB_DIR)/ldpc_reset_tb.sv > $(RESET_OUT)/netlist.f
 	@echo "reset simulation, netlist $(RESET_NETLIST)"
 	@timeout $(CHECK_TIMEOUT) $(SIM) sim -nospecify -f $(CHECKS_DIR)/cells/files.f -f $(RESET_OUT)/netlist.f \
 	  --top ldpc_reset_tb > $(RESET_OUT)/netlist.log 2>&1; \
@@ -95,11 +96,12 @@ FLAT_TOP_NETLIST ?= $(BUILD)/signoff/ldpc_decoder/layout/final.v
 FLAT_SLICE_NETLIST ?= $(BUILD)/signoff/ldpc_slice/layout/final.v
 FLAT_TOP_SPEF ?= $(BUILD)/signoff/ldpc_decoder/parasitics/$(FLAT_CORNER).spef
 FLAT_SLICE_SPEF ?= $(BUILD)/signoff/ldpc_slice/parasitics/$(FLAT_CORNER).spef
+FLAT_SDC ?= constraints/ldpc_decoder.sdc
 
 check-flat-session:
 	@mkdir -p $(FLAT_OUT)
 	@rm -f $(FLAT_OUT)/timing.txt $(FLAT_OUT)/arrivals.txt
-	@CORNER=$(FLAT_CORNER) STAGE=$(FLAT_STAGE) OUT=$(FLAT_OUT) LIB_DIR=$(LIB_DIR) SDC=constraints/ldpc_decoder.sdc \
+	@CORNER=$(FLAT_CORNER) STAGE=$(FLAT_STAGE) OUT=$(FLAT_OUT) LIB_DIR=$(LIB_DIR) SDC=$(FLAT_SDC) \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	  TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
 	  timeout $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/checks/flat_timing.tcl \
