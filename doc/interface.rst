@@ -6,6 +6,10 @@ This document specifies what is seen at the ports of ``ldpc_decoder`` and of the
 ``ldpc_slice``, and at the APB registers. The testbench is written from it. The decoding rule and
 the schedule behind these ports are in the Junebug-LDPC plan of record.
 
+It covers two revisions of the block. Release 1.1 differs from release 1.0 only in the APB
+registers ID and CLEAR and in what a CLEAR write hands to the core domain (see Revisions below).
+Where the text says nothing of a revision, it holds for both.
+
 The decoder has two clock domains. The core domain runs on core_clk (1.0 GHz) and owns the LLR
 and payload ports, the decoding state and the counters. The APB domain runs on apb_clk (100 MHz,
 asynchronous to core_clk) and owns the APB port and the CTRL register. All ports other than the
@@ -148,9 +152,10 @@ are valid in the cycle where apb_pready is 1. A write returns prdata = 0.
 
 * ID, CTRL and STATUS accesses, and all error responses, complete in the first cycle of the
   access phase, without wait states.
-* Counter reads and CLEAR writes with bit 0 = 1 cross into the core domain and insert wait states
-  until the core acknowledges. There are at least two, and the count depends on the phase of the
-  two clocks.
+* Counter reads and CLEAR writes with a clearing bit set (bit 0 in 1.0; any of bits 5:0 in 1.1,
+  see CLEAR) cross into the core domain and insert wait states until the core acknowledges. There
+  are at least two, and the count depends on the phase of the two clocks. The count is the same
+  for every combination of clearing bits.
 
 Register map
 ------------
@@ -160,10 +165,11 @@ Offsets are byte addresses on apb_paddr[11:0]. Only the nine word addresses belo
 ====== ================== ====== ============ =================================================
 offset name               access reset        fields
 ====== ================== ====== ============ =================================================
-0x000  ID                 RO     0x4C44_0100  constant
+0x000  ID                 RO     see ID       constant: 0x4C44_0100 in 1.0, 0x4C44_0101 in 1.1
 0x004  CTRL               RW     0x0000_0081  [0] enable, [7:4] max_iter
 0x008  STATUS             RO     -            [0] core_ready, [1] busy
-0x00C  CLEAR              WO     -            [0] writing 1 clears all five counters
+0x00C  CLEAR              WO     -            1.0: [0] clears all five counters;
+                                                1.1: [0] as in 1.0, [5:1] one counter each
 0x010  FRAMES_IN          RO     0            frames accepted on the LLR port
 0x014  FRAMES_OUT         RO     0            frames whose last payload beat transferred
 0x018  FRAMES_UNCONVERGED RO     0            output frames with pay_status[0] = 0
@@ -183,6 +189,68 @@ offset name               access reset        fields
   ITERATIONS change only together with FRAMES_OUT. FRAMING_ERRORS counts one per discarded partial
   frame and one per dropped beat.
 
+Revisions
+---------
+
+========================= ================================ ==========================================
+item                      release 1.0                      release 1.1
+========================= ================================ ==========================================
+ID                        0x4C44_0100                      0x4C44_0101
+CLEAR clearing bits       [0]                              [5:0]
+CLEAR bits read           none beyond bit 0                none beyond bit 5
+what a clear clears       all five counters                the counters that its bits select
+write with no clearing    no wait states, no effect        no wait states, no effect
+bit set                   (bit 0 = 0)                      (bits 5:0 = 0)
+write with a clearing     handshake with the core, wait    the same handshake and wait states, for
+bit set                   states as for a counter read     any combination of bits
+========================= ================================ ==========================================
+
+Everything else at the ports, the counter read included, is the same in both revisions.
+
+ID
+--
+
+ID is read only and constant. Writes to it are errors (see Error responses).
+
+======= ====== ===================================================================
+bits    value  meaning
+======= ====== ===================================================================
+[31:16] 0x4C44 block code, the letters "LD" in ASCII; the same in every revision
+[15:8]  0x01   major revision: 1 for the 1.x releases
+[7:0]   0x0N   minor revision: 0 in release 1.0, 1 in release 1.1
+======= ====== ===================================================================
+
+Software tells the revisions apart by ID[7:0]. A 1.1 block reads 0x4C44_0101.
+
+CLEAR
+-----
+
+CLEAR is write only, and a read of it is an error in both revisions. Its clearing bits select
+counters:
+
+====== ============================= ========== ==========
+bit    clears                        in 1.0     in 1.1
+====== ============================= ========== ==========
+[0]    all five counters             yes        yes
+[1]    FRAMES_IN                     ignored    yes
+[2]    FRAMES_OUT                    ignored    yes
+[3]    FRAMES_UNCONVERGED            ignored    yes
+[4]    ITERATIONS                    ignored    yes
+[5]    FRAMING_ERRORS                ignored    yes
+[31:6] nothing                       ignored    ignored
+====== ============================= ========== ==========
+
+* In 1.1 a counter is cleared if bit 0 or its own bit is 1. Any combination of bits 5:0 may be
+  set in one write, and bit 0 with other bits acts as bit 0 alone. A write whose value is 1 acts
+  the same in both revisions, so 1.0 software runs unchanged on 1.1.
+* One write is one handshake. Every counter that it selects becomes 0 in the same core cycle,
+  the core cycle in which the request is seen, and the counters it does not select keep counting
+  through that cycle as usual.
+* A write with no clearing bit set (bits 5:0 = 0 in 1.1, bit 0 = 0 in 1.0) completes without
+  wait states, with apb_pslverr = 0, and has no effect, also while STATUS.core_ready is 0.
+* In 1.1 the APB side hands the core a five-bit mask, one bit a counter, with the request. It is
+  held while the request is high, like the counter select, and is all 0 for a counter read.
+
 Error responses
 ---------------
 
@@ -193,11 +261,11 @@ effect:
 * a write to ID, STATUS or a counter
 * a read of CLEAR
 
-A counter read or a CLEAR write with bit 0 = 1 also ends with apb_pslverr = 1 and apb_prdata = 0
+A counter read or a CLEAR write with a clearing bit set also ends with apb_pslverr = 1 and apb_prdata = 0
 when STATUS.core_ready is 0 at any apb_clk edge while it waits, without wait states if it is 0
 from the start. An access that finds STATUS.core_ready at 0 in its setup phase does not raise the
-counter request, so it never reaches the core. A CLEAR write with bit 0 = 0 completes without wait
-states and has no effect.
+counter request, so it never reaches the core. A CLEAR write with no clearing bit set completes
+without wait states and has no effect.
 
 Counter reads
 -------------
@@ -322,9 +390,16 @@ ID, CTRL or STATUS access during traffic no effect on traffic, no wait states
 counter read during traffic              the counter in the core cycle in which the request
                                          is seen
 two counter reads in a row               each is its own snapshot, not atomic together
-CLEAR during traffic                     all five counters become 0 in the core cycle in
-                                         which the request is seen. An increment in that
-                                         cycle is lost, and later events count from 0.
+CLEAR during traffic                     the counters that the write selects (all five in
+                                         1.0) become 0 in the core cycle in which the
+                                         request is seen. An increment of a selected
+                                         counter in that cycle is lost, and its later
+                                         events count from 0. A counter not selected takes
+                                         its increment of that cycle and keeps its value.
+CLEAR and a count of the same counter    the counter reads 0 after the clear, not 1: the
+in one core cycle                        clear wins over the increment
+counter read right after a CLEAR         a selected counter returns only events after the
+                                         clear; one not selected returns its full count
 counter read after a CLEAR write         sees no value from before the clear, because
 completes                                the CLEAR completes only after the acknowledge
 CLEAR and a counter read                 cannot overlap, as APB has one access at a time
@@ -383,7 +458,8 @@ hold register and its answered flag are not reset (see Counter reads).
   the release, usually 0. The read completes in every case, also after a reset shorter than two
   apb_clk cycles that STATUS.core_ready does not show.
 * A CLEAR write that is waiting when the reset asserts ends with pslverr = 1, or completes after
-  the release. Either way the counters read 0 afterwards, apart from events after the release.
+  the release. Either way all five counters read 0 afterwards, apart from events after the
+  release, whatever bits the write selected, because the core reset clears every counter.
 * The source of a frame cut off by the reset sees llr_ready low. It need not be reset with the
   core. If it resumes the same frame after the release, llr_ready is 1 as usual, and each of those
   beats lacks llr_first and is taken, dropped and counted in FRAMING_ERRORS. The decoder keeps no
@@ -411,8 +487,9 @@ rst_apb_n clears CTRL to 0x0000_0081 and any APB handshake in progress. Decoding
   therefore rise if enable was 0, and frames decided from then on use MAXIT = 8.
 * A counter read cut off by the reset returns nothing. The core sees the request fall and lowers
   its acknowledge.
-* A CLEAR cut off by the reset may or may not have cleared the counters, depending on whether the
-  core had already seen the request.
+* A CLEAR cut off by the reset may or may not have cleared the counters that it selects,
+  depending on whether the core had already seen the request. It never clears a counter that it
+  does not select, and it clears all the selected ones or none of them.
 * The LLR and payload ports and the counters are not affected.
 
 After the release, apb_pready stays 0 until the APB reset synchronizer releases (two apb_clk
