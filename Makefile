@@ -121,17 +121,26 @@ clock-layers: $(B)/finish/finish.odb
 # SIGN-OFF
 # signoff rebuilds both levels from the RTL to GDS and runs the sign-off command on each, the slice
 # first because the top's levels check reads the slice's verdict, then the project's own checks.
+# RELEASE picks the top: 1.1 grafts the change of eco/1.1 onto the 1.0 top by the ECO and signs
+# off that top; 1.0 signs off the released top as it is.
 # Every step runs even after a failure, so one call lists all misses; the exit status is the worst.
 # SIGNOFF_FLAGS is --record while closing, so that a run renews runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
+RELEASE ?= 1.1
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=ldpc_slice lib finish views gds clock-layers || status=1; \
 	signoff run signoff/ldpc_slice.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=ldpc_decoder finish top-gds clock-layers || status=1; \
-	signoff run signoff/ldpc_decoder.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	if [ "$(RELEASE)" = 1.0 ]; then \
+	  signoff run signoff/ldpc_decoder.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory checks || status=1; \
+	else \
+	  $(MAKE) --no-print-directory LEVEL=ldpc_decoder eco-final || status=1; \
+	  signoff run signoff/ldpc_decoder_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory eco-checks || status=1; \
+	fi; \
 	exit $$status
 
 # RELEASE
@@ -158,16 +167,18 @@ slack: $(B)/finish/finish.odb
 # HAND-OFF
 # Views, netlists, parasitics and constraints of both levels for chip integration, with a manifest,
 # in build/handoff. It builds no layout: a missing or stale input fails the target. The parasitics
-# are sign-off's, from build/signoff/LEVEL unless SLICE_SIGNOFF or TOP_SIGNOFF names another run.
+# are sign-off's, from the release's sign-off run of each level unless SLICE_SIGNOFF or TOP_SIGNOFF
+# names another run. Release 1.1 hands off the ECO'd top with the same slice.
 HANDOFF_THREADS := 4
 SLICE_SIGNOFF ?= $(BUILD)/signoff/ldpc_slice
-TOP_SIGNOFF ?= $(BUILD)/signoff/ldpc_decoder
+TOP_SIGNOFF ?= $(if $(filter 1.0,$(RELEASE)),$(BUILD)/signoff/ldpc_decoder,$(BUILD)/signoff/ldpc_decoder-eco1)
+HANDOFF_TOP = $(if $(filter 1.0,$(RELEASE)),,--top-build $(ECO_DIR) --top-sdc $(ECO_SDC))
 
 .PHONY: handoff
 handoff:
 	python3 scripts/handoff.py build --build $(BUILD) --out $(BUILD)/handoff --lib-dir $(LIB_DIR) \
 	  --platform $(PLATFORM_DIR) --pnr "$(PNR) -threads $(HANDOFF_THREADS)" --threads $(HANDOFF_THREADS) \
-	  --signoff ldpc_slice=$(SLICE_SIGNOFF) --signoff ldpc_decoder=$(TOP_SIGNOFF)
+	  --signoff ldpc_slice=$(SLICE_SIGNOFF) --signoff ldpc_decoder=$(TOP_SIGNOFF) --release $(RELEASE) $(HANDOFF_TOP)
 
 # CHECKS
 check: $(B)/place/place.odb
@@ -188,6 +199,8 @@ clean:
 	rm -rf $(B)
 
 include flow/ldpc_decoder/rules.mk
+include eco/1.1/rules.mk
+include tools/eco.mk
 
 # OWN CHECKS
 # Targets of the requirements that the sign-off command does not judge. Each exits 1 on a miss
@@ -238,10 +251,12 @@ check-floorplan-targets:
 	  --settings flow/ldpc_slice/settings.tcl --channel-um 12
 
 # The levels' shares of the 3% are 1.0% in the slice and 2.0% at the top.
+TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/ldpc_decoder/report.json
+
 check-ir:
 	python3 scripts/checks/ir_levels.py --total-pct 3.0 \
 	  --level ldpc_slice=$(BUILD)/signoff/ldpc_slice/report.json=1.0 \
-	  --level ldpc_decoder=$(BUILD)/signoff/ldpc_decoder/report.json=2.0
+	  --level ldpc_decoder=$(TOP_SIGNOFF_REPORT)=2.0
 
 # EARLY CHECKS
 EARLY_SLICE_DEF ?= $(BUILD)/ldpc_slice/scan/scan.def

@@ -73,12 +73,12 @@ def sdc_text_faults(path):
 
 # LAYOUT STAMPS
 
-def stale_stamps(build, level):
+def stale_stamps(build, level, root_build=None):
     """Files named in the level's content stamps whose sum has changed since the stamp was written."""
     stamps = []
     for root, _, files in os.walk(os.path.join(build, level)):
         stamps += [os.path.join(root, name) for name in files if name.endswith(".sha")]
-    stamps.append(os.path.join(build, "lib", "lib.sha"))
+    stamps.append(os.path.join(root_build or build, "lib", "lib.sha"))
     sums = {}
     stale = []
     for stamp in sorted(stamps):
@@ -282,6 +282,9 @@ class Handoff:
     def __init__(self, args):
         self.args = args
         self.build = args.build
+        # Each level's build folder and constraints. Release 1.1 takes the top from the ECO's folder.
+        self.level_build = {SLICE: args.build, TOP: args.top_build or args.build}
+        self.level_sdc = {SLICE: f"constraints/{SLICE}.sdc", TOP: args.top_sdc or f"constraints/{TOP}.sdc"}
         self.out = args.out
         self.logs = args.out + ".logs"
         self.pnr = shlex.split(args.pnr)
@@ -293,7 +296,7 @@ class Handoff:
         self.signoff_verdicts = {}
 
     def final(self, level, name):
-        return os.path.join(self.build, level, "final", name)
+        return os.path.join(self.level_build[level], level, "final", name)
 
     def deliverable(self, level, name):
         return os.path.join(self.out, level, name)
@@ -350,7 +353,7 @@ class Handoff:
 
     def check_sources(self):
         for level in LEVELS:
-            count, stale = stale_stamps(self.build, level)
+            count, stale = stale_stamps(self.level_build[level], level, self.build)
             if stale:
                 raise HandoffError(f"the layout of {level} was built from other inputs than this checkout:\n  " +
                                    "\n  ".join(stale[:10]))
@@ -364,7 +367,7 @@ class Handoff:
             folder = self.signoff[level]
             with open(os.path.join(folder, "report.json")) as handle:
                 report = json.load(handle)
-            layout = os.path.join(self.build, level, "final", f"{level}.def")
+            layout = self.final(level, f"{level}.def")
             signed = report.get("inputs", {}).get(layout)
             if signed != sha256(layout):
                 raise HandoffError(f"{folder} was run on another {layout} than the one built")
@@ -384,7 +387,7 @@ class Handoff:
         slice_final = os.path.join(self.build, SLICE, "final")
         block = {} if level == SLICE else {"BLOCK_LEF": os.path.join(slice_final, f"{SLICE}.lef")}
         block_lib = {} if level == SLICE else {"BLOCK_LIB": self.deliverable(SLICE, f"{SLICE}_{SDC_CORNER}.lib")}
-        common = dict(LEVEL=level, BUILD_DIR=os.path.join(self.build, level), SDC=f"constraints/{level}.sdc")
+        common = dict(LEVEL=level, BUILD_DIR=os.path.join(self.level_build[level], level), SDC=self.level_sdc[level])
         logical = self.deliverable(level, f"{level}.v")
         spefs = {corner: self.deliverable(level, f"{level}_{corner}.spef") for corner in CORNERS}
         ports = []
@@ -494,7 +497,7 @@ class Handoff:
         # The top's file lists its own chains. Each slice's chains pass through the top unchanged.
         def chains():
             path = self.deliverable(level, f"{level}_chains.txt")
-            shutil.copyfile(os.path.join(self.build, level, "scan", "chains.txt"), path)
+            shutil.copyfile(os.path.join(self.level_build[level], level, "scan", "chains.txt"), path)
             return check_chains(path, logical, level)
 
         self.attempt(f"{level} scan chains", chains)
@@ -531,6 +534,10 @@ class Handoff:
             else:
                 handle.write("tree clean\n")
             handle.write(f"built {start:%Y-%m-%d %H:%M} UTC\n")
+            handle.write(f"release {self.args.release}\n")
+            for level in LEVELS:
+                handle.write(f"{level} from {os.path.join(self.level_build[level], level)}, constraints "
+                             f"{self.level_sdc[level]}\n")
             for level in LEVELS:
                 handle.write(f"layout of {level} matches its {self.stamp_counts[level]} content stamps in this "
                              f"checkout\n")
@@ -582,6 +589,9 @@ def main():
     build.add_argument("--lib-dir", default="build/lib")
     build.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     build.add_argument("--signoff", action="append", default=[], metavar="LEVEL=FOLDER")
+    build.add_argument("--release", required=True, help="release named in the manifest")
+    build.add_argument("--top-build", help="build folder of the top, if not --build")
+    build.add_argument("--top-sdc", help="constraints of the top, if not constraints/ldpc_decoder.sdc")
     check = commands.add_parser("check-sdc")
     check.add_argument("files", nargs="+")
     chains = commands.add_parser("check-chains")

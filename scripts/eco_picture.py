@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+"""Picture of the area that a functional ECO changed, with the added and removed cells marked."""
+
+import argparse
+import glob
+import os
+import subprocess
+import sys
+import tempfile
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_def import Design, LayoutError, placed_box, read_lef  # noqa: E402
+
+PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
+MARGIN_UM = 15.0
+COLOURS = {"released": (170, 170, 170), "added": (215, 25, 28), "removed": (33, 102, 172),
+           "macro": (60, 60, 76), "background": (247, 247, 242)}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF after the ECO")
+    parser.add_argument("--start-def", required=True, help="DEF before the ECO")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--label", required=True)
+    parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        lef_files = []
+        for pattern in args.lef:
+            lef_files += sorted(glob.glob(pattern))
+        sizes, _ = read_lef(lef_files)
+        after = Design(args.def_path)
+        before = Design(args.start_def)
+        added = [component for name, component in after.components.items()
+                 if name not in before.components and not component.master.startswith(PHYSICAL)]
+        removed = [component for name, component in before.components.items()
+                   if name not in after.components and not component.master.startswith(PHYSICAL)]
+        if not added:
+            raise LayoutError("no cell was added")
+        # The window holds the middle four fifths of the changed cells; buffers on long nets of
+        # the change can lie far from the rest.
+        boxes = [placed_box(component, sizes) for component in added + removed]
+        xs = numpy.array([(box[0] + box[2]) / 2 for box in boxes])
+        ys = numpy.array([(box[1] + box[3]) / 2 for box in boxes])
+        x0 = max(after.die[0], numpy.percentile(xs, 10) - MARGIN_UM)
+        y0 = max(after.die[1], numpy.percentile(ys, 10) - MARGIN_UM)
+        x1 = min(after.die[2], numpy.percentile(xs, 90) + MARGIN_UM)
+        y1 = min(after.die[3], numpy.percentile(ys, 90) + MARGIN_UM)
+        inside = sum(1 for x, y in zip(xs, ys) if x0 <= x <= x1 and y0 <= y <= y1)
+        scale = args.width / (x1 - x0)
+        height = max(1, int(round((y1 - y0) * scale)))
+        picture = numpy.zeros((height, args.width, 3), dtype=numpy.uint8)
+        picture[:, :] = COLOURS["background"]
+
+        def fill(box, colour, outline=False):
+            left = int(numpy.clip((box[0] - x0) * scale, 0, args.width - 1))
+            right = int(numpy.clip(numpy.ceil((box[2] - x0) * scale), left + 1, args.width))
+            top = int(numpy.clip((y1 - box[3]) * scale, 0, height - 1))
+            bottom = int(numpy.clip(numpy.ceil((y1 - box[1]) * scale), top + 1, height))
+            if outline:
+                picture[top, left:right] = colour
+                picture[bottom - 1, left:right] = colour
+                picture[top:bottom, left] = colour
+                picture[top:bottom, right - 1] = colour
+            else:
+                picture[top:bottom, left:right] = colour
+
+        added_names = {component.name for component in added}
+        for component in after.components.values():
+            if component.master.startswith(PHYSICAL) or component.name in added_names:
+                continue
+            box = placed_box(component, sizes)
+            if box[2] < x0 or box[0] > x1 or box[3] < y0 or box[1] > y1:
+                continue
+            fill(box, COLOURS["macro"] if (box[2] - box[0]) > 10 else COLOURS["released"])
+        for component in added:
+            fill(placed_box(component, sizes), COLOURS["added"])
+        for component in removed:
+            fill(placed_box(component, sizes), COLOURS["removed"], outline=True)
+    except (OSError, LayoutError) as error:
+        print(f"eco_picture: {error}", file=sys.stderr)
+        return 1
+
+    legend = ["-font", "DejaVu-Sans", "-pointsize", "11"]
+    for index, (key, text) in enumerate((("released", "released cells"), ("added", "added by the ECO"),
+                                         ("removed", "removed by the ECO (outline)"))):
+        x = 8 + index * 200
+        legend += ["-fill", "#%02x%02x%02x" % COLOURS[key], "-draw", f"rectangle {x},{height + 6} {x + 15},{height + 16}",
+                   "-fill", "#202020", "-annotate", f"+{x + 21}+{height + 4}", text]
+    legend += ["-fill", "#505050", "-pointsize", "10", "-annotate", f"+8+{height + 24}",
+               f"{args.label}; window {x0:.0f}-{x1:.0f} um by {y0:.0f}-{y1:.0f} um"]
+    with tempfile.NamedTemporaryFile(suffix=".ppm") as raw:
+        raw.write(f"P6\n{args.width} {height}\n255\n".encode())
+        raw.write(picture.tobytes())
+        raw.flush()
+        subprocess.run(["convert", raw.name, "-background", "white", "-gravity", "south", "-splice", "0x42",
+                        "-gravity", "northwest", *legend, "-strip", "+dither", "-colors", "64", f"PNG8:{args.out}"],
+                       check=True)
+    print(f"{len(added)} cells added, {len(removed)} removed, {inside} of them in the window {x0:.1f} {y0:.1f} {x1:.1f} {y1:.1f} um; "
+          f"wrote {args.out}, {args.width} x {height + 42} pixels")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
