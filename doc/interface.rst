@@ -247,7 +247,9 @@ bit    clears                        in 1.0     in 1.1
   the core cycle in which the request is seen, and the counters it does not select keep counting
   through that cycle as usual.
 * A write with no clearing bit set (bits 5:0 = 0 in 1.1, bit 0 = 0 in 1.0) completes without
-  wait states, with apb_pslverr = 0, and has no effect, also while STATUS.core_ready is 0.
+  wait states, with apb_pslverr = 0, and has no effect, also while STATUS.core_ready is 0. Only
+  right after an APB reset is it held, like every access, until the APB reset synchronizer
+  releases (see APB reset alone).
 * In 1.1 the APB side hands the core a five-bit mask, one bit a counter, with the request. It is
   held while the request is high, like the counter select, and is all 0 for a counter read.
 
@@ -457,9 +459,12 @@ hold register and its answered flag are not reset (see Counter reads).
   If the core sees the request only after its release, the read returns the counter counted since
   the release, usually 0. The read completes in every case, also after a reset shorter than two
   apb_clk cycles that STATUS.core_ready does not show.
-* A CLEAR write that is waiting when the reset asserts ends with pslverr = 1, or completes after
-  the release. Either way all five counters read 0 afterwards, apart from events after the
-  release, whatever bits the write selected, because the core reset clears every counter.
+* A CLEAR write that is waiting when the reset asserts ends in one of three ways. If the core
+  served it before the reset, its acknowledge is already on the way and the write completes with
+  pslverr = 0, also while rst_core_n is still low, within three apb_clk cycles of the assertion.
+  Otherwise it ends with pslverr = 1, or completes after the release. In every case all five
+  counters read 0 afterwards, apart from events after the release, whatever bits the write
+  selected, because the core reset clears every counter.
 * The source of a frame cut off by the reset sees llr_ready low. It need not be reset with the
   core. If it resumes the same frame after the release, llr_ready is 1 as usual, and each of those
   beats lacks llr_first and is taken, dropped and counted in FRAMING_ERRORS. The decoder keeps no

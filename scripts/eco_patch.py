@@ -323,14 +323,6 @@ class Sources:
         return value
 
 
-def rich(value):
-    ones = bin(value).count('1')
-    return WIDTH // 64 < ones < WIDTH - WIDTH // 64
-
-
-# PATCH
-
-
 def tcl_value(value):
     if isinstance(value, dict):
         return '{' + ' '.join(tcl_value(key) + ' ' + tcl_value(item) for key, item in sorted(value.items())) + '}'
@@ -416,20 +408,28 @@ def main():
         print('outputs whose function changed (not patched): %s' % ' '.join(changed_outputs))
         sys.exit(1)
 
-    # EXISTING FUNCTIONS
-    # Every net of the routed netlist that a cell drives, by its simulated value. Nets of removed
-    # registers are left out, since they go.
-    by_value = {}
+    # EXISTING GATES
+    # A gate of the routed netlist with the same function on the same nets serves as it is, which
+    # needs no proof. The copy stops there, and at registers, ports and blocks.
     removed_set = set(removed)
-    for net, (instance, pin) in old.driver.items():
-        if instance in removed_set:
+
+    def gate_key(master, inputs):
+        cell = cells[master]
+        functions = tuple(sorted((pin, cell['functions'][pin]) for pin in cell['functions']))
+        return functions, tuple(sorted(inputs.items()))
+
+    by_structure = {}
+    for instance, (master, connections) in old.instances.items():
+        cell = cells.get(master)
+        if cell is None or cell['kind'] != 'logic':
             continue
-        value = old_sim.net(net)
-        if not rich(value):
+        input_pins = [pin for pin, direction in cell['pins'].items() if direction != 'output']
+        inputs = {pin: connections[pin] for pin in input_pins if pin in connections}
+        if len(inputs) != len(input_pins):
             continue
-        best = by_value.get(value)
-        if best is None or (best[1] == '<port>' and instance != '<port>'):
-            by_value[value] = (net, instance)
+        outputs = {pin: net for pin, net in connections.items() if cell['pins'].get(pin) == 'output'}
+        by_structure.setdefault(gate_key(master, inputs), outputs)
+    reused = collections.Counter()
 
     # CONE COPY
     new_instances = {}
@@ -480,10 +480,6 @@ def main():
                 net_map[net] = old.instances[instance][1][pin]
                 return net_map[net]
             raise ValueError('no routed counterpart for %s/%s' % (instance, pin))
-        value = new_sim.net(net)
-        if rich(value) and value in by_value:
-            net_map[net] = by_value[value][0]
-            return net_map[net]
         # Copy the driving cell, whose inputs are mapped first.
         stack = [net]
         while stack:
@@ -511,16 +507,23 @@ def main():
                         direct = old_registers[driver_instance][1].get(driver_pin)
                     elif driver_cell is None or driver_cell['kind'] in ('box', 'clock_gate'):
                         direct = old.instances[driver_instance][1][driver_pin]
-                    else:
-                        value = new_sim.net(input_net)
-                        if rich(value) and value in by_value:
-                            direct = by_value[value][0]
                 if direct is not None:
                     net_map[input_net] = direct
                 else:
                     pending.append(input_net)
             if pending:
                 stack.extend(pending)
+                continue
+            inputs = {cell_pin: (cell_net if is_constant(cell_net) else net_map[cell_net])
+                      for cell_pin, cell_net in connections.items()
+                      if cells[master]['pins'].get(cell_pin) != 'output'}
+            existing = by_structure.get(gate_key(master, inputs))
+            outputs = [cell_pin for cell_pin in connections if cells[master]['pins'].get(cell_pin) == 'output']
+            if existing and all(cell_pin in existing for cell_pin in outputs):
+                for cell_pin in outputs:
+                    net_map[connections[cell_pin]] = existing[cell_pin]
+                reused[master] += 1
+                stack.pop()
                 continue
             copy = fresh('g')
             copied = {}
@@ -558,6 +561,7 @@ def main():
             already_dead.add(instance)
     for rewire in rewires:
         loads[rewire['old']] = [item for item in loads.get(rewire['old'], []) if item != (rewire['instance'], 'D')]
+        loads.setdefault(rewire['new'], []).append((rewire['instance'], 'D'))
     for record in new_instances.values():
         for pin, net in record['connections'].items():
             if cells[record['master']]['pins'].get(pin) != 'output':
@@ -663,7 +667,8 @@ def main():
         tcl.write('set patch ' + tcl_value(patch) + '\n')
     masters = collections.Counter(record['master'] for record in new_instances.values())
     print('registers: %d changed, %d added, %d removed' % (len(changed), len(added), len(removed)))
-    print('cells: %d copied, %d flops added, %d removed' % (len(new_instances), len(added_flops), len(gone)))
+    print('cells: %d copied, %d flops added, %d removed, %d released gates reused' %
+          (len(new_instances), len(added_flops), len(gone), sum(reused.values())))
     print('copied masters: ' + ', '.join('%s %d' % item for item in masters.most_common()))
 
 
