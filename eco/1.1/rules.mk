@@ -58,8 +58,8 @@ $(ECO_TOP)/eco1/patch.tcl: $(ECO_TOP)/eco1/patch.sha
 eco: $(ECO_TOP)/eco1/eco1.odb
 
 $(ECO_TOP)/eco1/eco1.sha: $(ECO_TOP)/eco1/patch.tcl $(TOP)/finish/finish.odb flow/ldpc_decoder/eco1.tcl \
-  $(ECO_DIR)/tree.done $(LAYOUT_INPUTS) FORCE
-	$(call stamp,$(ECO_TOP)/eco1/patch.tcl $(RELEASE_TOP).odb flow/ldpc_decoder/eco1.tcl $(ECO_SDC) \
+  tools/eco_hooks.tcl $(ECO_DIR)/tree.done $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(ECO_TOP)/eco1/patch.tcl $(RELEASE_TOP).odb flow/ldpc_decoder/eco1.tcl tools/eco_hooks.tcl $(ECO_SDC) \
 	  $(filter-out $(SDC) FORCE,$(LAYOUT_INPUTS)) flow/ldpc_decoder/flow_exceptions.tcl,,$(CORNER_LIB_FILES))
 
 $(ECO_TOP)/eco1/eco1.odb: $(ECO_TOP)/eco1/eco1.sha

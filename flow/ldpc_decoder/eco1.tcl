@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/ldpc_decoder/settings.tcl
 source tools/hooks/layout.tcl
+source tools/eco_hooks.tcl
 set_thread_count $::env(THREADS)
 
 read_kit_lef
@@ -72,7 +73,7 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 report_changed $patch before
 
 # EDIT SESSION
-follow_edits
+follow_layout_edits
 set touched {}
 proc net_of {name} {
   set net [[ord::get_db_block] findNet $name]
@@ -174,7 +175,7 @@ foreach inst [$block getInsts] {
   lappend released $inst [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
-set followed [follow_edits]
+set followed [follow_layout_edits]
 puts "eco: after the edit $followed"
 report_changed $patch placed
 
@@ -212,7 +213,7 @@ unset_timing_derate
 set ::env(SIGNOFF_ROLE) slow
 read_sdc $::env(SDC)
 source flow/ldpc_decoder/flow_exceptions.tcl
-set followed [follow_edits]
+set followed [follow_layout_edits]
 puts "eco: after repair $followed"
 foreach inst $held {
   $inst setDoNotTouch 0
