@@ -6,7 +6,10 @@ R1 to R10 are the findings of the review of the architecture plan, made before a
 from the requirements and the plan alone. R11 to R18 were found by working concrete cases through
 the schedule, the interfaces and the budgets of the Junebug-LDPC plan of record and the
 Junebug-LDPC interface, R19 and R20 by working a reset of one clock domain alone through the
-ports in the same way, and R21 by working the payload output budget through the clock plan. Every fix is now part of those two documents, and no requirement was
+ports in the same way, and R21 by working the payload output budget through the clock plan.
+R22 to R26 were found by working the release 1.1 change (per-counter CLEAR bits and the new ID,
+section Revisions of the interface) through the counter handshake, both resets and the ECO on the
+released layout. Every fix is now part of those two documents, and no requirement was
 eased. Tests are named by their testbench run and layout checks by the run record that will hold
 them. Runs of the slice's own bench, tb/ldpc_slice_tb.sv (the plan of record, section
 Verification), are named as the slice bench's. That bench counts for the slice's coverage and
@@ -254,3 +257,63 @@ mutants checks but not at a release, where only the top's testbench binds.
        at any insertion delay, and the port registers take their clock from the same tree level
        as the top's other registers instead of a budget of their own.
      - top sign-off, slack output_setup and clocks port skew, in runs/ldpc_decoder_signoff.rst
+   * - R22
+     - The widened clear crosses into core_clk as five bits
+     - In 1.0 one held bit told the core to clear all counters. In 1.1 the APB side hands over a
+       five-bit mask. If its bits could change while the core samples them, one write with bits 1
+       and 5 could clear FRAMES_IN alone, or a read right after a clear could be taken as a clear
+       of some counters.
+     - high
+     - No new synchronizer. The mask is a held field like the counter select: it is loaded only
+       while no request is outstanding, is 0 for a read, and the core reads it only in the cycle
+       in which it serves a newly synchronized request. Sign-off's crossings check takes every bit
+       of u_apb_regs.clear as qualified by the request, and the constraints bound the held bits
+       to one core_clk period.
+     - +test=clear_bits (every bit alone, combinations, bit 0 with others, writes with no
+       clearing bit), +test=clear_collide (reads right after each clear), the 1.1 top's sign-off,
+       checks crossings and slack, in runs/ldpc_decoder_eco1.rst
+   * - R23
+     - A reset during a clear handshake could clear some of the selected counters, or none that
+       software expects
+     - rst_apb_n cuts a CLEAR of FRAMES_IN and FRAMING_ERRORS while its request is in the core's
+       synchronizer. rst_core_n cuts a waiting CLEAR, or a short core pulse comes after the core
+       served it while its acknowledge is on the way back.
+     - medium
+     - No RTL change beyond the mask. The core serves a request in one cycle, so the selected
+       counters are cleared all together or not at all, and a counter not selected is never
+       cleared. A core reset clears every counter anyway. A CLEAR already served completes with
+       pslverr = 0 even while rst_core_n is low, within three apb_clk cycles, which the interface
+       now states (section Core reset alone).
+     - +test=clear_reset: long core resets at five points of a waiting CLEAR, 24 short core
+       pulses, 20 APB resets across a CLEAR, and the first access after each release
+   * - R24
+     - A clear that meets an increment of the same counter
+     - A frame's last payload beat transfers in the core cycle in which a CLEAR of FRAMES_OUT is
+       served. If the increment won, FRAMES_OUT would read 1 after the clear, and FRAMES_IN, which
+       the write did not select, could lose its own increment of that cycle.
+     - low
+     - The clear wins for the counters it selects and the others count as usual, as in 1.0 for all
+       five. Specified in the interface, section Where requests meet.
+     - +test=clear_collide, events on the serve edge and the edges beside it for ten masks, each
+       counter checked exactly afterwards
+   * - R25
+     - A CLEAR with no clearing bit could start a handshake
+     - 1.0 software writes CLEAR with values such as 0x0 or 0x80 that select nothing in either
+       revision. If such a write raised the request it would wait for the core, and fail with
+       pslverr = 1 during a core reset.
+     - low
+     - The handshake starts only for a write with one of bits 5:0 set. Any other write completes
+       without wait states and has no effect, as bit 0 = 0 did in 1.0.
+     - +test=clear_bits (writes of 0, 0x40, 0xFFFFFFC0, 0x80000000 and 0x12345680) and
+       +test=clear_reset (such a write during a core reset)
+   * - R26
+     - The ECO could move released cells or retime released paths
+     - The change is grafted onto the routed 1.0 top. A legalizer that makes room for the new cells
+       by moving released ones, or a repair that resizes or rebuffers released nets, would change
+       paths that 1.0 signed off, and the slices' boundary timing with them.
+     - medium
+     - Every released cell but the fillers is locked while the new cells are legalized, and repair
+       may only size the new cells and buffer the nets that the edit touched. The cones are exact
+       copies of the synthesized 1.1 netlist, so no function rests on simulation.
+     - the 1.1 top's sign-off: checks frozen (placement, clock tree), goals cells_moved = 0, equiv
+       and rtl, in runs/ldpc_decoder_eco1.rst

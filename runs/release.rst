@@ -1,11 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 8b8a1794c1194d09b9204aad9aa81ebceb3f3482 (tag 1.0). It was built by
-``make release`` in a fresh clone with an empty build folder: both levels from the RTL to GDS, the
-sign-off command on each at its release bars (``signoff run --release``, with the figures
-compared against the committed runs/signoff.csv rather than recorded), the project's own checks
-and the hand-off build.
+Release 1.0 is commit 8b8a1794c1194d09b9204aad9aa81ebceb3f3482, the 1.0 row of the README's
+release table. It was built by ``make release`` in a fresh clone with an empty build folder: both
+levels from the RTL to GDS, the sign-off command on each at its release bars (``signoff run
+--release``, with the figures compared against the committed runs/signoff.csv rather than
+recorded), the project's own checks and the hand-off build.
 
 ======================= =========================================================
 item                    value
