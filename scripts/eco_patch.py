@@ -352,6 +352,7 @@ def main():
     parser.add_argument('--address', default='apb_paddr')
     parser.add_argument('--scan-pair', nargs='*', default=[], help='FLOP=SCANFLOP master bases')
     parser.add_argument('--prefix', default='eco_')
+    parser.add_argument('--port-buffer', default='BUFx2_ASAP7_75t_R', help='master of a new port buffer')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--out', required=True, help='patch as JSON, and beside it as a Tcl dict')
     options = parser.parse_args()
@@ -431,6 +432,26 @@ def main():
         by_structure.setdefault(gate_key(master, inputs), outputs)
     reused = collections.Counter()
 
+    # A port's net is taken after its port buffer, so that no new cell meets a port directly. A
+    # port that 1.0 left unread gets a buffer of its own.
+    port_buffers = {}
+
+    def after_port_buffer(net):
+        for instance, pin in sorted(old.loads.get(net, [])):
+            master = old.instances[instance][0]
+            cell = cells.get(master)
+            if cell and cell['kind'] == 'logic' and list(cell['functions'].values()) == [pin]:
+                output = next(iter(cell['functions']))
+                return old.instances[instance][1].get(output, net)
+        if net not in port_buffers:
+            buffer = fresh('port_buffer')
+            output = fresh('n')
+            new_nets.add(output)
+            new_instances[buffer] = {'master': options.port_buffer, 'connections': {'A': net, 'Y': output},
+                                     'from': 'port ' + net}
+            port_buffers[net] = output
+        return port_buffers[net]
+
     # CONE COPY
     new_instances = {}
     new_nets = set()
@@ -466,8 +487,8 @@ def main():
             raise ValueError('undriven net %s in the new netlist' % net)
         instance, pin = driver
         if instance == '<port>':
-            net_map[net] = net
-            return net
+            net_map[net] = after_port_buffer(net)
+            return net_map[net]
         master, connections = new.instances[instance]
         cell = cells.get(master)
         if cell and cell['kind'] == 'flop' and instance in old_registers:
@@ -499,7 +520,7 @@ def main():
                 driver_instance, driver_pin = driver
                 direct = None
                 if driver_instance == '<port>':
-                    direct = input_net
+                    direct = after_port_buffer(input_net)
                 else:
                     driver_master = new.instances[driver_instance][0]
                     driver_cell = cells.get(driver_master)

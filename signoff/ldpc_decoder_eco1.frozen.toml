@@ -1,6 +1,6 @@
 # Written by scripts/eco_frozen.py from the ECO's patch; the sign-off's rebuilt check
 # compares it with the copy that the build writes.
-# 1262 cells that the change removes, then 5 flops that it adds.
+# 1261 cells that the change removes, then 5 flops that it adds.
 [frozen]
 except = [
   "_28677_",
@@ -1125,7 +1125,6 @@ except = [
   "rebuffer529",
   "rebuffer53",
   "rebuffer533",
-  "rebuffer54",
   "rebuffer543",
   "rebuffer545",
   "rebuffer546",

@@ -362,8 +362,27 @@ committed = "signoff/ldpc_decoder_eco1.frozen.toml"
 built = "$eco/ldpc_decoder/eco1/frozen.toml"
 
 # ECO PLAN
-# No released cell may move. The copied cones, their repair buffers and the five flops are the
-# cells added; the rerouted nets are those of the change and the router's neighbours.
+# The patch copies 763 cells of the changed registers' cones and adds the five clear flops; repair
+# may add up to one buffer for each of the 2,456 nets that the edit touches, and no more than 832
+# in all. Released cells are neither moved nor resized, and only the 1,262 cells that the patch
+# lists go. The rerouted nets are the touched ones, the repair's new nets and the router's
+# neighbours.
+[[goal]]
+figure = "cells_added"
+max = 1600
+
+[[goal]]
+figure = "cells_removed"
+max = 1262
+
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3500
