@@ -15,20 +15,20 @@ ldpc_decoder,synth_cells,18176
 ldpc_decoder,timed_endpoints,37869
 ldpc_decoder,wire_length_um,853065
 ldpc_decoder-eco1,bench_frame_cycles,216
-ldpc_decoder-eco1,cell_area_um2,7062.61
+ldpc_decoder-eco1,cell_area_um2,7064.24
 ldpc_decoder-eco1,core_area_um2,221839
 ldpc_decoder-eco1,die_area_um2,224499
 ldpc_decoder-eco1,excepted_endpoints,954
 ldpc_decoder-eco1,exceptions,15
-ldpc_decoder-eco1,hold_slack_ns,0.012632
+ldpc_decoder-eco1,hold_slack_ns,0.012224
 ldpc_decoder-eco1,max_delays_ns,1
 ldpc_decoder-eco1,payload_gbps,53.3333
 ldpc_decoder-eco1,period_ns,1
-ldpc_decoder-eco1,power_mw,343.769
-ldpc_decoder-eco1,setup_slack_ns,0.032606
+ldpc_decoder-eco1,power_mw,343.77
+ldpc_decoder-eco1,setup_slack_ns,0.032086
 ldpc_decoder-eco1,synth_cells,18124
 ldpc_decoder-eco1,timed_endpoints,37887
-ldpc_decoder-eco1,wire_length_um,868883
+ldpc_decoder-eco1,wire_length_um,869138
 ldpc_slice,bench_frame_cycles,216
 ldpc_slice,cell_area_um2,7412.69
 ldpc_slice,core_area_um2,37935.3
