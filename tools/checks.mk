@@ -89,6 +89,11 @@ check-scan-top:
 # FLAT TIMING SESSION
 # One session a corner. FLAT_STAGE=final reads the sign-off run's netlists and parasitics of both
 # levels; early reads placed netlists with ideal clocks and no parasitics.
+# The port delays refer to the register nearest the mean clock arrival. Flat, that search would
+# take the slices' registers in too, and a shift of the mean by 0.06 ps moved the reference of the
+# 1.1 top's llr_ready into u_slice2, with 48 ps less common-path credit. So the final stage first
+# resolves the constraints on the top's own database with the slices as blocks, as sign-off reads
+# them, and times the flat design with the resolved copy.
 FLAT_STAGE ?= final
 FLAT_CORNER ?= SS
 FLAT_OUT = $(CHECKS_DIR)/flat_$(FLAT_STAGE)/$(FLAT_CORNER)
@@ -97,11 +102,26 @@ FLAT_SLICE_NETLIST ?= $(BUILD)/signoff/ldpc_slice/layout/final.v
 FLAT_TOP_SPEF ?= $(BUILD)/signoff/ldpc_decoder/parasitics/$(FLAT_CORNER).spef
 FLAT_SLICE_SPEF ?= $(BUILD)/signoff/ldpc_slice/parasitics/$(FLAT_CORNER).spef
 FLAT_SDC ?= constraints/ldpc_decoder.sdc
+FLAT_TOP_BUILD ?= $(BUILD)/ldpc_decoder
+FLAT_SLICE_VIEWS ?= $(BUILD)/ldpc_slice/final
 
 check-flat-session:
 	@mkdir -p $(FLAT_OUT)
-	@rm -f $(FLAT_OUT)/timing.txt $(FLAT_OUT)/arrivals.txt
-	@CORNER=$(FLAT_CORNER) STAGE=$(FLAT_STAGE) OUT=$(FLAT_OUT) LIB_DIR=$(LIB_DIR) SDC=$(FLAT_SDC) \
+	@rm -f $(FLAT_OUT)/timing.txt $(FLAT_OUT)/arrivals.txt $(FLAT_OUT)/resolved.sdc
+	@if [ "$(FLAT_STAGE)" = final ]; then \
+	  LEVEL=ldpc_decoder BUILD_DIR=$(FLAT_TOP_BUILD) CORNER=$(FLAT_CORNER) MODE=func SDC=$(FLAT_SDC) \
+	    SPEF=$(FLAT_TOP_SPEF) BLOCK_LEF=$(FLAT_SLICE_VIEWS)/ldpc_slice.lef \
+	    BLOCK_LIB=$(FLAT_SLICE_VIEWS)/ldpc_slice_$(FLAT_CORNER).lib OUT=$(FLAT_OUT)/resolved.sdc \
+	    THREADS=$(CHECK_THREADS) LIB_DIR=$(LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    timeout $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit flow/handoff/write_sdc.tcl \
+	    > $(FLAT_OUT)/resolve.log 2>&1; \
+	  if [ $$? -ne 0 ] || [ ! -s $(FLAT_OUT)/resolved.sdc ] || grep -q 'not found' $(FLAT_OUT)/resolve.log; then \
+	    echo "FAIL flat timing: the constraints were not resolved, see $(FLAT_OUT)/resolve.log"; exit 1; fi; \
+	  grep -m1 -o -- '-clock \[get_clocks {core_clk}\] .*-reference_pin \[get_pins {[^}]*}\]' $(FLAT_OUT)/resolved.sdc \
+	    | sed 's/.*{\(.*\)}\]$$/core_clk port delays refer to \1/'; \
+	fi
+	@CORNER=$(FLAT_CORNER) STAGE=$(FLAT_STAGE) OUT=$(FLAT_OUT) LIB_DIR=$(LIB_DIR) \
+	  SDC=$(if $(filter final,$(FLAT_STAGE)),$(FLAT_OUT)/resolved.sdc,$(FLAT_SDC)) \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	  TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
 	  timeout $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/checks/flat_timing.tcl \
