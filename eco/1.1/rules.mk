@@ -110,7 +110,7 @@ ECO_SIGNOFF := $(BUILD)/signoff/ldpc_decoder-eco1
 ECO_CHECK_SETTINGS := TOP_DEF=$(ECO_FINAL)/ldpc_decoder.def TOP_NETLIST=$(ECO_FINAL)/ldpc_decoder.v \
   TOP_CHAINS=$(ECO_TOP)/scan/chains.txt RESET_RTL_DIR=$(ECO_TREE)/rtl RESET_NETLIST=$(ECO_TOP)/synth/netlist.v \
   RESET_TB_DIR=$(ECO_TREE)/tests/reset FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
-  FLAT_TOP_SPEF='$(ECO_SIGNOFF)/parasitics/$$(FLAT_CORNER).spef' FLAT_SDC=$(ECO_SDC) \
+  FLAT_TOP_SPEF='$(ECO_SIGNOFF)/parasitics/$$(FLAT_CORNER).spef' FLAT_SDC=$(ECO_SDC) FLAT_TOP_BUILD=$(ECO_TOP) \
   TOP_SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json CHECKS_DIR=$(BUILD)/checks_eco1
 
 eco-checks:
