@@ -11,12 +11,32 @@ two on each side of the core region. The DSP carries ten instances of the block.
 The decoding rule, schedule and budgets are in the Junebug-LDPC plan of record. What is seen at
 the ports and registers is specified in the Junebug-LDPC interface.
 
+Release 1.1
+===========
+
+Release 1.1 changes two APB registers for the DSP's performance-monitoring software: CLEAR clears
+each counter on its own (bits 5:1, with bit 0 still clearing all five) and ID reads 0x4C44_0101
+(interface, section Revisions). 1.0 software runs unchanged. It comes as a functional ECO on the
+routed 1.0 top, so for the chip:
+
+* The outline, the pins and their order, the LEF abstract (equal byte for byte), the power grid,
+  the bumps and the four slices are those of 1.0. ``make integration-tables`` on the 1.1 top's
+  final DEF gives the same tables as on 1.0's, so every table of these notes holds for both.
+* About 1,500 cells were added and 1,262 removed in the top's logic, beside the counters, east of
+  u_slice1 and in the south channel (runs/ldpc_decoder_eco1.rst). No released cell moved.
+* apb_pwdata[5:1] are now read. Their budgets are those of the other APB inputs.
+* Scan chain 20 holds 54 flops, four more than in 1.0, with the same parity at scan_out[20]. The
+  hand-off's chain file gives the new order.
+* The timing models, netlists, parasitics and GDS of the top are new files. The hand-off's
+  manifest names the release that it holds.
+
 Outline
 =======
 
-The block is released as 1.0 (commit 8b8a179), whose clean rebuild wrote the same final DEFs,
-byte for byte, as the layouts of commit a1fc6d1 signed off in runs F and D. Every figure of these
-notes that names those layouts or runs holds for release 1.0 unchanged.
+The block was first released as 1.0 (commit 8b8a179), whose clean rebuild wrote the same final
+DEFs, byte for byte, as the layouts of commit a1fc6d1 signed off in runs F and D. Every figure of
+these notes that names those layouts or runs holds for release 1.0 unchanged, and for 1.1 where
+the section Release 1.1 says so.
 
 The tables of this section and of Pins, Power and Routing layers are written by
 scripts/integration_tables.py from the routed layout of commit a1fc6d1, signed off in run D: the
@@ -144,7 +164,8 @@ Each chain runs from scan_in[n] to scan_out[n] within one clock domain. Slice s 
 top adds no flop and no inversion to them, only an AND with scan_en at the west end and another
 beside each slice output pin. Chains 16 to 19 hold the top's core_clk flops, mostly the parity
 store, with the LLR stager, the output packer, the controller, the counters and the core_clk
-synchronizers. Chain 20 holds the 50 flops of the APB registers.
+synchronizers. Chain 20 holds the APB registers' flops: 50 in release 1.0 and 54 in 1.1, whose
+clear field grew from one flop to five.
 
 ===== ========================= ======== ================= ===== ========== =======
 chain ports                     clock    flops in          flops inversions inverts
@@ -170,12 +191,13 @@ chain ports                     clock    flops in          flops inversions inve
 18    scan_in[18], scan_out[18] core_clk top               1,535 1,535      yes
 19    scan_in[19], scan_out[19] core_clk top               1,535 1,535      yes
 20    scan_in[20], scan_out[20] apb_clk  top               50    50         no
+20    in 1.1                    apb_clk  top               54    54         no
 ===== ========================= ======== ================= ===== ========== =======
 
 Inversions count one for each flop, whose scan output is inverted, and one for each inverter on
 the path. Chains 17 to 19 have an odd count, so a bit leaves them as the complement of the bit
 shifted in. The other chains return it unchanged. The slices hold 22,656 of the 28,845 flops on
-chains and the top 6,189.
+chains and the top 6,189 (6,193 of 28,849 in 1.1).
 
 * The flops of u_core_reset_sync and u_apb_reset_sync (meta_n and sync_n in each) are on no
   chain. They are the block's only flops with an asynchronous reset, and ASAP7 has no scan flop

@@ -118,3 +118,60 @@ On the layout of run B the same checks gave setup +2.3 ps, insertion 577.3 ps an
 SS, and an IR sum of 1.92%. The layout of the stopped run C, with the slice of run F but the clock
 tree before its change, failed the clock check: insertion 615.7 ps and slice pins up to 254.5 ps
 at SS in the flow's flat session.
+
+Release 1.1
+-----------
+
+``make eco-checks`` runs the same targets on the 1.1 top: its final DEF, netlist and chain record,
+the netlists and parasitics of its whole sign-off run (ldpc_decoder-eco1, SIGNOFF PASS), the
+patched RTL around the reset simulation, and the unchanged slice. The figures are from that target
+on the build of commit da4a7de, with the flat session repeated after the change to the flat check
+below (commit 3ff0a49); the release build of 1.1 repeats them (runs/release.rst):
+
+========================= ================================================ =========
+check                     figure                                           result
+========================= ================================================ =========
+reset, RTL                27 control bits known for 200 cycles, 1.1 RTL    pass
+reset, top netlist        synthesized 1.1 top, slices as RTL               pass
+scan shift, slice         4 chains of 1,416 flops, 512 bits compared       pass
+scan shift, top           21 chains, 28,849 flops (chain 20 has 54),       pass
+                          6,074 bits compared
+clock, flat, SS           insertion 585.0 ps, skew 63.1 ps, slice pins     pass
+                          240.2 to 241.9 ps
+clock, flat, FF           insertion 357.2 ps, skew 42.7 ps, slice pins     pass
+                          146.8 to 149.5 ps
+flat slack, SS            setup +33.3 ps, hold +36.3 ps                    pass
+flat slack, FF            setup +279.2 ps, hold +12.2 ps                   pass
+SLVT share                0% of 58,197 (slice), 0% of 53,203 (top)         pass
+slice utilization         52.7%, the slice is unchanged                    pass
+IR sum                    0.26% (slice) + 1.67% (top) = 1.93% of 3%        pass
+========================= ================================================ =========
+
+The shift compares four bits fewer at the top than in 1.0, because the session runs a fixed
+number of cycles and chain 20 is four flops longer.
+
+Flat timing reads the constraints as sign-off does
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run of the flat check on the 1.1 top failed at SS with setup -12.2 ps, on the path from
+the core reset synchronizer to llr_ready, which sign-off times at +81.9 ps (+87.7 ps in 1.0). The
+path itself was 5.9 ps slower than in 1.0, from rerouted neighbours. The rest was the reference of
+the port budget. The constraints take the register nearest the mean clock arrival as that
+reference. Sign-off sees the slices as blocks, so it picks a top register. The flat session saw
+all 28,839 sinks, and a shift of the mean by 0.06 ps moved its pick from u_parity_store.parity[71]
+to u_slice2/u_group2.p2_word[40]. That register shares only the clock trunk with the reset
+synchronizer, and the common-path credit fell from 56.2 to 7.8 ps:
+
+========================= ================= ================= =========================
+flat session at SS        reference         common-path       llr_ready slack
+========================= ================= ================= =========================
+1.0 top, old check        parity[71]        56.2 ps           +45.5 ps
+1.1 top, old check        u_slice2 register 7.8 ps            -12.2 ps
+========================= ================= ================= =========================
+
+The budget is defined against the top's port registers (design review, R21), so the check now
+resolves the constraints on the top's own database with the slices as blocks, as sign-off and the
+hand-off read them (flow/handoff/write_sdc.tcl), and times the flat design with that copy. The
+reference is then u_parity_store.ring[1][737] on the 1.0 top and u_parity_store.ring[2][481] on
+the 1.1 top. On the 1.0 layouts the new check gives setup +33.6 / +281.8 ps and hold
++36.2 / +13.7 ps at SS / FF, against +33.6 / +284.3 and +31.6 / +13.7 ps with the old one.

@@ -362,11 +362,11 @@ committed = "signoff/ldpc_decoder_eco1.frozen.toml"
 built = "$eco/ldpc_decoder/eco1/frozen.toml"
 
 # ECO PLAN
-# The patch copies 763 cells of the changed registers' cones and adds the five clear flops; repair
-# may add up to one buffer for each of the 2,456 nets that the edit touches, and no more than 832
-# in all. Released cells are neither moved nor resized, and only the 1,262 cells that the patch
-# lists go. The rerouted nets are the touched ones, the repair's new nets and the router's
-# neighbours.
+# The patch copies 762 cells (the changed registers' cones and three port buffers) and adds the
+# five clear flops. Repair may add at most 833 buffers, about one for each three of the 2,450 nets
+# that the edit touches. Released cells are neither moved nor resized, and only the 1,261 cells
+# that the patch lists go, within the bound of 1,262 set for the first patch. The rerouted nets
+# are the touched ones, the repair's new nets and the router's neighbours.
 [[goal]]
 figure = "cells_added"
 max = 1600
