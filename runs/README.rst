@@ -3,34 +3,48 @@ Runs
 
 Runs that decided something, newest last. Timing is at the slow corner (SS) unless noted.
 
-=================== ================= ========= ========= ========= ========== ===== ==========
-run                 stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow   DRC   area (um2)
-=================== ================= ========= ========= ========= ========== ===== ==========
-`slice_place`_      detailed place    -41.4     -1.70     +41.8     not run    n/a   19,165
-`top_place`_        detailed place    -34.0     -0.05     +45.3     not run    n/a   177,291
-`slice_synth`_      synthesis         -192.1    -98.67    n/a       n/a        n/a   15,915
-`top_synth`_        synthesis         -4,810.2  -53.84    n/a       n/a        n/a   17,711
-`slice_route`_      GDS, sign-off     -346.5    -295.5    +14.2     0          0     20,028
-`top_route`_        GDS, sign-off     -55.2     -1.77     +13.1     0          0     178,177
-`top_route2`_       GDS, sign-off     -24.2     -0.10     +12.7     0          0     178,086
-`slice_signoff`_    SIGNOFF PASS      +1.0      0         +13.1     0          0     19,429
-`top_route3`_       GDS, sign-off     +20.5     0         +13.4     0          0     177,745
-`top_signoff`_ A    SIGNOFF FAIL      +30.0     0         +13.2     0          0     177,745
-`top_route4`_       GDS, sign-off     +23.7     0         +14.5     0          0     178,451
-`top_signoff`_ B    SIGNOFF PASS      +25.8     0         +14.1     0          0     178,451
-`slice_crossings`_  GDS, sign-off     +26.1     0         +14.3     0          0     19,861
-`slice_signoff`_ E  SIGNOFF FAIL      +22.7     0         +12.8     0          0     not kept
-`slice_signoff`_ F  SIGNOFF PASS      +29.4     0         +14.1     0          0     19,861
-`top_route5`_       GDS, sign-off     +36.4     0         +14.0     0          0     177,728
-`top_signoff`_ D    SIGNOFF PASS      +35.2     0         +13.7     0          0     177,728
-`release`_ slice     SIGNOFF PASS      +29.4     0         +14.1     0          0     19,861
-`release`_ top       SIGNOFF PASS      +35.2     0         +13.7     0          0     177,728
-=================== ================= ========= ========= ========= ========== ===== ==========
+===================== ================= ========= ========= ========= ========== ===== ==========
+run                   stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow   DRC   area (um2)
+===================== ================= ========= ========= ========= ========== ===== ==========
+`slice_place`_        detailed place    -41.4     -1.70     +41.8     not run    n/a   19,165
+`top_place`_          detailed place    -34.0     -0.05     +45.3     not run    n/a   177,291
+`slice_synth`_        synthesis         -192.1    -98.67    n/a       n/a        n/a   15,915
+`top_synth`_          synthesis         -4,810.2  -53.84    n/a       n/a        n/a   17,711
+`slice_route`_        GDS, sign-off     -346.5    -295.5    +14.2     0          0     20,028
+`top_route`_          GDS, sign-off     -55.2     -1.77     +13.1     0          0     178,177
+`top_route2`_         GDS, sign-off     -24.2     -0.10     +12.7     0          0     178,086
+`slice_signoff`_      SIGNOFF PASS      +1.0      0         +13.1     0          0     19,429
+`top_route3`_         GDS, sign-off     +20.5     0         +13.4     0          0     177,745
+`top_signoff`_ A      SIGNOFF FAIL      +30.0     0         +13.2     0          0     177,745
+`top_route4`_         GDS, sign-off     +23.7     0         +14.5     0          0     178,451
+`top_signoff`_ B      SIGNOFF PASS      +25.8     0         +14.1     0          0     178,451
+`slice_crossings`_    GDS, sign-off     +26.1     0         +14.3     0          0     19,861
+`slice_signoff`_ E    SIGNOFF FAIL      +22.7     0         +12.8     0          0     not kept
+`slice_signoff`_ F    SIGNOFF PASS      +29.4     0         +14.1     0          0     19,861
+`top_route5`_         GDS, sign-off     +36.4     0         +14.0     0          0     177,728
+`top_signoff`_ D      SIGNOFF PASS      +35.2     0         +13.7     0          0     177,728
+`release`_ slice      SIGNOFF PASS      +29.4     0         +14.1     0          0     19,861
+`release`_ top        SIGNOFF PASS      +35.2     0         +13.7     0          0     177,728
+`top_eco1`_ run 1     SIGNOFF FAIL      +32.6     0         +12.6     0          0     177,749
+`top_eco1`_ run 2     SIGNOFF PASS      +32.1     0         +12.2     0          0     177,751
+`release`_ 1.1 slice  SIGNOFF PASS      +29.4     0         +14.1     0          0     19,861
+`release`_ 1.1 top    SIGNOFF PASS      +32.1     0         +12.2     0          0     177,751
+===================== ================= ========= ========= ========= ========== ===== ==========
 
 .. _release: release.rst
 
-The release rows (release 1.0) are the clean rebuild of commit 8b8a179 at the sign-off command's release bars,
-with the same final DEFs as runs F and D.
+.. _top_eco1: ldpc_decoder_eco1.rst
+
+The top_eco1 rows are the sign-off runs of release 1.1's top (ldpc_decoder-eco1), the 1.0 top
+with the change grafted on by a functional ECO. Run 1 failed the electrical check on 18 ports that
+met copied logic without a buffer; run 2 is the layout that release 1.1 rebuilt.
+
+.. image:: ldpc_decoder_eco1.png
+   :width: 400
+
+The release rows are clean rebuilds at the sign-off command's release bars: release 1.0 of commit
+8b8a179, with the same final DEFs as runs F and D, and release 1.1 of commit 664978e, with the
+slice of run F and the 1.1 top of top_eco1 run 2.
 
 .. _slice_signoff: slice_signoff.rst
 

@@ -116,3 +116,120 @@ Not run
 * CI is not part of ``make release``. It ran separately on the release commit in a fresh clone
   with an empty HOME: 15 passed, 0 failed, in 619 s.
 * The release build has no ATPG run and no pattern set (integration notes, section Scan chains).
+
+Release 1.1
+===========
+
+Release 1.1 is commit 664978e3fe544c1df0d0d20c964223dff5e55909, the 1.1 row of the README's
+release table. It adds the per-counter CLEAR bits and the new ID of the interface notes (section
+Revisions) as a functional ECO on the 1.0 top (runs/ldpc_decoder_eco1.rst). ``make release`` ran in
+a fresh clone with an empty build folder: the slice and the 1.0 top from the RTL, the ECO, the
+sign-off command on the slice and on the 1.1 top (ldpc_decoder-eco1) at the release bars, the own
+checks on the slice and the 1.1 top (``make eco-checks``), and the hand-off of both.
+
+======================= =========================================================
+item                    value
+======================= =========================================================
+commit                  664978e, tree clean
+start                   2026-12-21 01:22:58 UTC
+sign-off and checks end 2026-12-21 03:01:27 UTC, exit status 0
+hand-off end            2026-12-21 03:06:57 UTC, exit status 0
+sign-off command        version 1.6d, -j 6 on the slice and -j 8 on the 1.1 top
+======================= =========================================================
+
+Verdicts::
+
+    SIGNOFF PASS ldpc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder-eco1: 32 passed; not applicable: antenna, faults
+
+Both report.json files carry ``"release": true`` and an empty ``not_run`` list. The record check
+compared the 1.1 top's figures with its rows in runs/signoff.csv, from its whole run on the same
+layout (runs/ldpc_decoder_eco1.rst, run 2).
+
+The 1.0 databases rebuild
+-------------------------
+
+The 1.0 RTL, constraints and scripts are unchanged, and the build wrote the final DEFs of both
+1.0 levels with the SHA-256 sums that release 1.0 recorded above. The 1.1 top's final DEF is the
+one that its sign-off run 2 read.
+
+============================ ================================================================
+final DEF                    SHA-256
+============================ ================================================================
+ldpc_slice (1.0 and 1.1)     18e1eb3ab9e1d95cdd3f7e2314ae4c97e1cc09a8240da23fea698c8a71e126a2
+ldpc_decoder 1.0             59b876afc5f526556a7276f5be02513b4ef500deeded3c2d7c79997972a0e004
+ldpc_decoder 1.1             81b63855293e978637c21a3cb3f8b2cef4fbdbe26ebcfb754941bafbfd6f2eff
+============================ ================================================================
+
+Figures against 1.0
+-------------------
+
+================================ ================================ ================================
+figure                           release 1.0                      release 1.1
+================================ ================================ ================================
+top setup, SS / TT / FF          +35.2 / +224.2 / +285.8 ps       +32.1 / +224.6 / +285.9 ps
+top hold (FF)                    +13.7 ps                         +12.2 ps
+flat setup, SS / FF              +33.6 / +284.3 ps                +33.3 / +279.2 ps
+flat hold, SS / FF               +31.6 / +13.7 ps                 +36.3 / +12.2 ps
+insertion, SS                    585.0 ps                         585.0 ps
+skew, all core_clk sinks         63.1 ps (SS), 42.7 ps (FF)       the same
+clock slew, top                  16 ps                            37.2 ps (limit 50)
+port skew, top                   12 ps                            12 ps (core_clk), 14 ps (apb_clk)
+die area                         224,499 um2                      the same
+top cell area                    7,041.6 um2                      7,064.2 um2
+IR drop                          0.26% + 1.67% = 1.93%            the same
+power at TT                      343.8 mW (top)                   the same
+scan chains                      21, chain 20 with 50 flops       21, chain 20 with 54 flops
+mutants, all / control           96.7% / 95.0%                    the same, same survivors
+slice                            all figures                      the same (same DEF)
+================================ ================================ ================================
+
+The 1.0 flat figures are those of the check at the time; the corrected check gives +33.6 /
++281.8 ps of setup and +36.2 / +13.7 ps of hold on the 1.0 layouts (runs/checks.rst).
+
+Own checks and hand-off
+-----------------------
+
+``make eco-checks`` on the release build:
+
+========================= ================================================ ======
+check                     figure                                           result
+========================= ================================================ ======
+reset, RTL and netlist    27 control outputs known for 200 core cycles     pass
+scan shift, slice         4 chains, 512 bits compared                      pass
+scan shift, top           21 chains, 6,074 bits compared                   pass
+clock, flat               585.0 ps insertion and 63.1 ps skew at SS,       pass
+                          357.2 and 42.7 ps at FF
+flat slack                setup +33.3 / +279.2 ps, hold +36.3 / +12.2 ps   pass
+                          at SS / FF
+SLVT share                0% at both levels                                pass
+floorplan targets         slice utilization 52.7%, channels                pass
+IR sum                    0.26% + 1.67% = 1.93% of 3%                      pass
+========================= ================================================ ======
+
+The clock layer checks passed (129 upper nets at the top, none below M6), and ``make handoff``
+passed every check of its 31 files in 329 s. The manifest reads ``release 1.1`` and names
+build/eco1/ldpc_decoder and the patched tree's constraints for the top. Against the 1.0 hand-off,
+the slice's files are equal byte for byte but for its SPEFs, which differ only in ``*DATE``, and its
+GDS, which was not compared record by record. The top's LEF and clock layer report are equal; its
+netlists, timing models, parasitics, constraints, GDS and chain file are new.
+
+Earlier attempt
+---------------
+
+A first build, of commit e1c45aa, ran from 00:07 to 02:04 UTC. Both sign-off runs passed at the
+release bars (``SIGNOFF PASS ldpc_slice: 29 passed`` and ``SIGNOFF PASS ldpc_decoder-eco1: 32
+passed``), with the same three final DEFs, and the hand-off built its 31 files. The own checks
+failed check-flat at SS (setup -12.2 ps), on the port budget's reference register, which the
+flat session took from inside a slice. The check was corrected (runs/checks.rst) and the release
+built again from the corrected commit.
+
+Not run
+-------
+
+* antenna and faults were not applicable at both levels, and frozen, rebuilt and levels at the
+  slice, as in 1.0. At the 1.1 top frozen, rebuilt and levels ran and passed.
+* CI is not part of ``make release``. It ran on commit 5107168, which changes records and notes
+  only against the release commit, in a fresh clone with an empty HOME: 18 passed, 0 failed, in
+  674 s.
+* The release build has no ATPG run and no pattern set.
