@@ -22,7 +22,7 @@ routed 1.0 top, so for the chip:
 * The outline, the pins and their order, the LEF abstract (equal byte for byte), the power grid,
   the bumps and the four slices are those of 1.0. ``make integration-tables`` on the 1.1 top's
   final DEF gives the same tables as on 1.0's, so every table of these notes holds for both.
-* About 1,500 cells were added and 1,262 removed in the top's logic, beside the counters, east of
+* 1,496 cells were added and 1,261 removed in the top's logic, beside the counters, east of
   u_slice1 and in the south channel (runs/ldpc_decoder_eco1.rst). No released cell moved.
 * apb_pwdata[5:1] are now read. Their budgets are those of the other APB inputs.
 * Scan chain 20 holds 54 flops, four more than in 1.0, with the same parity at scan_out[20]. The

@@ -7,7 +7,7 @@ functional ECO on the routed 1.0 top. The slices are not touched. ``make eco`` (
 synthesizes the patched top with the released script and settings, computes the patch
 (scripts/eco_patch.py) and runs flow/ldpc_decoder/eco1.tcl on the 1.0 final database. The figures
 here are from the build of commit 52b728f. Its final DEF (SHA-256 81b63855...) is the one signed
-off below, and the release build of commit e1c45aa wrote the same.
+off below, and both release builds of 1.1 (commits e1c45aa and 664978e) wrote the same.
 
 The patch
 ---------
