@@ -76,15 +76,16 @@ SLICE_NETLIST ?= $(BUILD)/ldpc_slice/final/ldpc_slice.v
 TOP_NETLIST ?= $(BUILD)/ldpc_decoder/final/ldpc_decoder.v
 SLICE_CHAINS ?= $(BUILD)/ldpc_slice/scan/chains.txt
 TOP_CHAINS ?= $(BUILD)/ldpc_decoder/scan/chains.txt
+SPARE_OFF_CHAIN ?=
 
 check-scan-slice:
 	$(MAKE) --no-print-directory check-scan SCAN_TOP=ldpc_slice SCAN_NETLISTS=$(SLICE_NETLIST) \
-	  SCAN_RECORDS=ldpc_slice=$(SLICE_CHAINS) SCAN_OUT=$(CHECKS_DIR)/scan_slice
+	  SCAN_RECORDS=ldpc_slice=$(SLICE_CHAINS) SCAN_OUT=$(CHECKS_DIR)/scan_slice SCAN_OFF_CHAIN="$(SPARE_OFF_CHAIN)"
 
 check-scan-top:
 	$(MAKE) --no-print-directory check-scan SCAN_TOP=ldpc_decoder SCAN_NETLISTS="$(TOP_NETLIST) $(SLICE_NETLIST)" \
 	  SCAN_RECORDS="ldpc_decoder=$(TOP_CHAINS) ldpc_slice=$(SLICE_CHAINS)" SCAN_OUT=$(CHECKS_DIR)/scan_top \
-	  SCAN_OFF_CHAIN="u_core_reset_sync.* u_apb_reset_sync.*"
+	  SCAN_OFF_CHAIN="u_core_reset_sync.* u_apb_reset_sync.* $(SPARE_OFF_CHAIN)"
 
 # FLAT TIMING SESSION
 # One session a corner. FLAT_STAGE=final reads the sign-off run's netlists and parasitics of both
