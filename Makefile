@@ -121,25 +121,32 @@ clock-layers: $(B)/finish/finish.odb
 # SIGN-OFF
 # signoff rebuilds both levels from the RTL to GDS and runs the sign-off command on each, the slice
 # first because the top's levels check reads the slice's verdict, then the project's own checks.
-# RELEASE picks the top: 1.1 grafts the change of eco/1.1 onto the 1.0 top by the ECO and signs
-# off that top; 1.0 signs off the released top as it is.
+# RELEASE picks what is signed off: 1.2 puts the spare cells into the 1.0 slice and the 1.1 top and
+# signs off both 1.2 levels; 1.1 grafts the change of eco/1.1 onto the 1.0 top by the ECO and signs
+# off the slice and that top; 1.0 signs off the released top as it is.
 # Every step runs even after a failure, so one call lists all misses; the exit status is the worst.
 # SIGNOFF_FLAGS is --record while closing, so that a run renews runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
-RELEASE ?= 1.1
+RELEASE ?= 1.2
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=ldpc_slice lib finish views gds clock-layers || status=1; \
-	signoff run signoff/ldpc_slice.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
+	if [ "$(RELEASE)" != 1.2 ]; then signoff run signoff/ldpc_slice.toml -j 6 $(SIGNOFF_FLAGS) || status=1; fi; \
 	$(MAKE) --no-print-directory LEVEL=ldpc_decoder finish top-gds clock-layers || status=1; \
 	if [ "$(RELEASE)" = 1.0 ]; then \
 	  signoff run signoff/ldpc_decoder.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; \
-	else \
+	elif [ "$(RELEASE)" = 1.1 ]; then \
 	  $(MAKE) --no-print-directory LEVEL=ldpc_decoder eco-final || status=1; \
 	  signoff run signoff/ldpc_decoder_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \
+	else \
+	  $(MAKE) --no-print-directory LEVEL=ldpc_decoder eco-final || status=1; \
+	  $(MAKE) --no-print-directory spares-report || status=1; \
+	  signoff run signoff/ldpc_slice_1v2.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/ldpc_decoder_1v2.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory spares-checks || status=1; \
 	fi; \
 	exit $$status
 
@@ -168,17 +175,24 @@ slack: $(B)/finish/finish.odb
 # Views, netlists, parasitics and constraints of both levels for chip integration, with a manifest,
 # in build/handoff. It builds no layout: a missing or stale input fails the target. The parasitics
 # are sign-off's, from the release's sign-off run of each level unless SLICE_SIGNOFF or TOP_SIGNOFF
-# names another run. Release 1.1 hands off the ECO'd top with the same slice.
+# names another run. Release 1.1 hands off the ECO'd top with the 1.0 slice; release 1.2 hands off
+# both levels with their spare cells and a spare list for each.
 HANDOFF_THREADS := 4
-SLICE_SIGNOFF ?= $(BUILD)/signoff/ldpc_slice
-TOP_SIGNOFF ?= $(if $(filter 1.0,$(RELEASE)),$(BUILD)/signoff/ldpc_decoder,$(BUILD)/signoff/ldpc_decoder-eco1)
-HANDOFF_TOP = $(if $(filter 1.0,$(RELEASE)),,--top-build $(ECO_DIR) --top-sdc $(ECO_SDC))
+SLICE_SIGNOFF ?= $(if $(filter 1.2,$(RELEASE)),$(BUILD)/signoff/ldpc_slice-1v2,$(BUILD)/signoff/ldpc_slice)
+TOP_SIGNOFF_1.0 := $(BUILD)/signoff/ldpc_decoder
+TOP_SIGNOFF_1.1 := $(BUILD)/signoff/ldpc_decoder-eco1
+TOP_SIGNOFF_1.2 := $(BUILD)/signoff/ldpc_decoder-1v2
+TOP_SIGNOFF ?= $(TOP_SIGNOFF_$(RELEASE))
+HANDOFF_LEVELS = $(if $(filter 1.0,$(RELEASE)),,$(if $(filter 1.1,$(RELEASE)),--top-build $(ECO_DIR) --top-sdc $(ECO_SDC),\
+  --slice-build $(SPARE_DIR) --top-build $(SPARE_DIR) --top-sdc $(ECO_SDC) \
+  --spare-list ldpc_slice=$(SPARE_SLICE_FINAL)/ldpc_slice_spares.tsv \
+  --spare-list ldpc_decoder=$(SPARE_TOP_FINAL)/ldpc_decoder_spares.tsv))
 
 .PHONY: handoff
 handoff:
 	python3 scripts/handoff.py build --build $(BUILD) --out $(BUILD)/handoff --lib-dir $(LIB_DIR) \
 	  --platform $(PLATFORM_DIR) --pnr "$(PNR) -threads $(HANDOFF_THREADS)" --threads $(HANDOFF_THREADS) \
-	  --signoff ldpc_slice=$(SLICE_SIGNOFF) --signoff ldpc_decoder=$(TOP_SIGNOFF) --release $(RELEASE) $(HANDOFF_TOP)
+	  --signoff ldpc_slice=$(SLICE_SIGNOFF) --signoff ldpc_decoder=$(TOP_SIGNOFF) --release $(RELEASE) $(HANDOFF_LEVELS)
 
 # CHECKS
 check: $(B)/place/place.odb
@@ -201,6 +215,8 @@ clean:
 include flow/ldpc_decoder/rules.mk
 include eco/1.1/rules.mk
 include tools/eco.mk
+include eco/1.2/rules.mk
+include tools/spares.mk
 
 # OWN CHECKS
 # Targets of the requirements that the sign-off command does not judge. Each exits 1 on a miss
@@ -252,10 +268,11 @@ check-floorplan-targets:
 
 # The levels' shares of the 3% are 1.0% in the slice and 2.0% at the top.
 TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/ldpc_decoder/report.json
+SLICE_SIGNOFF_REPORT ?= $(BUILD)/signoff/ldpc_slice/report.json
 
 check-ir:
 	python3 scripts/checks/ir_levels.py --total-pct 3.0 \
-	  --level ldpc_slice=$(BUILD)/signoff/ldpc_slice/report.json=1.0 \
+	  --level ldpc_slice=$(SLICE_SIGNOFF_REPORT)=1.0 \
 	  --level ldpc_decoder=$(TOP_SIGNOFF_REPORT)=2.0
 
 # EARLY CHECKS

@@ -26,6 +26,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--label", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--whole", action="store_true", help="draw the whole die, not the changed area")
+    parser.add_argument("--added-text", default="added by the ECO")
+    parser.add_argument("--least-pixels", type=int, default=1, help="smallest size of an added cell, pixels")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -51,17 +54,19 @@ def main():
         y0 = max(after.die[1], numpy.percentile(ys, 10) - MARGIN_UM)
         x1 = min(after.die[2], numpy.percentile(xs, 90) + MARGIN_UM)
         y1 = min(after.die[3], numpy.percentile(ys, 90) + MARGIN_UM)
+        if args.whole:
+            x0, y0, x1, y1 = after.die
         inside = sum(1 for x, y in zip(xs, ys) if x0 <= x <= x1 and y0 <= y <= y1)
         scale = args.width / (x1 - x0)
         height = max(1, int(round((y1 - y0) * scale)))
         picture = numpy.zeros((height, args.width, 3), dtype=numpy.uint8)
         picture[:, :] = COLOURS["background"]
 
-        def fill(box, colour, outline=False):
+        def fill(box, colour, outline=False, least=1):
             left = int(numpy.clip((box[0] - x0) * scale, 0, args.width - 1))
-            right = int(numpy.clip(numpy.ceil((box[2] - x0) * scale), left + 1, args.width))
+            right = int(numpy.clip(numpy.ceil((box[2] - x0) * scale), left + least, args.width))
             top = int(numpy.clip((y1 - box[3]) * scale, 0, height - 1))
-            bottom = int(numpy.clip(numpy.ceil((y1 - box[1]) * scale), top + 1, height))
+            bottom = int(numpy.clip(numpy.ceil((y1 - box[1]) * scale), top + least, height))
             if outline:
                 picture[top, left:right] = colour
                 picture[bottom - 1, left:right] = colour
@@ -79,7 +84,7 @@ def main():
                 continue
             fill(box, COLOURS["macro"] if (box[2] - box[0]) > 10 else COLOURS["released"])
         for component in added:
-            fill(placed_box(component, sizes), COLOURS["added"])
+            fill(placed_box(component, sizes), COLOURS["added"], least=args.least_pixels)
         for component in removed:
             fill(placed_box(component, sizes), COLOURS["removed"], outline=True)
     except (OSError, LayoutError) as error:
@@ -87,8 +92,10 @@ def main():
         return 1
 
     legend = ["-font", "DejaVu-Sans", "-pointsize", "11"]
-    for index, (key, text) in enumerate((("released", "released cells"), ("added", "added by the ECO"),
-                                         ("removed", "removed by the ECO (outline)"))):
+    keys = [("released", "released cells"), ("added", args.added_text)]
+    if removed:
+        keys.append(("removed", "removed by the ECO (outline)"))
+    for index, (key, text) in enumerate(keys):
         x = 8 + index * 200
         legend += ["-fill", "#%02x%02x%02x" % COLOURS[key], "-draw", f"rectangle {x},{height + 6} {x + 15},{height + 16}",
                    "-fill", "#202020", "-annotate", f"+{x + 21}+{height + 4}", text]
