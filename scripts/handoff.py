@@ -25,6 +25,13 @@ SDC_CORNER = "SS"
 CLOCK_LOWEST = {SLICE: "M5", TOP: "M6"}
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 SESSION_TIMEOUT_S = 1800
+KIT_CELL_LEFS = tuple(f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("R", "L", "SL"))
+SPARE_PREFIX = "spare_g"
+SPARE_HEADER = ["instance", "cell", "x_um", "y_um", "orient", "group", "unit", "ties", "clock_leaf"]
+SPARE_TIES = {"tiehi": "H", "tielo": "L"}
+ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
+DEF_PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 STAMP_LINE = re.compile(r"^([0-9a-f]{64})  (.+)$")
 BAD_LOG_LINE = re.compile(r"^\[ERROR|^Error|not found")
 SDC_FORBIDDEN = (
@@ -74,7 +81,8 @@ def sdc_text_faults(path):
 # LAYOUT STAMPS
 
 def stale_stamps(build, level, root_build=None):
-    """Files named in the level's content stamps whose sum has changed since the stamp was written."""
+    """Files named in the level's content stamps whose sum has changed since the stamp was written,
+    and stamps that cannot be read. A stamp is a line of settings, then one 'sha256  path' line a file."""
     stamps = []
     for root, _, files in os.walk(os.path.join(build, level)):
         stamps += [os.path.join(root, name) for name in files if name.endswith(".sha")]
@@ -86,15 +94,19 @@ def stale_stamps(build, level, root_build=None):
             stale.append(f"{stamp} (missing)")
             continue
         with open(stamp) as handle:
-            for line in handle:
-                match = STAMP_LINE.match(line.rstrip("\n"))
-                if not match:
-                    continue
-                expected, path = match.groups()
-                if path not in sums:
-                    sums[path] = sha256(path) if os.path.isfile(path) else None
-                if sums[path] != expected:
-                    stale.append(f"{path} (in {stamp})")
+            lines = handle.read().splitlines()[1:]
+        if not lines:
+            stale.append(f"{stamp} (no sums)")
+        for number, line in enumerate(lines, 2):
+            match = STAMP_LINE.match(line)
+            if not match:
+                stale.append(f"{stamp}:{number} (not 'sha256  path': {line[:60]})")
+                continue
+            expected, path = match.groups()
+            if path not in sums:
+                sums[path] = sha256(path) if os.path.isfile(path) else None
+            if sums[path] != expected:
+                stale.append(f"{path} (in {stamp})")
     return len(stamps), stale
 
 
@@ -232,9 +244,14 @@ def check_netlists(logical_path, physical_path, level):
                            f"physical adds {taps} taps and {fill} fillers, all on VDD and VSS")
 
 
-def check_chains(path, logical_path, level):
+def check_chains(path, logical_path, level, spares=frozenset()):
+    """The chains against the logical netlist's scan flops. The spare flops, named in the spare list,
+    join no chain."""
     logical = netlist.read(logical_path)[level]
-    flops = {instance.name.replace("\\", "") for instance in logical.instances if instance.master.startswith("SDF")}
+    scan_flops = {instance.name.replace("\\", "") for instance in logical.instances
+                  if instance.master.startswith("SDF")}
+    flops = scan_flops - set(spares)
+    spare_flops = scan_flops & set(spares)
     scan_out = set(logical.port_bits("scan_out"))
     chains = collections.defaultdict(list)
     outputs = {}
@@ -255,6 +272,10 @@ def check_chains(path, logical_path, level):
             else:
                 chains[chain].append(name)
     listed = [name for names in chains.values() for name in names]
+    chained_spares = [name for name in listed if name in spare_flops]
+    if chained_spares:
+        raise HandoffError(f"{path}: {len(chained_spares)} spare flops of the spare list on a chain "
+                           f"({', '.join(chained_spares[:3])})")
     unknown = [name for name in listed if name not in flops]
     repeated = [name for name, count in collections.Counter(listed).items() if count > 1]
     unlisted = sorted(flops - set(listed))
@@ -264,8 +285,10 @@ def check_chains(path, logical_path, level):
                            f"{len(repeated)} listed twice, {len(unlisted)} scan flops on no chain "
                            f"({', '.join(unlisted[:3])}), chains without scan_out: {', '.join(open_chains)}")
     lengths = sorted(len(names) for names in chains.values())
+    spare_note = f", the {len(spare_flops)} spare flops of the spare list on none" if spare_flops else ""
     return (f"{len(chains)} chains ({', '.join(sorted(chains, key=int))}), {len(listed)} scan flops, "
-            f"{lengths[0]} to {lengths[-1]} a chain, every scan flop of the logical netlist on one chain")
+            f"{lengths[0]} to {lengths[-1]} a chain, every scan flop of the logical netlist on one chain"
+            f"{spare_note}")
 
 
 def check_spef(path, level):
@@ -276,15 +299,293 @@ def check_spef(path, level):
         raise HandoffError(f"{path}: *DESIGN is not {level}")
 
 
+# SPARE LIST
+# Written by scripts/spare_report.py: '#' comment lines, a header row, then one tab-separated row a
+# spare or tie cell. A group's tie cells are GROUP_tiehi and GROUP_tielo.
+
+class Spare:
+    __slots__ = ("instance", "cell", "x", "y", "orient", "group", "unit", "ties", "clock", "tie", "line")
+
+    def __init__(self, **fields):
+        for name, value in fields.items():
+            setattr(self, name, value)
+
+
+def read_spare_list(path):
+    """Rows of a spare list by instance. An unreadable row fails the list."""
+    spares = {}
+    faults = []
+    header = False
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        where = f"{path}:{number}"
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if not header:
+            if fields != SPARE_HEADER:
+                raise HandoffError(f"{where}: the header row is not '{' '.join(SPARE_HEADER)}' (tab-separated)")
+            header = True
+            continue
+        if len(fields) != len(SPARE_HEADER) or any(not field or field != field.strip() for field in fields):
+            faults.append(f"{where}: not {len(SPARE_HEADER)} tab-separated fields")
+            continue
+        instance, cell, x, y, orient, group, unit, ties, clock = fields
+        if not NUMBER.match(x) or not NUMBER.match(y):
+            faults.append(f"{where}: location {x}, {y} is not in um")
+            continue
+        if orient not in ORIENTS:
+            faults.append(f"{where}: orientation {orient}")
+            continue
+        if not group.startswith(SPARE_PREFIX) or not instance.startswith(group + "_"):
+            faults.append(f"{where}: {instance} is not named after its group {group}, which starts with {SPARE_PREFIX}")
+            continue
+        tie = next((kind for kind in SPARE_TIES if instance == f"{group}_{kind}"), None)
+        pins = {}
+        if ties != "-":
+            for item in ties.split(","):
+                pin, _, net = item.partition("=")
+                if not re.match(r"^\w+$", pin) or not net or re.search(r"[\s,=]", net) or pin in pins:
+                    faults.append(f"{where}: tie '{item}' is not PIN=net once a pin")
+                    break
+                pins[pin] = net
+        if tie and (pins or clock != "-"):
+            faults.append(f"{where}: the tie cell {instance} lists ties or a clock leaf")
+        if instance in spares:
+            faults.append(f"{where}: {instance} listed again (first on line {spares[instance].line})")
+        spares[instance] = Spare(instance=instance, cell=cell, x=x, y=y, orient=orient, group=group, unit=unit,
+                                 ties=pins, clock=None if clock == "-" else clock, tie=tie, line=number)
+    if not header:
+        raise HandoffError(f"{path}: no header row")
+    if faults:
+        raise HandoffError(f"{path}: {len(faults)} unreadable rows\n  " + "\n  ".join(faults[:20]))
+    if not spares:
+        raise HandoffError(f"{path}: no cells listed")
+    return spares
+
+
+def lef_signal_pins(paths):
+    """Signal pins of each cell in LEF files, with their direction or None where the LEF gives none."""
+    cells = {}
+    for path in paths:
+        macro = pin = None
+        use = {}
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if not fields:
+                    continue
+                if fields[0] == "MACRO" and len(fields) > 1:
+                    macro, pin, use = fields[1], None, {}
+                    cells[macro] = {}
+                elif macro and fields[0] == "PIN" and len(fields) > 1:
+                    pin = fields[1]
+                    cells[macro][pin] = None
+                elif macro and pin and fields[0] == "DIRECTION" and len(fields) > 1:
+                    cells[macro][pin] = fields[1]
+                elif macro and pin and fields[0] == "USE" and len(fields) > 1:
+                    use[pin] = fields[1]
+                elif macro and fields[0] == "END" and fields[1:2] == [pin]:
+                    pin = None
+                elif macro and fields[0] == "END" and fields[1:2] == [macro]:
+                    for name, kind in use.items():
+                        if kind in ("POWER", "GROUND"):
+                            cells[macro].pop(name, None)
+                    macro = None
+    if not cells:
+        raise HandoffError(f"no cells in {', '.join(paths)}")
+    return cells
+
+
+def def_components(path, prefix):
+    """DEF units per um and the components whose names start with prefix: name -> (master, status, x, y,
+    orient) in DEF units, status None for a component without a placement."""
+    units = None
+    components = {}
+    section = False
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if not section:
+                if stripped.startswith("UNITS DISTANCE MICRONS"):
+                    units = int(stripped.split()[3])
+                elif stripped.startswith("COMPONENTS "):
+                    section = True
+                continue
+            if stripped.startswith("END COMPONENTS"):
+                break
+            statement.append(stripped)
+            if not stripped.endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            fields = text.split()
+            if len(fields) < 3 or fields[0] != "-":
+                raise HandoffError(f"{path}: unread component statement: {text[:80]}")
+            name = fields[1].replace("\\", "")
+            if not name.startswith(prefix):
+                continue
+            match = DEF_PLACEMENT.search(text)
+            if match:
+                status, x, y, orient = match.groups()
+                components[name] = (fields[2], status, int(x), int(y), orient)
+            else:
+                components[name] = (fields[2], None, None, None, None)
+        else:
+            raise HandoffError(f"{path}: no complete COMPONENTS section")
+    if units is None:
+        raise HandoffError(f"{path}: no UNITS DISTANCE MICRONS")
+    return units, components
+
+
+def bits_text(bits):
+    return ", ".join(bits) if bits else "nothing"
+
+
+def check_spare_list(path, logical_path, def_path, level, lef_paths):
+    """The spare list against the level's logical netlist and final DEF. Every mismatch is listed."""
+    spares = read_spare_list(path)
+    cell_pins = lef_signal_pins(lef_paths)
+    module = netlist.read(logical_path)[level]
+    instances = {instance.name: instance for instance in module.instances}
+    connections = collections.defaultdict(list)
+    for instance in module.instances:
+        for pin, bits in instance.pins.items():
+            for bit in bits:
+                connections[bit].append((instance.name, pin))
+    ports = set(port_bits(module))
+    aliased = {bit for pair in module.aliases for bit in pair}
+    faults = []
+
+    # CELLS AND THEIR PINS
+    tie_groups = collections.defaultdict(set)
+    tie_loads = collections.defaultdict(set)
+    for spare in spares.values():
+        name = spare.instance
+        instance = instances.get(name)
+        if instance is None:
+            faults.append(f"{name} is not in {logical_path}")
+            continue
+        if instance.master != spare.cell:
+            faults.append(f"{name} is {instance.master} in the netlist, listed {spare.cell}")
+            continue
+        pins = cell_pins.get(spare.cell)
+        if pins is None:
+            faults.append(f"{name}: no LEF view of {spare.cell} in the kit")
+            continue
+        connected = {pin: bits for pin, bits in instance.pins.items() if bits}
+        strange = sorted(set(connected) - set(pins))
+        if strange:
+            faults.append(f"{name}: pins {', '.join(strange)} are not signal pins of {spare.cell}")
+        if spare.tie:
+            output = SPARE_TIES[spare.tie]
+            if list(pins) != [output]:
+                faults.append(f"{name}: {spare.cell} has the pins {', '.join(pins) or 'none'}, a {spare.tie} cell "
+                              f"has the one pin {output}")
+            continue
+        for pin, net in spare.ties.items():
+            if pins.get(pin) != "INPUT":
+                faults.append(f"{name}: tied pin {pin} is not an input of {spare.cell}")
+            elif connected.get(pin) != [net]:
+                faults.append(f"{name}/{pin} is on {bits_text(connected.get(pin))} in the netlist, listed {net}")
+            tie_groups[net].add(spare.group)
+            tie_loads[net].add((name, pin))
+        clocked = "CLK" in pins
+        if clocked and not spare.clock:
+            faults.append(f"{name}: a {spare.cell} with no clock leaf listed")
+        elif spare.clock and not clocked:
+            faults.append(f"{name}: clock leaf {spare.clock} listed, but {spare.cell} has no CLK")
+        elif clocked and connected.get("CLK") != [spare.clock]:
+            faults.append(f"{name}/CLK is on {bits_text(connected.get('CLK'))} in the netlist, listed {spare.clock}")
+        for pin, direction in pins.items():
+            if pin in spare.ties or (pin == "CLK" and clocked):
+                continue
+            if direction == "OUTPUT":
+                if pin in connected:
+                    faults.append(f"{name}/{pin} drives {bits_text(connected[pin])}, a spare's output is open")
+            else:
+                faults.append(f"{name}/{pin} ({(direction or 'no direction').lower()}) is on "
+                              f"{bits_text(connected.get(pin))}, listed neither tied nor clocked")
+
+    # TIE NETS
+    # Each driven by its group's tie cell alone, and reaching only the pins listed on it.
+    for net, groups in sorted(tie_groups.items()):
+        if len(groups) > 1:
+            faults.append(f"tie net {net} is listed in the groups {', '.join(sorted(groups))}")
+            continue
+        group = next(iter(groups))
+        members = connections.get(net, [])
+        drivers = [(name, pin) for name, pin in members
+                   if cell_pins.get(instances[name].master, {}).get(pin) != "INPUT"]
+        drivers += [("port", net)] if net in ports else []
+        drivers += [("assign", net)] if net in aliased else []
+        tie_cells = {(f"{group}_{kind}", output) for kind, output in SPARE_TIES.items()}
+        if len(drivers) != 1 or drivers[0] not in tie_cells:
+            faults.append(f"tie net {net} is driven by {', '.join('/'.join(pair) for pair in drivers) or 'nothing'}, "
+                          f"not by one tie cell of {group}")
+        elif drivers[0][0] not in spares:
+            faults.append(f"tie net {net} is driven by {drivers[0][0]}, which is not in the list")
+        others = sorted(set(members) - tie_loads[net] - set(drivers))
+        if others:
+            faults.append(f"tie net {net} also reaches {', '.join('/'.join(pair) for pair in others[:3])}"
+                          f"{' and more' if len(others) > 3 else ''}, which the list does not tie to it")
+    unlisted = sorted(name for name in instances if name.startswith(SPARE_PREFIX) and name not in spares)
+    if unlisted:
+        faults.append(f"{len(unlisted)} instances of the netlist named {SPARE_PREFIX}* are not in the list: "
+                      f"{', '.join(unlisted[:5])}")
+
+    # PLACEMENT
+    units, components = def_components(def_path, SPARE_PREFIX)
+    for spare in spares.values():
+        name = spare.instance
+        component = components.get(name)
+        if component is None:
+            faults.append(f"{name} is not a component of {def_path}")
+            continue
+        master, status, x, y, orient = component
+        where = (round(float(spare.x) * units), round(float(spare.y) * units), spare.orient)
+        if master != spare.cell:
+            faults.append(f"{name} is {master} in the DEF, listed {spare.cell}")
+        elif status not in ("PLACED", "FIXED"):
+            faults.append(f"{name} is {status or 'unplaced'} in the DEF")
+        elif (x, y, orient) != where:
+            faults.append(f"{name} is at {x / units:.3f}, {y / units:.3f} {orient} in the DEF, listed "
+                          f"{spare.x}, {spare.y} {spare.orient}")
+    unplaced = sorted(set(components) - set(spares))
+    if unplaced:
+        faults.append(f"{len(unplaced)} components of the DEF named {SPARE_PREFIX}* are not in the list: "
+                      f"{', '.join(unplaced[:5])}")
+
+    if faults:
+        raise HandoffError(f"{path}: {len(faults)} mismatches with {logical_path} and {def_path}\n  " +
+                           "\n  ".join(faults[:20]) + (f"\n  and {len(faults) - 20} more" if len(faults) > 20 else ""))
+    groups = {spare.group for spare in spares.values()}
+    ties = sum(1 for spare in spares.values() if spare.tie)
+    flops = [spare for spare in spares.values() if spare.clock]
+    counts = (len(spares), len(groups))
+    return counts, (f"{len(spares)} cells in {len(groups)} groups: {len(spares) - ties} spares, {len(flops)} of "
+                    f"them flops on {len({spare.clock for spare in flops})} clock leaves, and {ties} tie cells; in the "
+                    f"netlist with their cells, {len(tie_groups)} tie nets each driven by its group's tie cell alone, "
+                    f"clock leaves as listed, outputs open, no {SPARE_PREFIX}* cell unlisted; in the DEF placed as "
+                    f"listed")
+
+
 # HAND-OFF
 
 class Handoff:
     def __init__(self, args):
         self.args = args
         self.build = args.build
-        # Each level's build folder and constraints. Release 1.1 takes the top from the ECO's folder.
-        self.level_build = {SLICE: args.build, TOP: args.top_build or args.build}
+        # Each level's build folder and constraints. Release 1.1 takes the top from the ECO's folder,
+        # release 1.2 both levels from the spare stage's.
+        self.level_build = {SLICE: args.slice_build or args.build, TOP: args.top_build or args.build}
         self.level_sdc = {SLICE: f"constraints/{SLICE}.sdc", TOP: args.top_sdc or f"constraints/{TOP}.sdc"}
+        self.slice_final = os.path.join(self.level_build[SLICE], SLICE, "final")
+        self.spare_lists = dict(item.split("=", 1) for item in args.spare_list)
+        self.kit_lefs = [os.path.join(args.platform, "lef", name) for name in KIT_CELL_LEFS]
+        self.spare_counts = {}
         self.out = args.out
         self.logs = args.out + ".logs"
         self.pnr = shlex.split(args.pnr)
@@ -329,7 +630,7 @@ class Handoff:
         return text
 
     def inputs(self):
-        slice_final = os.path.join(self.build, SLICE, "final")
+        slice_final = self.slice_final
         faults = []
         for level in LEVELS:
             faults += missing_files([self.final(level, f"{level}.{suffix}") for suffix in ("odb", "def", "spef", "gds")],
@@ -348,6 +649,10 @@ class Handoff:
                                     [os.path.join(folder, "report.json")],
                                     f"the parasitics come from sign-off: run make signoff, or name the folder of "
                                     f"another sign-off run of {level} in {'SLICE' if level == SLICE else 'TOP'}_SIGNOFF")
+        if self.spare_lists:
+            faults += missing_files(list(self.spare_lists.values()),
+                                    "the spare lists come from make spares-report")
+            faults += missing_files(self.kit_lefs, "the spare lists are checked with the kit's cell LEF")
         if faults:
             raise HandoffError("\n".join(faults))
 
@@ -355,7 +660,8 @@ class Handoff:
         for level in LEVELS:
             count, stale = stale_stamps(self.level_build[level], level, self.build)
             if stale:
-                raise HandoffError(f"the layout of {level} was built from other inputs than this checkout:\n  " +
+                raise HandoffError(f"the layout of {level} was built from other inputs than this checkout, or its "
+                                   f"content stamps are unreadable:\n  " +
                                    "\n  ".join(stale[:10]))
             gds = self.final(level, f"{level}.gds")
             if os.path.getmtime(gds) < os.path.getmtime(self.final(level, f"{level}.def")):
@@ -384,7 +690,7 @@ class Handoff:
     def level(self, level):
         os.makedirs(os.path.join(self.out, level))
         die = die_size_um(self.final(level, f"{level}.def"))
-        slice_final = os.path.join(self.build, SLICE, "final")
+        slice_final = self.slice_final
         block = {} if level == SLICE else {"BLOCK_LEF": os.path.join(slice_final, f"{SLICE}.lef")}
         block_lib = {} if level == SLICE else {"BLOCK_LIB": self.deliverable(SLICE, f"{SLICE}_{SDC_CORNER}.lib")}
         common = dict(LEVEL=level, BUILD_DIR=os.path.join(self.level_build[level], level), SDC=self.level_sdc[level])
@@ -402,6 +708,27 @@ class Handoff:
             return result
 
         self.attempt(f"{level} netlists", netlists)
+
+        # SPARE LIST
+        # Copied into the hand-off and checked against the logical netlist written above and the final
+        # DEF. A level without a list must have no spare cells.
+        spare_list = self.deliverable(level, f"{level}_spares.tsv")
+
+        def spares():
+            if level not in self.spare_lists:
+                found = sorted(instance.name for instance in netlist.read(logical)[level].instances
+                               if instance.name.startswith(SPARE_PREFIX))
+                if found:
+                    raise HandoffError(f"{logical} has {len(found)} cells named {SPARE_PREFIX}* "
+                                       f"({', '.join(found[:3])}) but no spare list was given (--spare-list)")
+                return f"no spare list, and no cell named {SPARE_PREFIX}* in the logical netlist"
+            shutil.copyfile(self.spare_lists[level], spare_list)
+            counts, result = check_spare_list(spare_list, logical, self.final(level, f"{level}.def"), level,
+                                              self.kit_lefs)
+            self.spare_counts[level] = counts
+            return result
+
+        self.attempt(f"{level} spare list", spares)
 
         # TIMING VIEWS AND ABSTRACT
         # The slice's come from its own flow, the top's are written here one session a corner.
@@ -498,7 +825,8 @@ class Handoff:
         def chains():
             path = self.deliverable(level, f"{level}_chains.txt")
             shutil.copyfile(os.path.join(self.level_build[level], level, "scan", "chains.txt"), path)
-            return check_chains(path, logical, level)
+            listed = read_spare_list(spare_list) if level in self.spare_lists else {}
+            return check_chains(path, logical, level, set(listed))
 
         self.attempt(f"{level} scan chains", chains)
 
@@ -543,6 +871,10 @@ class Handoff:
                              f"checkout\n")
                 handle.write(f"parasitics of {level} from {self.signoff[level]}, sign-off verdict "
                              f"{self.signoff_verdicts[level]}\n")
+                if level in self.spare_counts:
+                    cells, groups = self.spare_counts[level]
+                    handle.write(f"spare list of {level}: {cells} cells, {groups} groups, checked against the "
+                                 f"netlist and the DEF\n")
             handle.write(f"constraints resolved at {SDC_CORNER}\n\n")
             handle.write(f"{'bytes':>12}  {'sha256':64}  file\n")
             for name, size, digest in sorted(rows):
@@ -592,20 +924,46 @@ def main():
     build.add_argument("--release", required=True, help="release named in the manifest")
     build.add_argument("--top-build", help="build folder of the top, if not --build")
     build.add_argument("--top-sdc", help="constraints of the top, if not constraints/ldpc_decoder.sdc")
+    build.add_argument("--slice-build", help="build folder of the slice, if not --build")
+    build.add_argument("--spare-list", action="append", default=[], metavar="LEVEL=PATH",
+                       help="spare list of a level, from scripts/spare_report.py; repeatable")
     check = commands.add_parser("check-sdc")
     check.add_argument("files", nargs="+")
     chains = commands.add_parser("check-chains")
     chains.add_argument("--netlist", required=True)
     chains.add_argument("--level", required=True)
+    chains.add_argument("--spare-list", help="spare list of the level; its spare flops join no chain")
     chains.add_argument("chains")
+    spares = commands.add_parser("check-spares", help="checks a spare list against a netlist and a DEF")
+    spares.add_argument("--netlist", required=True, help="the level's logical netlist")
+    spares.add_argument("--def", dest="def_path", required=True, help="the level's final DEF")
+    spares.add_argument("--level", required=True)
+    spares.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    spares.add_argument("spare_list")
     args = parser.parse_args()
 
     if args.command == "check-chains":
         try:
-            print(check_chains(args.chains, args.netlist, args.level))
+            listed = read_spare_list(args.spare_list) if args.spare_list else {}
+            print(check_chains(args.chains, args.netlist, args.level, set(listed)))
         except (HandoffError, OSError, netlist.NetlistError) as error:
             sys.exit(f"FAIL {error}")
         sys.exit(0)
+
+    if args.command == "check-spares":
+        try:
+            _, result = check_spare_list(args.spare_list, args.netlist, args.def_path, args.level,
+                                         [os.path.join(args.platform, "lef", name) for name in KIT_CELL_LEFS])
+            print(f"spare list {args.spare_list}: {result}")
+        except (HandoffError, OSError, netlist.NetlistError) as error:
+            sys.exit(f"FAIL {error}")
+        sys.exit(0)
+
+    levels = [item.split("=", 1)[0] for item in args.spare_list]
+    wrong = [item for item in args.spare_list if "=" not in item or item.split("=", 1)[0] not in LEVELS]
+    if wrong or len(set(levels)) != len(levels):
+        sys.exit(f"FAIL hand-off: --spare-list takes LEVEL=PATH once a level, LEVEL one of {', '.join(LEVELS)}: "
+                 f"{' '.join(args.spare_list)}")
 
     if args.command == "check-sdc":
         faults = [fault for path in args.files for fault in sdc_text_faults(path)]
