@@ -5,3 +5,9 @@
 figure = "cells_added"
 min = 992
 max = 992
+
+# The router may wire about two neighbours again for each of the 132 tie nets and
+# 68 clock leaves that the plan wires.
+[[goal]]
+figure = "nets_rerouted"
+max = 600

@@ -366,8 +366,9 @@ committed = "signoff/ldpc_decoder_1v2.spares.toml"
 built = "$spares/ldpc_decoder/spares/spares.toml"
 
 # SPARE PLAN
-# Nothing released moves, changes size or goes. The nets that the router may wire again are the
-# group's tie nets, the clock leaves that gained a spare flop and their neighbours.
+# Nothing released moves, changes size or goes. The bound on the nets that the router wires again,
+# the tie nets, the clock leaves that gained a spare flop and their neighbours, is in the included
+# file with the planned cell count.
 [[goal]]
 figure = "cells_removed"
 max = 0

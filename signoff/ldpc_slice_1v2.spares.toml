@@ -5,3 +5,9 @@
 figure = "cells_added"
 min = 514
 max = 514
+
+# The router may wire about two neighbours again for each of the 68 tie nets and
+# 38 clock leaves that the plan wires.
+[[goal]]
+figure = "nets_rerouted"
+max = 318

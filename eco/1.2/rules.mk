@@ -12,6 +12,7 @@ SPARE_TOP_FINAL := $(SPARE_TOP)/final
 SPARE_LEF = $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram7_64x256.lef
 SPARE_SCRIPTS := scripts/spare_plan.py scripts/layout_def.py scripts/picture_top.py
+SPARE_FLOW_INPUTS = $(FLOW_COMMON) tools/tools.mk $(wildcard tools/hooks/*.tcl) flow/spares/spares.tcl tools/eco_hooks.tcl
 
 .PHONY: spares spares-slice spares-top spares-final spares-checks spares-list spares-picture
 
@@ -38,17 +39,14 @@ $(SPARE_TOP)/spares/plan.tcl: $(SPARE_TOP)/spares/plan.sha
 spares-slice: $(SPARE_SLICE)/spares/spares.odb
 spares-top: $(SPARE_TOP)/spares/spares.odb
 
-$(SPARE_SLICE)/spares/spares.sha: $(SPARE_SLICE)/spares/plan.tcl $(SLICE_FINAL)/ldpc_slice.odb flow/spares/spares.tcl \
-  tools/eco_hooks.tcl $(LAYOUT_INPUTS) FORCE
+$(SPARE_SLICE)/spares/spares.sha: $(SPARE_SLICE)/spares/plan.tcl $(SLICE_FINAL)/ldpc_slice.odb $(SPARE_FLOW_INPUTS) FORCE
 	$(call stamp,$(SPARE_SLICE)/spares/plan.tcl $(SLICE_FINAL)/ldpc_slice.odb $(SLICE_FINAL)/ldpc_slice.spef \
-	  flow/spares/spares.tcl tools/eco_hooks.tcl constraints/ldpc_slice.sdc flow/ldpc_slice/settings.tcl \
-	  $(filter-out $(SDC) $(FLOW_SETTINGS) FORCE,$(LAYOUT_INPUTS)),,$(CORNER_LIB_FILES))
+	  constraints/ldpc_slice.sdc flow/ldpc_slice/settings.tcl $(SPARE_FLOW_INPUTS),,$(CORNER_LIB_FILES))
 
 $(SPARE_TOP)/spares/spares.sha: $(SPARE_TOP)/spares/plan.tcl $(ECO_TOP)/eco1/eco1.odb $(SPARE_SLICE_FINAL)/views.done \
-  flow/spares/spares.tcl tools/eco_hooks.tcl $(LAYOUT_INPUTS) FORCE
+  $(SPARE_FLOW_INPUTS) FORCE
 	$(call stamp,$(SPARE_TOP)/spares/plan.tcl $(ECO_FINAL)/ldpc_decoder.odb $(ECO_FINAL)/ldpc_decoder.spef \
-	  flow/spares/spares.tcl tools/eco_hooks.tcl $(ECO_SDC) flow/ldpc_decoder/settings.tcl \
-	  flow/ldpc_decoder/flow_exceptions.tcl $(filter-out $(SDC) $(FLOW_SETTINGS) FORCE,$(LAYOUT_INPUTS)) \
+	  $(ECO_SDC) flow/ldpc_decoder/settings.tcl flow/ldpc_decoder/flow_exceptions.tcl $(SPARE_FLOW_INPUTS) \
 	  $(SPARE_SLICE_FINAL)/ldpc_slice.lef $(VIEW_CORNERS:%=$(SPARE_SLICE_FINAL)/ldpc_slice_%.lib),,$(CORNER_LIB_FILES))
 
 # GDS, CHAINS AND CLOCK LAYERS
