@@ -14,6 +14,21 @@ ldpc_decoder,setup_slack_ns,0.035217
 ldpc_decoder,synth_cells,18176
 ldpc_decoder,timed_endpoints,37869
 ldpc_decoder,wire_length_um,853065
+ldpc_decoder-1v2,bench_frame_cycles,216
+ldpc_decoder-1v2,cell_area_um2,7157.35
+ldpc_decoder-1v2,core_area_um2,221839
+ldpc_decoder-1v2,die_area_um2,224499
+ldpc_decoder-1v2,excepted_endpoints,954
+ldpc_decoder-1v2,exceptions,15
+ldpc_decoder-1v2,hold_slack_ns,0.011812
+ldpc_decoder-1v2,max_delays_ns,1
+ldpc_decoder-1v2,payload_gbps,53.3333
+ldpc_decoder-1v2,period_ns,1
+ldpc_decoder-1v2,power_mw,344.014
+ldpc_decoder-1v2,setup_slack_ns,0.032449
+ldpc_decoder-1v2,synth_cells,18124
+ldpc_decoder-1v2,timed_endpoints,37887
+ldpc_decoder-1v2,wire_length_um,870055
 ldpc_decoder-eco1,bench_frame_cycles,216
 ldpc_decoder-eco1,cell_area_um2,7064.24
 ldpc_decoder-eco1,core_area_um2,221839
@@ -43,3 +58,17 @@ ldpc_slice,setup_slack_ns,0.029386
 ldpc_slice,synth_cells,29365
 ldpc_slice,timed_endpoints,30914
 ldpc_slice,wire_length_um,777336
+ldpc_slice-1v2,bench_frame_cycles,216
+ldpc_slice-1v2,cell_area_um2,7461.74
+ldpc_slice-1v2,core_area_um2,37935.3
+ldpc_slice-1v2,die_area_um2,38781.4
+ldpc_slice-1v2,excepted_endpoints,1536
+ldpc_slice-1v2,exceptions,3
+ldpc_slice-1v2,hold_slack_ns,0.014127
+ldpc_slice-1v2,max_delays_ns,0.55
+ldpc_slice-1v2,period_ns,1
+ldpc_slice-1v2,power_mw,66.2898
+ldpc_slice-1v2,setup_slack_ns,0.030345
+ldpc_slice-1v2,synth_cells,29365
+ldpc_slice-1v2,timed_endpoints,30914
+ldpc_slice-1v2,wire_length_um,777761

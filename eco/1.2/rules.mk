@@ -98,13 +98,13 @@ spares-report: spares
 
 # OWN CHECKS ON 1.2
 # The same targets as for 1.1, on both 1.2 levels and their sign-off runs. The spare flops are the
-# only registers off the chains besides the reset synchronizers.
+# only registers off the chains besides the reset synchronizers, at the top also under the slices.
 SPARE_SLICE_SIGNOFF := $(BUILD)/signoff/ldpc_slice-1v2
 SPARE_TOP_SIGNOFF := $(BUILD)/signoff/ldpc_decoder-1v2
 SPARE_CHECK_SETTINGS := SLICE_DEF=$(SPARE_SLICE_FINAL)/ldpc_slice.def TOP_DEF=$(SPARE_TOP_FINAL)/ldpc_decoder.def \
   SLICE_LEF=$(SPARE_SLICE_FINAL)/ldpc_slice.lef SLICE_NETLIST=$(SPARE_SLICE_FINAL)/ldpc_slice.v \
   TOP_NETLIST=$(SPARE_TOP_FINAL)/ldpc_decoder.v SLICE_CHAINS=$(SPARE_SLICE)/scan/chains.txt \
-  TOP_CHAINS=$(SPARE_TOP)/scan/chains.txt SPARE_OFF_CHAIN='spare_g*' \
+  TOP_CHAINS=$(SPARE_TOP)/scan/chains.txt SPARE_OFF_CHAIN='spare_g* u_slice*/spare_g*' \
   RESET_RTL_DIR=$(ECO_TREE)/rtl RESET_NETLIST=$(ECO_TOP)/synth/netlist.v RESET_TB_DIR=$(ECO_TREE)/tests/reset \
   FLAT_TOP_NETLIST=$(SPARE_TOP_SIGNOFF)/layout/final.v FLAT_SLICE_NETLIST=$(SPARE_SLICE_SIGNOFF)/layout/final.v \
   FLAT_TOP_SPEF='$(SPARE_TOP_SIGNOFF)/parasitics/$$(FLAT_CORNER).spef' \
