@@ -9,7 +9,9 @@ Junebug-LDPC interface, R19 and R20 by working a reset of one clock domain alone
 ports in the same way, and R21 by working the payload output budget through the clock plan.
 R22 to R26 were found by working the release 1.1 change (per-counter CLEAR bits and the new ID,
 section Revisions of the interface) through the counter handshake, both resets and the ECO on the
-released layout. Every fix is now part of those two documents, and no requirement was
+released layout. R27 to R30 were found by working the spare cells of release 1.2 (plan of record,
+section Spare cells) through the released clock tree, sign-off's checks and a later metal-only
+change. Every fix is now part of those two documents, and no requirement was
 eased. Tests are named by their testbench run and layout checks by the run record that will hold
 them. Runs of the slice's own bench, tb/ldpc_slice_tb.sv (the plan of record, section
 Verification), are named as the slice bench's. That bench counts for the slice's coverage and
@@ -317,3 +319,43 @@ mutants checks but not at a release, where only the top's testbench binds.
        copies of the synthesized 1.1 netlist, so no function rests on simulation.
      - the 1.1 top's sign-off: checks frozen (placement, clock tree), goals cells_moved = 0, equiv
        and rtl, in runs/ldpc_decoder_eco1.rst
+   * - R27
+     - Spare flops on a released clock leaf slow the paths that it launches
+     - The first 1.2 top put up to six spare flops, each up to 20 um away, on one counters leaf. The
+       leaf's slew rose, the launch of u_counters.frame_out_seen came 12 ps later, and the copied
+       counter path to count[59] went from +30.7 to +18.5 ps at SS in the flow.
+     - medium
+     - At most one spare flop joins a leaf, and only a leaf with a register within 10 um of the
+       group. The spare stage reports the worst released setup at SS and hold at FF before and
+       after.
+     - the spare stage's timing before and after in runs/spares.rst, and the 1.2 sign-off runs'
+       slack and clocks checks
+   * - R28
+     - A spare flop with a tied clock is an unclocked register
+     - A flop whose CLK sits on a tie net has no clock, so timing's own checks of unclocked
+       registers and unconstrained endpoints reject it, and a later fix would have to cut the tie
+       and route a clock anyway.
+     - medium
+     - Every spare flop joins the clock leaf of its nearest register. The 1.2 configurations list
+       the spare flops, and only them, as the exceptions of the frozen clock tree and logic.
+     - the 1.2 sign-off runs' frozen and constrained checks
+   * - R29
+     - A spare list that drifts from the layout would send a metal fix to the wrong cell
+     - The hand-off's spare list is written from the plan. A spare that legalization dropped, a tie
+       net that reaches a released pin or an output that drives a net would make the list wrong
+       where a metal-only fix relies on it.
+     - medium
+     - scripts/spare_report.py checks every planned cell, tie net and open output against the
+       final DEF and netlist and fails the build on a miss. The hand-off checks the list against the
+       delivered netlist and DEF again.
+     - tests/spares/test_spare_report.sh (six bad layouts), make spares-report, make handoff
+   * - R30
+     - No pool can take a patch the size of the 1.1 cone copy
+     - Release 1.1 grafted 759 copied cells for a change whose smallest patch, by the layout tool's
+       netlist update, is 18 gates and five flops. A metal-only change built the same way would
+       need far more spares than any group holds.
+     - medium
+     - The next change's netlist gets the released scan structure before the netlist update, which
+       then returns only the functional difference, and its gates map onto spares by kind and
+       distance (plan of record, section Spare cells, Use in the next release).
+     - not built yet: open until the next release makes its change that way

@@ -11,6 +11,30 @@ two on each side of the core region. The DSP carries ten instances of the block.
 The decoding rule, schedule and budgets are in the Junebug-LDPC plan of record. What is seen at
 the ports and registers is specified in the Junebug-LDPC interface.
 
+Release 1.2
+===========
+
+Release 1.2 adds spare cells to both levels, so that a fix found late can be made in metal only
+(plan of record, section Spare cells). The function, the registers and the scan chains are those
+of 1.1. Each slice holds 514 spare and tie cells in 34 groups and the top 992 in 66 groups, in
+free sites of the released layouts, and no released cell moved, changed size or went
+(runs/spares.rst). For the chip:
+
+* The outline, the pins and their order, the power grid, the bumps and the LEF abstracts of both
+  levels are those of 1.1. The slice's LEF is equal byte for byte.
+* The GDS, the netlists, the parasitics and the timing views of both levels are new files. The
+  Liberty views carry the spares' leakage, about 0.2 uW more for each slice and 0.4 uW more for
+  the top's own cells at TT, and their timing is that of 1.1 within the figures recorded in
+  runs/spares.rst.
+* Each level comes with a spare list (LEVEL_spares.tsv in the hand-off), which names every spare
+  and tie cell with its cell, location, group, unit, tie nets and, for a spare flop, its clock
+  leaf. The hand-off checks it against the level's netlist and DEF.
+* The spare flops (38 in each slice and 68 at the top, 220 in the block) sit on clock leaves beside
+  the registers that they are near, but on no scan chain. The scan section's count of flops on chains is
+  unchanged, and a test tool should see them as non-scan flops with constant inputs.
+* Every spare and tie cell is named spare_g*. A chip flow that re-optimizes the block's netlist
+  must keep them (dont_touch), since their outputs are open by design.
+
 Release 1.1
 ===========
 
@@ -135,7 +159,8 @@ Scan chains
 ===========
 
 Every flop of the block is a muxed-D scan flop (SDFH) on one of 21 chains, except the four flops
-of the two reset synchronizers. Each slice has four chains of its own, which the top takes to its
+of the two reset synchronizers and, from release 1.2, the spare flops, whose D, SI and SE are tied
+low. Each slice has four chains of its own, which the top takes to its
 ports. The top's own flops form four core_clk chains and one apb_clk chain. The figures of this
 section come from the scan check on the layouts of commit a1fc6d1 (top run D, slice run F).
 

@@ -668,6 +668,208 @@ drops of the two levels add. At the typical 0.70 V these are 7 mV and 14 mV. Eac
 * One slice's SRAMs alone draw 8 x 2.5 mW / 0.70 V = 28.6 mA. The logic current comes from the
   workload's power run, so the drop is judged there.
 
+Spare cells
+===========
+
+Release 1.2 puts a pool of spare cells into the free sites of the released layouts, the 1.0 slice
+and the 1.1 top, so that a fix found late can be made in metal only. Every released cell stays
+where it is. The figures of the pool are in eco/1.2/spares.toml, and scripts/spare_plan.py places
+it by the rules below from a query of each released layout.
+
+Mix and grouping
+----------------
+
+Spares come in groups. A group holds twelve gates, a tie-high and a tie-low cell, and up to two
+scan flops. The gates are in LVT, like the design's critical paths, and the flops are the design's
+own SDFHx1 in RVT.
+
+============ ===================== ======= ==================================================
+kind         cell                  count   typical use
+============ ===================== ======= ==================================================
+nand2        NAND2xp5_ASAP7_75t_L  2       decode terms, AND with an inverter
+nor2         NOR2xp33_ASAP7_75t_L  2       decode terms, OR with an inverter
+inv          INVx1_ASAP7_75t_L     2       polarity, mux select
+buf          BUFx2_ASAP7_75t_L     1       a longer or split net
+ao22         AO22x1_ASAP7_75t_L    1       2:1 mux with an inverter, and-or terms
+oai22        OAI22xp5_ASAP7_75t_L  1       inverted and-or terms, compare
+oai21        OAI21xp5_ASAP7_75t_L  1       enables, set and clear terms
+xor2, xnor2  XOR2xp5, XNOR2xp5 (L) 1 each  counter bits, compare, parity
+ff           SDFHx1_ASAP7_75t_R    0 to 2  a state, a register bit or a pipeline stage
+tiehi, tielo TIEHIx1, TIELOx1 (R)  1 each  the group's own ties
+============ ===================== ======= ==================================================
+
+The numbers come from the fixes that the block can expect:
+
+* A register-map or counter fix at the top like release 1.1. The layout tool's netlist update
+  found that change as 18 gates and five flops. A patch gate maps onto one spare of its kind, or
+  onto two or three where the kind is missing (an AND2 is a NAND2 and an INV, a 2:1 mux is an AO22
+  and an INV), so such a fix needs about 36 spare gates and five flops, three groups, near the
+  counters and APB registers.
+* A controller, stager or packer fix, such as a missed state, a pointer wrap or a flag: 10 to 20
+  gates and one to three flops, two groups near the unit.
+* In the slice, a visit-control fix of the same size, and an SRAM-control fix, which repeats at
+  each of the eight SRAMs' enable, write and address logic. A fix in the update lanes themselves
+  repeats 128 times and can't be made from spares. Only a fix in a lane group's shared logic
+  (bank selects, gates, staging) can. The slice is one master, so a slice fix is the same in all
+  four copies and uses the same spares in each.
+
+Coverage, not capacity, then sets the count: the rule below puts more groups near each unit than
+its expected fix needs, because a spare is only useful close to the logic that it joins.
+
+Placement rule
+--------------
+
+Each cell gets its unit as in the layout pictures: a register by its name, a gate by the registers
+that it feeds. The slice's SRAM control is the fan-in of the SRAMs' ce_in, we_in and addr_in pins,
+up to and including the registers. The top's counters stand apart from the APB registers, resets
+and synchronizers, because they run on core_clk. Buffers and inverters belong to no unit, since
+they repeat wires and a fix lands on logic and registers.
+
+For each unit, in the order below, the core is cut into squares whose half diagonal is the unit's
+radius. A square with at least the unit's least number of cells not yet within the radius of a
+group gets a group at the median of those cells. Then every cell of a unit still farther than the
+unit's limit from all groups gets a group in the square with most such cells, until none is left.
+A spare's added wire is at most about twice its distance to the logic, so the radius is tightest
+where the paths are tightest: the core_clk units near the slice's visit control and SRAM control
+and near the top's counters and controller.
+
+============ ================ =========== ======== ========== ===== ======
+level        unit             radius (um) least    limit (um) flops groups
+============ ================ =========== ======== ========== ===== ======
+ldpc_slice   visit control    10          8        15         2     11
+ldpc_slice   SRAM control     12          4        15         1     2
+ldpc_slice   update lanes     20          8        30         1     18
+ldpc_slice   init stage       25          1        30         1     0
+ldpc_slice   shifters         30          1        40         0     3
+ldpc_decoder counters         10          1        15         2     19
+ldpc_decoder APB, resets      25          1        30         2     10
+ldpc_decoder controller       10          1        15         2     9
+ldpc_decoder LLR stager       20          1        30         1     18
+ldpc_decoder output packer    20          1        30         1     6
+ldpc_decoder parity store     25          1        35         1     4
+============ ================ =========== ======== ========== ===== ======
+
+The stage places each group on the free sites nearest its target with every released cell
+locked. Where the released layout is full, the group lands at the nearest free sites instead.
+The counters, controller, visit control and SRAM control groups found free sites within 1.3 um of
+their targets. The rows around the LLR stager's SRAMs at the top are full, and its groups there
+moved up to 52 um, to the free sites west and east of the SRAM pairs. The packer's groups beside
+its SRAMs moved up to 19 um, and the two lane groups beside the SRAMs at the slice's west end up to
+19 um, into the logic columns.
+
+The largest distance from a cell of the unit (buffers and inverters aside) to the nearest spare of
+each kind, between cell centres, measured on the 1.2 layouts by scripts/spare_report.py
+(runs/spares.rst):
+
+============ ================ ======= ================ =============
+level        unit             cells   any gate (um)    spare flop (um)
+============ ================ ======= ================ =============
+ldpc_slice   visit control    172     12.6 to 14.2     12.1
+ldpc_slice   SRAM control     56      11.6 to 12.9     23.0
+ldpc_slice   update lanes     14,640  28.6 to 29.5     42.8
+ldpc_slice   init stage       1,087   18.1 to 19.3     19.3
+ldpc_slice   shifters         8,061   25.7 to 26.4     41.1
+ldpc_decoder counters         719     10.8 to 12.1     356.3
+ldpc_decoder APB, resets      206     22.7 to 24.1     384.5
+ldpc_decoder controller       1,017   8.1 to 9.2       11.4
+ldpc_decoder LLR stager       2,471   29.7 to 32.1     35.4
+ldpc_decoder output packer    1,771   18.5 to 19.0     24.6
+ldpc_decoder parity store     7,234   24.2 to 24.5     24.2
+============ ================ ======= ================ =============
+
+The gate column gives the range over the nine gate kinds. Only the stager's groups beside its
+SRAMs exceed their unit's limit, by 2 um, after legalization moved them. The APB decode at the
+west end, and the counter and APB logic that release 1.1 placed in the south channel, have no
+register within 10 um, so their nearest spare flops are those beside the APB registers and
+counters at x = 376 to 460 um. Those paths run on apb_clk at 100 MHz or reach the APB registers,
+where 380 um of wire costs no margin that matters.
+
+Electrical
+----------
+
+* Each gate input is tied to the value that gives the gate its least leakage at TT, by the
+  Liberty's leakage states: NAND2, OAI21 and BUF low, and NOR2, INV, AO22, OAI22, XOR2 and
+  XNOR2 high. A group's tie cells drive only its own spares.
+* Outputs are left open.
+* A spare flop's D, SI and SE are tied low, so it is off the scan chains, and the chains and chain
+  records of 1.1 are unchanged. The scan shift check lists the spares as allowed off-chain flops.
+* A spare flop's clock pin joins the leaf of the nearest register within 10 um whose leaf has no
+  spare flop yet, of the unit's clock where there is one (apb_clk for the APB registers). A group
+  with no such register gets no flop. A tied clock pin would make the flop an unclocked register,
+  which sign-off's timing checks reject, and a fix would have to cut it and route a clock to it
+  anyway. One flop on a leaf adds one clock pin and at most about 10 um of wire. A first layout
+  with up to six spare flops on one top leaf and 20 um of reach slowed that leaf's launch by 12 ps
+  and took the copied counter path from +30.7 to +18.5 ps in the flow, so each leaf takes at most
+  one. Sign-off's frozen check then lists the spare flops as the only new sinks of the tree.
+* The leaf is the register's own, behind a clock gate or not, so a spare flop runs with the
+  logic around it. The spare list names each flop's leaf.
+* Every spare and tie cell is set dont_touch in the database, so that no later repair, sizing or
+  buffering in the layout tool removes or resizes it. Spares are named spare_gNNN_KIND_I, the tie
+  cells spare_gNNN_tiehi and spare_gNNN_tielo, and their nets spare_gNNN_hi and spare_gNNN_lo,
+  so a query by the pattern spare_g* finds them all.
+
+Share
+-----
+
+============================== ============ ============= ====== ============================
+level                          spare cells  tie cells     area   utilization without / with
+============================== ============ ============= ====== ============================
+ldpc_slice (each of four)      408 gates,   68            49.0   52.65% / 52.78%
+                               38 flops                   um2
+ldpc_decoder (own cells)       792 gates,   132           93.1   80.29% / 80.34%
+                               68 flops                   um2
+============================== ============ ============= ====== ============================
+
+Utilization is cells, taps and macros over the core, as sign-off counts it. A slice's 514 spare
+and tie cells are 0.8% of its 62,042 released cells and 0.13% of its core, and the top's 992 are
+1.5% of its 66,040. The block holds 4 x 514 + 992 = 3,048 spare and tie cells.
+
+The slice keeps its outline and the locked die-area goals. Its 46% utilization target holds for the
+synthesized cells, taps and SRAMs at the floorplan (46.0%), and the spares would add 0.13 points
+to it. Repair and the tree took the routed 1.0 slice to 52.65%.
+
+Checks
+------
+
+* scripts/spare_report.py compares the 1.2 final DEF and netlist of each level with its released
+  DEF and the plan. Every released cell must keep its master, place and orientation, every
+  planned cell must be there with its ties, clock leaf and open outputs, and no other cell may
+  appear. It writes the spare list of the hand-off.
+* The sign-off of each 1.2 level starts its frozen check from the released final DEF (the 1.0
+  slice's, the 1.1 top's) and keeps ports, pins, pin order, outline, placement, clock tree and
+  logic, with the spare flops as the only exceptions. Its goals are the planned count of spare
+  and tie cells, no cell moved, resized or removed, and at most three rewired nets for each tie
+  net and joined leaf.
+* The own checks of both levels run on the 1.2 layouts, with the spare flops as allowed
+  off-chain flops in the scan shift.
+
+Use in the next release
+-----------------------
+
+A later metal-only change will use the pool as follows. It is written now and built with that
+release.
+
+* Finding a small patch. The layout tool's netlist update found the 1.1 change as 18 gates, where
+  the cone copy of release 1.1 grafted 759 cells, which no pool can take. The update stopped only
+  because the new netlist had no scan. The next change's netlist therefore gets the released scan
+  structure before the update: the same flop swap and the chain order of the chain records, with
+  scan_in and scan_out on the same ports. The update then returns only the functional difference.
+* Mapping. Each gate of the patch is matched by function to a spare kind, and a kind that the mix
+  lacks is built from two or three spares. Gates are assigned in order of their nets' length, each
+  to the nearest free spare of its kind from the centre of its pins. A register of the patch takes
+  the nearest free spare flop.
+* Spare flops. A flop whose fix needs another clock or enable has its CLK cut from its leaf and
+  joined to the nearest leaf of that clock. A flop that must be scanned takes the place of a
+  neighbouring chain link: its SI moves from the tie net to the previous flop's QN, the next
+  flop's SI moves to its QN, and the chain record gets the new link. Its SE joins the chain's
+  scan enable.
+* Layers. Only wiring and vias change: V1 to M6 in the slice and V1 to M7 at the top. The cells,
+  their M1 pins, the fill and the taps stay, and the unused spares stay tied.
+* Checks. Its sign-off's [frozen] starts from the 1.2 final DEF and keeps base_layers (the same
+  cells in the same places, fill too), with ports, pins, pin_order and outline, and its goals set
+  cells_added, cells_removed, cells_moved and cells_resized to 0. The netlist and logic checks
+  then follow from equiv and rtl against the new RTL.
+
 Frame error rate
 ================
 
