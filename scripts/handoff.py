@@ -959,16 +959,16 @@ def main():
             sys.exit(f"FAIL {error}")
         sys.exit(0)
 
+    if args.command == "check-sdc":
+        faults = [fault for path in args.files for fault in sdc_text_faults(path)]
+        print("\n".join(faults) or f"{len(args.files)} SDC files are standalone")
+        sys.exit(1 if faults else 0)
+
     levels = [item.split("=", 1)[0] for item in args.spare_list]
     wrong = [item for item in args.spare_list if "=" not in item or item.split("=", 1)[0] not in LEVELS]
     if wrong or len(set(levels)) != len(levels):
         sys.exit(f"FAIL hand-off: --spare-list takes LEVEL=PATH once a level, LEVEL one of {', '.join(LEVELS)}: "
                  f"{' '.join(args.spare_list)}")
-
-    if args.command == "check-sdc":
-        faults = [fault for path in args.files for fault in sdc_text_faults(path)]
-        print("\n".join(faults) or f"{len(args.files)} SDC files are standalone")
-        sys.exit(1 if faults else 0)
 
     for level in LEVELS:
         if not any(item.startswith(level + "=") for item in args.signoff):
