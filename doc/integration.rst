@@ -20,12 +20,13 @@ of 1.1. Each slice holds 514 spare and tie cells in 34 groups and the top 992 in
 free sites of the released layouts, and no released cell moved, changed size or went
 (runs/spares.rst). For the chip:
 
-* The outline, the pins and their order, the power grid, the bumps and the LEF abstracts of both
-  levels are those of 1.1. The slice's LEF is equal byte for byte.
+* The outline, the pins and their order, the power grid and the bumps are those of 1.1, and the LEF
+  abstracts of both levels are equal to 1.1's byte for byte.
 * The GDS, the netlists, the parasitics and the timing views of both levels are new files. The
-  Liberty views carry the spares' leakage, about 0.2 uW more for each slice and 0.4 uW more for
-  the top's own cells at TT, and their timing is that of 1.1 within the figures recorded in
-  runs/spares.rst.
+  timing views' arcs moved within the figures recorded in runs/spares.rst (0.4 ps of hold at the
+  top, under 1 ps of setup). They carry no leakage figure, so the spares' leakage is given here:
+  about 0.2 uW more for each slice and 0.4 uW more for the top's own cells at TT, and 2.5 and
+  4.9 uW at SS.
 * Each level comes with a spare list (LEVEL_spares.tsv in the hand-off), which names every spare
   and tie cell with its cell, location, group, unit, tie nets and, for a spare flop, its clock
   leaf. The hand-off checks it against the level's netlist and DEF.

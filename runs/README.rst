@@ -29,11 +29,24 @@ run                   stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow  
 `top_eco1`_ run 2     SIGNOFF PASS      +32.1     0         +12.2     0          0     177,751
 `release`_ 1.1 slice  SIGNOFF PASS      +29.4     0         +14.1     0          0     19,861
 `release`_ 1.1 top    SIGNOFF PASS      +32.1     0         +12.2     0          0     177,751
+`spares`_ slice 1     SIGNOFF FAIL      +30.3     0         +13.3     0          0     19,910
+`spares`_ slice 2     SIGNOFF PASS      +30.3     0         +14.1     0          0     19,910
+`spares`_ top 1       SIGNOFF PASS      +32.4     0         +11.8     0          0     177,844
+`release`_ 1.2 slice  SIGNOFF PASS      +30.3     0         +14.1     0          0     19,910
+`release`_ 1.2 top    SIGNOFF PASS      +32.4     0         +11.8     0          0     177,844
 ===================== ================= ========= ========= ========= ========== ===== ==========
 
 .. _release: release.rst
 
 .. _top_eco1: ldpc_decoder_eco1.rst
+
+.. _spares: spares.rst
+
+The spares rows are the sign-off runs of the 1.2 levels (ldpc_slice-1v2 and ldpc_decoder-1v2), the
+released 1.0 slice and 1.1 top with the spare cells of the plan of record in their free sites.
+Slice run 1, on a first layout with 503 spare and tie cells, failed only the record check, which
+had no row for the new configuration yet; slice run 2 and top run 1 recorded the rows and are the
+layouts that release 1.2 rebuilt.
 
 The top_eco1 rows are the sign-off runs of release 1.1's top (ldpc_decoder-eco1), the 1.0 top
 with the change grafted on by a functional ECO. Run 1 failed the electrical check on 18 ports that
@@ -43,8 +56,9 @@ met copied logic without a buffer; run 2 is the layout that release 1.1 rebuilt.
    :width: 400
 
 The release rows are clean rebuilds at the sign-off command's release bars: release 1.0 of commit
-8b8a179, with the same final DEFs as runs F and D, and release 1.1 of commit 664978e, with the
-slice of run F and the 1.1 top of top_eco1 run 2.
+8b8a179, with the same final DEFs as runs F and D, release 1.1 of commit 664978e, with the
+slice of run F and the 1.1 top of top_eco1 run 2, and release 1.2 of commit 45d62d4, with the
+layouts of spares slice 2 and top 1.
 
 .. _slice_signoff: slice_signoff.rst
 

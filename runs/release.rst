@@ -233,3 +233,124 @@ Not run
   only against the release commit, in a fresh clone with an empty HOME: 18 passed, 0 failed, in
   674 s.
 * The release build has no ATPG run and no pattern set.
+
+Release 1.2
+===========
+
+Release 1.2 is commit 45d62d42e06230e73bdd9c8f5ca2b5db6d34269c, the 1.2 row of the README's release table. It adds the
+spare cells of the plan of record (section Spare cells) to the released 1.0 slice and the released
+1.1 top (runs/spares.rst). ``make release`` ran in a fresh clone with an empty build folder: the
+slice and the 1.0 top from the RTL, the 1.1 ECO, the spare stage on both levels, the spare report,
+the sign-off command on both 1.2 levels at the release bars, the own checks on them (``make
+spares-checks``), and the hand-off of both.
+
+======================= =========================================================
+item                    value
+======================= =========================================================
+commit                  45d62d4, tree clean
+start                   2026-12-21 06:13:19 UTC
+sign-off and checks end 2026-12-21 08:07:50 UTC, exit status 0
+hand-off end            2026-12-21 08:15:03 UTC, exit status 0
+sign-off command        version 1.6d, -j 6 on the slice and -j 8 on the top
+======================= =========================================================
+
+Verdicts::
+
+    SIGNOFF PASS ldpc_slice-1v2: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ldpc_decoder-1v2: 32 passed; not applicable: antenna, faults
+
+Both report.json files carry ``"release": true`` and an empty ``not_run`` list. The frozen checks
+passed against the released 1.0 slice and 1.1 top, with the spare flops as the only exceptions, and
+the goals with 514 and 992 cells added, none moved, resized or removed, and 197 and 311 nets
+rerouted. The top's levels check read the slice's run of the same build, and the record check
+compared both levels' figures with their rows in runs/signoff.csv, from the whole runs of
+runs/spares.rst on the same layouts.
+
+The earlier databases rebuild
+-----------------------------
+
+The build wrote the 1.0 and 1.1 final DEFs with the sums that those releases recorded, and the 1.2
+final DEFs that the whole runs of runs/spares.rst read.
+
+============================ ================================================================
+final DEF                    SHA-256
+============================ ================================================================
+ldpc_slice 1.0 and 1.1       18e1eb3ab9e1d95cdd3f7e2314ae4c97e1cc09a8240da23fea698c8a71e126a2
+ldpc_decoder 1.0             59b876afc5f526556a7276f5be02513b4ef500deeded3c2d7c79997972a0e004
+ldpc_decoder 1.1             81b63855293e978637c21a3cb3f8b2cef4fbdbe26ebcfb754941bafbfd6f2eff
+ldpc_slice 1.2               0168846619fe6cab23432ec17e5b1f8fe07081b45e4d2e29b64ce61f989e1f0b
+ldpc_decoder 1.2             c098f7e5cb3b688d7ccb5db345e4a3fe3b2b348b9b247cd83152e42fe265e85f
+============================ ================================================================
+
+Figures against 1.1
+-------------------
+
+================================ ================================ ================================
+figure                           release 1.1                      release 1.2
+================================ ================================ ================================
+slice setup, SS / TT / FF         +29.4 / +102.5 / +134.7 ps       +30.3 / +102.5 / +134.7 ps
+slice hold (FF)                  +14.1 ps                         +14.1 ps
+top setup, SS / TT / FF          +32.1 / +224.6 / +285.9 ps       +32.4 / +224.5 / +285.6 ps
+top hold (FF)                    +12.2 ps                         +11.8 ps
+flat setup, SS / FF              +33.3 / +279.2 ps                +33.3 / +282.0 ps
+flat hold, SS / FF               +36.3 / +12.2 ps                 +35.8 / +11.8 ps
+insertion and skew, SS           585.0 ps, 63.1 ps                585.1 ps, 63.2 ps
+clock slew, slice / top          24.8 / 37.2 ps                   25.3 / 40.4 ps (limit 50)
+IR drop                          0.26% + 1.67% = 1.93%            0.26% + 1.67% = 1.94%
+power at TT (top, all levels)    343.8 mW                         344.0 mW
+slice cell area, utilization     7,412.7 um2, 52.65%              7,461.7 um2, 52.78%
+top cell area                    7,064.2 um2                      7,157.4 um2
+spare and tie cells              none                             514 a slice, 992 at the top
+scan chains                      21, every flop but 4 on a chain  the same chains; 220 spare flops
+                                                                  off them
+================================ ================================ ================================
+
+Own checks and hand-off
+-----------------------
+
+``make spares-checks`` on the release build:
+
+========================= ================================================ ======
+check                     figure                                           result
+========================= ================================================ ======
+reset, RTL and netlist    27 control outputs known for 200 core cycles     pass
+scan shift, slice         4 chains, 512 bits; 38 spare flops off chain     pass
+scan shift, top           21 chains, 6,074 bits; 224 flops off chain, all  pass
+                          allowed
+clock, flat               585.1 ps insertion and 63.2 ps skew at SS,       pass
+                          357.2 and 42.2 ps at FF
+flat slack                setup +33.3 / +282.0 ps, hold +35.8 / +11.8 ps   pass
+                          at SS / FF
+SLVT share                0% at both levels                                pass
+floorplan targets         slice utilization, channels                      pass
+IR sum                    0.26% + 1.67% = 1.94% of 3%                      pass
+========================= ================================================ ======
+
+``make spares-report`` passed at both levels before sign-off. ``make handoff`` passed every check
+of its 33 files in 432 s, among them the two spare lists, checked against each level's delivered
+netlist and DEF. The manifest reads ``release 1.2``, names build/spares for both levels and the
+patched tree's constraints for the top, and lists 514 spare and tie cells in 34 groups for the
+slice and 992 in 66 groups for the top. Both LEFs are equal byte for byte to those of the 1.1
+hand-off.
+
+Earlier attempt
+---------------
+
+A first build, of commit a508d40, was stopped after 14 minutes, in the layout of the 1.0 top, when
+CI on the same commit failed its hand-off SDC test: the hand-off script checked the build's
+spare-list option before its check-sdc command, which has none. The fix moved that check, and the
+release was built again from the fixed commit.
+
+Not run
+-------
+
+* antenna and faults were not applicable at both levels, and levels at the slice, which holds no
+  hardened block.
+* The 1.0 slice and the 1.1 top were rebuilt but not signed off again in this build; their
+  releases did that (sections Release 1.0 and Release 1.1), and ``make signoff RELEASE=1.1`` or
+  ``RELEASE=1.0`` does it again.
+* CI is not part of ``make release``. It ran separately on the release commit in a fresh clone with
+  an empty HOME: 21 passed, 0 failed, in 626 s.
+* The release build has no ATPG run and no pattern set (integration notes, section Scan chains).
+* No patch has been mapped onto the spares; that is the next release's work (plan of record,
+  section Spare cells, Use in the next release).

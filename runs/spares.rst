@@ -120,7 +120,8 @@ runs/signoff.csv:
   ``SIGNOFF PASS ldpc_decoder-1v2: 31 passed; not applicable: antenna, faults, record``.
 
 Both frozen checks passed with the spare flops as the only exceptions of the clock tree and logic
-(38 and 68), and every goal passed. The figures against the released levels, from sign-off's whole
+(38 and 68), and every goal passed. The release build of commit 45d62d4 wrote both final DEFs again with the same
+sums, and signed them off at the release bars (runs/release.rst, section Release 1.2). The figures against the released levels, from sign-off's whole
 runs (the released ones from the 1.1 release build):
 
 ============================ ============ ============ ============ ============
