@@ -175,7 +175,10 @@ IR sum                    0.261% + 1.674% = 1.94% of 3%                    pass
 ========================= ================================================ ======
 
 ``make handoff`` on this build passed every check of its 33 files, the two spare lists among them,
-in 423 s.
+in 423 s. Its spare-list check was first run on edited copies, and failed on each: a wrong cell, a
+wrong tie net, a wrong clock leaf or orientation, a missing row, a stray space in a field, and, on
+edited netlists, a tie net with no driver or two and a spare output that drives a net.
+tests/spares/test_spare_report.sh does the same for the spare report with six bad layouts, in CI.
 
 Picture
 -------
