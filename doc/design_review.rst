@@ -11,8 +11,10 @@ R22 to R26 were found by working the release 1.1 change (per-counter CLEAR bits 
 section Revisions of the interface) through the counter handshake, both resets and the ECO on the
 released layout. R27 to R30 were found by working the spare cells of release 1.2 (plan of record,
 section Spare cells) through the released clock tree, sign-off's checks and a later metal-only
-change. Every fix is now part of those two documents, and no requirement was
-eased. Tests are named by their testbench run and layout checks by the run record that will hold
+change. R31 to R42 are the findings of a review of the release 1.3 interface change (the error flag
+STATUS[2] and the new ID) and of the plan of record's section Release 1.3, made before the RTL patch
+was written. R43 was found by the 1.3 sign-off run. Every fix is now part of those two documents,
+except R43's, which needs base-layer changes, and no requirement was eased. Tests are named by their testbench run and layout checks by the run record that will hold
 them. Runs of the slice's own bench, tb/ldpc_slice_tb.sv (the plan of record, section
 Verification), are named as the slice bench's. That bench counts for the slice's coverage and
 mutants checks but not at a release, where only the top's testbench binds.
@@ -358,4 +360,125 @@ mutants checks but not at a release, where only the top's testbench binds.
      - The next change's netlist gets the released scan structure before the netlist update, which
        then returns only the functional difference, and its gates map onto spares by kind and
        distance (plan of record, section Spare cells, Use in the next release).
-     - not built yet: open until the next release makes its change that way
+     - release 1.3: the netlist update gave 11 gates and one register, which map onto 21 spare
+       gates and a spare flop (runs/ldpc_decoder_1v3.rst). The update's scan differences were
+       sorted out by rule rather than by putting the scan structure into the netlist first.
+   * - R31
+     - A gate-level patch term for prdata must follow the RTL's capture, not the bus phase
+     - prdata is loaded at the first edge with rst_n, psel and not respond, whatever penable is.
+       A term written as the setup phase (psel and not penable) misses an ID read held after an
+       APB reset. Without rst_n, prdata[1] rises in reset while psel is high at 0x000. Without
+       "not respond", it is set at the end of an ID read, and the next error returns prdata = 0x2.
+     - high
+     - The patch is not written by hand: it is the netlist update's functional difference between
+       the 1.2 layout and the synthesized 1.3 RTL. The plan keeps the hand-written term only as a
+       fallback and defines it as rst_n, psel, not respond, not pwrite and paddr = 0x000.
+     - the 1.3 sign-off's equiv (against the 1.3 synthesis) and rtl (against the 1.3 tree),
+       runs/ldpc_decoder_1v3.rst; +test=error_reset (ID read held after an APB reset)
+   * - R32
+     - The flag's set and sample instants were not tied to a clock edge
+     - "As it stands in the read's setup phase" leaves open whether a STATUS read right after an
+       error sees it, and the Protocol section said that STATUS reads never wait, which is false
+       right after an APB reset.
+     - medium
+     - The interface gives the edges: the flag reads 1 from the edge at which psel, penable,
+       pready and pslverr are all 1; a STATUS read samples it at the edge that prepares its
+       response (the end of its setup phase, or the reset synchronizer's release for a held read).
+       The Protocol section names the wait after an APB reset.
+     - +test=error_flag (an error directly followed by a STATUS read, two reads in a row),
+       +test=error_reset (a STATUS read held after an APB reset)
+   * - R33
+     - "A STATUS read" and the set-clear priority were undefined
+     - The read mux decodes the word without the alignment check. A clear written the same way
+       would fire on reads of 0x009 to 0x00B, which are errors, so a set and a clear would meet.
+     - medium
+     - A STATUS read is a read at 0x008 exactly; reads of 0x009 to 0x00B are errors and set the
+       flag; a set wins over a clear. The RTL decodes the clear with the alignment check.
+     - +test=error_flag (reads of 0x009 to 0x00B between two STATUS reads)
+   * - R34
+     - The flag's reset must be the block's synchronized APB reset
+     - The synchronizer's output alone loses the scan_mode bypass, so capture in scan mode
+       disagrees with the RTL. The raw rst_apb_n would send an unsynchronized release into the
+       flag's D.
+     - medium
+     - The flag uses the block's synchronous rst_n (apb_rst_n of ldpc_decoder, after the
+       synchronizer and with the scan_mode bypass), like every other APB register.
+     - reset simulation of the 1.3 tree (make eco13-checks, check-reset); the 1.3 sign-off's
+       crossings, equiv and rtl
+   * - R35
+     - A metal-only change can't leave M1 untouched
+     - Every pin connection ends in a V1 via whose bottom enclosure is drawn on M1, so cutting a
+       tie or joining a pin changes M1 shapes. A rule of "nothing below V1 differs" fails.
+     - medium
+     - Sign-off's [frozen] keeps base_layers and the grid's layers above M7 (V7 to M9) and lets M1
+       to M7 change. The mask comparison allows M1 only within 0.05 um of a changed V1 via.
+     - make eco13-masks and tests/mask/test_mask_compare.sh (an M1 shape away from any via
+       fails)
+   * - R36
+     - The chain link of the flag was underspecified
+     - Chain 20's 54 scan enables sit on 11 buffered nets, ten links pass through buffers, the
+       chain ends on AND gates, and with 55 flops scan_out[20] comes out with the other polarity.
+       The spare flop was also listed as an allowed off-chain flop.
+     - medium
+     - The flag's SI takes the earlier link's QN, the later link's SI pin moves to the flag's QN,
+       and its SE joins the later link's scan enable branch. The chain record gets the link and
+       flips the parity of every later link and of scan_out[20].
+     - scan shift simulation of all chains with the new record (make eco13-checks, check-scan-top);
+       the 1.3 sign-off's slack in shift mode at FF
+   * - R37
+     - The flag's spare flop has another name and only an inverted output
+     - The flag is u_apb_regs.error_flag in the synthesis and spare_g006_ff_1 in the layout, and the
+       SDFHx1 has QN only, so equivalence must pair them by function.
+     - low
+     - Left to sign-off's equiv and rtl, which pair renamed registers; the patch keeps the
+       synthesized polarity (the netlist update's register drives its QN net).
+     - the 1.3 sign-off's equiv and rtl
+   * - R38
+     - A set term from a core-domain signal would be a new crossing
+     - A counter read ended by a core reset reaches the flag through pslverr, which the
+       synchronized core_ready decides. A term from raw core_ready, acknowledge or hold would cross
+       without a synchronizer.
+     - medium
+     - The flag is set from the registered response (respond, penable and pslverr) alone.
+     - the 1.3 sign-off's crossings; +test=core_reset (a counter read ended by a core reset sets
+       the flag)
+   * - R39
+     - An APB reset at a completing edge can hide a completion from the flag
+     - pready falls with the reset, but a requester can still see a completion at the same edge
+       while the reset clears the flag.
+     - low
+     - The interface says that a requester that relies on the flag must not assert rst_apb_n within
+       one apb_clk cycle of a completing edge. No design change.
+     - not tested: the bench asserts resets away from completing edges
+   * - R40
+     - Software that checks ID for 0x4C44_0101 sees a change
+     - The compatibility sentence named only STATUS[2].
+     - low
+     - The interface names both: STATUS[2] may read 1 and ID reads 0x4C44_0102.
+     - none needed (a documentation fix)
+   * - R41
+     - A figure of the plan was wrong
+     - The plan counted 84 spare gates within 43 um of the APB registers; spare_g008 also lies
+       within that distance (96).
+     - low
+     - The count is left out; the record gives the spares used and the distance of each.
+     - runs/ldpc_decoder_1v3.rst, spare table
+   * - R42
+     - The bound on rerouted nets needed a defined list
+     - Whole tie nets, a scan enable branch and a QN net that also drives logic are rerouted, and the
+       router may rip up neighbours, so "three times the nets" had no count to multiply.
+     - low
+     - The stage lists the nets whose pins change (62) and the goal bounds nets_rerouted by three
+       times that (186), written by the mapping script and checked by [[rebuilt]].
+     - the 1.3 sign-off's goals and rebuilt checks
+   * - R43
+     - The spare pool cannot carry a patch across the south channel within the slew limit
+     - The 1.3 patch joins the address decode at the west end with the APB registers 370 um east.
+       Spare gates and released NAND2xp33 drivers gave 55 pins over 100 ps at SS (worst 1.26 ns)
+       and three released drivers over their capacitance limit. Repeaters from the pool, one group
+       every 30 to 71 um, left 61 to 113 pins over 85 ps in the flow.
+     - high
+     - None within metal: the miss stands in tb/pending and release 1.3 is not signed off. The
+       plan of record's section Limit of the pool names the base-layer fix (BUFx4 or stronger
+       repeaters every 35 um along the channel, or the change as an all-layer ECO).
+     - ldpc_decoder-1v3 run 3, electrical; the four mappings in runs/ldpc_decoder_1v3.rst

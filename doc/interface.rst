@@ -6,9 +6,11 @@ This document specifies what is seen at the ports of ``ldpc_decoder`` and of the
 ``ldpc_slice``, and at the APB registers. The testbench is written from it. The decoding rule and
 the schedule behind these ports are in the Junebug-LDPC plan of record.
 
-It covers two revisions of the block. Release 1.1 differs from release 1.0 only in the APB
-registers ID and CLEAR and in what a CLEAR write hands to the core domain (see Revisions below).
-Where the text says nothing of a revision, it holds for both.
+It covers three revisions of the block. Release 1.1 differs from release 1.0 only in the APB
+registers ID and CLEAR and in what a CLEAR write hands to the core domain. Release 1.2 has the
+function of 1.1 (it adds spare cells only), and what this text says of 1.1 holds for 1.2. Release
+1.3 differs from 1.1 only in ID and in the error flag STATUS[2] (see Revisions below). Where the
+text says nothing of a revision, it holds for all.
 
 The decoder has two clock domains. The core domain runs on core_clk (1.0 GHz) and owns the LLR
 and payload ports, the decoding state and the counters. The APB domain runs on apb_clk (100 MHz,
@@ -151,7 +153,9 @@ access phase (psel = 1, penable = 1) that lasts until apb_pready is 1. apb_prdat
 are valid in the cycle where apb_pready is 1. A write returns prdata = 0.
 
 * ID, CTRL and STATUS accesses, and all error responses, complete in the first cycle of the
-  access phase, without wait states.
+  access phase, without wait states. The one exception is an access started while the APB reset
+  synchronizer still holds the domain after a release, which waits until it releases (see APB
+  reset alone).
 * Counter reads and CLEAR writes with a clearing bit set (bit 0 in 1.0; any of bits 5:0 in 1.1,
   see CLEAR) cross into the core domain and insert wait states until the core acknowledges. There
   are at least two, and the count depends on the phase of the two clocks. The count is the same
@@ -165,9 +169,11 @@ Offsets are byte addresses on apb_paddr[11:0]. Only the nine word addresses belo
 ====== ================== ====== ============ =================================================
 offset name               access reset        fields
 ====== ================== ====== ============ =================================================
-0x000  ID                 RO     see ID       constant: 0x4C44_0100 in 1.0, 0x4C44_0101 in 1.1
+0x000  ID                 RO     see ID       constant: 0x4C44_0100 in 1.0, 0x4C44_0101 in 1.1,
+                                                0x4C44_0102 in 1.3
 0x004  CTRL               RW     0x0000_0081  [0] enable, [7:4] max_iter
-0x008  STATUS             RO     -            [0] core_ready, [1] busy
+0x008  STATUS             RO     see STATUS   [0] core_ready, [1] busy; in 1.3 also [2] error,
+                                                which a STATUS read clears
 0x00C  CLEAR              WO     -            1.0: [0] clears all five counters;
                                                 1.1: [0] as in 1.0, [5:1] one counter each
 0x010  FRAMES_IN          RO     0            frames accepted on the LLR port
@@ -180,7 +186,8 @@ offset name               access reset        fields
 * CTRL.enable (bit 0) lets llr_ready rise. It is 1 after APB reset.
 * CTRL.max_iter (bits 7:4) sets MAXIT for frames decided after it reaches the core. Values 1 to 8
   are used as written, and 0 and 9 to 15 act as 8. The field reads back as written.
-* Other CTRL bits ignore writes and read 0. STATUS bits 31:2 read 0.
+* Other CTRL bits ignore writes and read 0. STATUS bits 31:2 read 0 in 1.0 and 1.1, and bits
+  31:3 in 1.3.
 * STATUS.core_ready is 1 when the core domain is out of reset. STATUS.busy is 1 when any slot
   holds a frame, any LLR frame buffer holds beats (a partial frame included) or any decision
   buffer is claimed. Both are synchronized into apb_clk and lag the core by two to three apb_clk
@@ -192,20 +199,27 @@ offset name               access reset        fields
 Revisions
 ---------
 
-========================= ================================ ==========================================
-item                      release 1.0                      release 1.1
-========================= ================================ ==========================================
-ID                        0x4C44_0100                      0x4C44_0101
-CLEAR clearing bits       [0]                              [5:0]
-CLEAR bits read           none beyond bit 0                none beyond bit 5
-what a clear clears       all five counters                the counters that its bits select
-write with no clearing    no wait states, no effect        no wait states, no effect
-bit set                   (bit 0 = 0)                      (bits 5:0 = 0)
-write with a clearing     handshake with the core, wait    the same handshake and wait states, for
-bit set                   states as for a counter read     any combination of bits
-========================= ================================ ==========================================
+========================= ============================ ====================================== ==========================
+item                      release 1.0                  release 1.1 (and 1.2)                  release 1.3
+========================= ============================ ====================================== ==========================
+ID                        0x4C44_0100                  0x4C44_0101                            0x4C44_0102
+CLEAR clearing bits       [0]                          [5:0]                                  as 1.1
+CLEAR bits read           none beyond bit 0            none beyond bit 5                      as 1.1
+what a clear clears       all five counters            the counters that its bits select      as 1.1
+write with no clearing    no wait states, no effect    no wait states, no effect              as 1.1
+bit set                   (bit 0 = 0)                  (bits 5:0 = 0)
+write with a clearing     handshake with the core,     the same handshake and wait states,    as 1.1
+bit set                   wait states as for a         for any combination of bits
+                          counter read
+STATUS[2]                 reads 0                      reads 0                                error flag (see STATUS)
+STATUS bits that read 0   31:2                         31:2                                   31:3
+========================= ============================ ====================================== ==========================
 
-Everything else at the ports, the counter read included, is the same in both revisions.
+Everything else at the ports, the counter read and every access's response and timing included,
+is the same in all revisions. Software written for 1.1 runs on 1.3 unchanged as long as it does not
+require STATUS[2] to read 0 and does not require ID to read 0x4C44_0101: on 1.3 a STATUS read
+returns 1 in bit 2 if an access has completed with an error since the last STATUS read or APB
+reset. It tells 1.3 apart by ID[7:0] = 0x02.
 
 ID
 --
@@ -217,10 +231,54 @@ bits    value  meaning
 ======= ====== ===================================================================
 [31:16] 0x4C44 block code, the letters "LD" in ASCII; the same in every revision
 [15:8]  0x01   major revision: 1 for the 1.x releases
-[7:0]   0x0N   minor revision: 0 in release 1.0, 1 in release 1.1
+[7:0]   0x0N   minor revision: 0 in release 1.0, 1 in releases 1.1 and 1.2, 2 in release 1.3
 ======= ====== ===================================================================
 
-Software tells the revisions apart by ID[7:0]. A 1.1 block reads 0x4C44_0101.
+Software tells the revisions apart by ID[7:0]. A 1.1 block reads 0x4C44_0101, and so does a 1.2
+block, which has the same function. A 1.3 block reads 0x4C44_0102.
+
+STATUS
+------
+
+STATUS is read only. A write to it is an error (see Error responses).
+
+======= ===================== =============================================================
+bit     name                  meaning
+======= ===================== =============================================================
+[0]     core_ready            the core domain is out of reset, synchronized into apb_clk
+[1]     busy                  the core holds or receives a frame, synchronized into apb_clk
+[2]     error (1.3 only)      an access has completed with apb_pslverr = 1 since the last
+                              STATUS read or APB reset; 0 in 1.0 and 1.1
+[31:3]  -                     read 0
+======= ===================== =============================================================
+
+Error flag (release 1.3). A bus bridge that drops apb_pslverr hides refused accesses from software;
+STATUS.error shows them.
+
+* The flag is set at the end of every APB access that completes with apb_pslverr = 1: it reads 1
+  from the apb_clk edge at which apb_psel, apb_penable, apb_pready and apb_pslverr are all 1. Every
+  case of Error responses sets it, a counter read or CLEAR write that ends with the error because
+  STATUS.core_ready fell included.
+* A STATUS read is a read at byte address 0x008 exactly. It completes without error and returns
+  the flag as sampled at the apb_clk edge that prepares its response: the edge that ends its setup
+  phase, or, for a read held in wait states after an APB reset, the edge at which the APB reset
+  synchronizer releases it. The flag clears at the edge at which the read completes. The next
+  STATUS read therefore returns 0 unless another access has completed with an error between the
+  two reads. Since APB has one access at a time, no error can complete between a STATUS read's
+  sampling edge and its completion, and should a set and a clear ever meet, the set wins.
+* A read of 0x009, 0x00A or 0x00B is not a STATUS read. It is an error (unaligned address), so it
+  sets the flag.
+* A write to STATUS is an error: it completes with apb_pslverr = 1, does not clear the flag, and sets
+  it.
+* An access that completes without error, other than a STATUS read, leaves the flag as it is.
+* The flag lives in the APB domain on apb_clk alone; it crosses no clock domain. rst_apb_n clears it
+  (it is 0 after the APB reset synchronizer releases, and reads 0 in the first access after the
+  release). A core reset alone leaves it as it is; a counter read or CLEAR write that the core
+  reset ends with apb_pslverr = 1 sets it.
+* While rst_apb_n holds the APB domain in reset, no access completes, so none sets the flag. An
+  access whose completing edge coincides with the assertion of rst_apb_n may be seen completed by
+  the requester while the flag is cleared by the reset. The requester must not assert rst_apb_n
+  within one apb_clk cycle of an access's completing edge if it relies on the flag.
 
 CLEAR
 -----
@@ -257,7 +315,7 @@ Error responses
 ---------------
 
 The following complete without wait states with apb_pslverr = 1 and apb_prdata = 0, and have no
-effect:
+effect other than setting STATUS.error in 1.3:
 
 * an address other than the nine word offsets, including any with apb_paddr[1:0] != 0
 * a write to ID, STATUS or a counter
@@ -301,6 +359,9 @@ flop's output is inverted, so a bit arrives at scan_out inverted once for each f
 reset synchronizers are not on any chain, and with scan_mode = 1 rst_core_n and rst_apb_n act
 directly. Each chain's scan_in and scan_out pass through an AND with scan_en, so they are 0 inside
 the decoder in the functional mode.
+
+The APB chain (bit 20) holds 54 flops in releases 1.0 to 1.2 and 55 in release 1.3, whose error
+flag joins it. The order of every chain is in the hand-off's chain file of each release.
 
 Slice ports
 ===========
@@ -452,8 +513,9 @@ hold register and its answered flag are not reset (see Counter reads).
   the release, which carries sequence number 0, so no frame is joined from two parts.
 * llr_ready and pay_valid are 0 from the assertion of rst_core_n, without waiting for a clock
   edge.
-* The APB registers keep their values. STATUS.core_ready reads 0 two to three apb_clk cycles after
-  the assertion. Counter reads and CLEAR writes then end with pslverr = 1 and prdata = 0.
+* The APB registers keep their values, STATUS.error in 1.3 included. STATUS.core_ready reads 0 two
+  to three apb_clk cycles after the assertion. Counter reads and CLEAR writes then end with
+  pslverr = 1 and prdata = 0, and in 1.3 each such end sets STATUS.error.
 * A counter read that is waiting when the reset asserts ends in one of two ways. It returns the
   value captured before the reset, with pslverr = 0, or it ends with pslverr = 1 and prdata = 0.
   If the core sees the request only after its release, the read returns the counter counted since
@@ -485,7 +547,8 @@ the release and never a value held from before the reset.
 APB reset alone
 ---------------
 
-rst_apb_n clears CTRL to 0x0000_0081 and any APB handshake in progress. Decoding goes on.
+rst_apb_n clears CTRL to 0x0000_0081, STATUS.error in 1.3 and any APB handshake in progress.
+Decoding goes on.
 
 * apb_pready is 0 from the assertion of rst_apb_n, so no access completes during the reset.
 * The core sees enable = 1 and max_iter = 8 two to three core_clk cycles later. llr_ready can
