@@ -121,18 +121,19 @@ clock-layers: $(B)/finish/finish.odb
 # SIGN-OFF
 # signoff rebuilds both levels from the RTL to GDS and runs the sign-off command on each, the slice
 # first because the top's levels check reads the slice's verdict, then the project's own checks.
-# RELEASE picks what is signed off: 1.2 puts the spare cells into the 1.0 slice and the 1.1 top and
-# signs off both 1.2 levels; 1.1 grafts the change of eco/1.1 onto the 1.0 top by the ECO and signs
-# off the slice and that top; 1.0 signs off the released top as it is.
+# RELEASE picks what is signed off: 1.3 makes the change of eco/1.3 in metal only on the 1.2 top and
+# signs off the 1.2 slice and that top; 1.2 puts the spare cells into the 1.0 slice and the 1.1 top
+# and signs off both 1.2 levels; 1.1 grafts the change of eco/1.1 onto the 1.0 top by the ECO and
+# signs off the slice and that top; 1.0 signs off the released top as it is.
 # Every step runs even after a failure, so one call lists all misses; the exit status is the worst.
 # SIGNOFF_FLAGS is --record while closing, so that a run renews runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=ldpc_slice lib finish views gds clock-layers || status=1; \
-	if [ "$(RELEASE)" != 1.2 ]; then signoff run signoff/ldpc_slice.toml -j 6 $(SIGNOFF_FLAGS) || status=1; fi; \
+	case "$(RELEASE)" in 1.0|1.1) signoff run signoff/ldpc_slice.toml -j 6 $(SIGNOFF_FLAGS) || status=1;; esac; \
 	$(MAKE) --no-print-directory LEVEL=ldpc_decoder finish top-gds clock-layers || status=1; \
 	if [ "$(RELEASE)" = 1.0 ]; then \
 	  signoff run signoff/ldpc_decoder.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
@@ -141,12 +142,19 @@ signoff:
 	  $(MAKE) --no-print-directory LEVEL=ldpc_decoder eco-final || status=1; \
 	  signoff run signoff/ldpc_decoder_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \
-	else \
+	elif [ "$(RELEASE)" = 1.2 ]; then \
 	  $(MAKE) --no-print-directory LEVEL=ldpc_decoder eco-final || status=1; \
 	  $(MAKE) --no-print-directory spares-report || status=1; \
 	  signoff run signoff/ldpc_slice_1v2.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
 	  signoff run signoff/ldpc_decoder_1v2.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory spares-checks || status=1; \
+	else \
+	  $(MAKE) --no-print-directory LEVEL=ldpc_decoder eco-final || status=1; \
+	  $(MAKE) --no-print-directory spares-report || status=1; \
+	  $(MAKE) --no-print-directory eco13 eco13-masks eco13-spare-list || status=1; \
+	  signoff run signoff/ldpc_slice_1v2.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/ldpc_decoder_1v3.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory eco13-checks || status=1; \
 	fi; \
 	exit $$status
 
@@ -176,17 +184,24 @@ slack: $(B)/finish/finish.odb
 # in build/handoff. It builds no layout: a missing or stale input fails the target. The parasitics
 # are sign-off's, from the release's sign-off run of each level unless SLICE_SIGNOFF or TOP_SIGNOFF
 # names another run. Release 1.1 hands off the ECO'd top with the 1.0 slice; release 1.2 hands off
-# both levels with their spare cells and a spare list for each.
+# both levels with their spare cells and a spare list for each; release 1.3 hands off the 1.2 slice
+# and the metal-only 1.3 top, with the used spares marked in its list and the mask comparison.
 HANDOFF_THREADS := 4
-SLICE_SIGNOFF ?= $(if $(filter 1.2,$(RELEASE)),$(BUILD)/signoff/ldpc_slice-1v2,$(BUILD)/signoff/ldpc_slice)
+SLICE_SIGNOFF ?= $(if $(filter 1.2 1.3,$(RELEASE)),$(BUILD)/signoff/ldpc_slice-1v2,$(BUILD)/signoff/ldpc_slice)
 TOP_SIGNOFF_1.0 := $(BUILD)/signoff/ldpc_decoder
 TOP_SIGNOFF_1.1 := $(BUILD)/signoff/ldpc_decoder-eco1
 TOP_SIGNOFF_1.2 := $(BUILD)/signoff/ldpc_decoder-1v2
+TOP_SIGNOFF_1.3 := $(BUILD)/signoff/ldpc_decoder-1v3
 TOP_SIGNOFF ?= $(TOP_SIGNOFF_$(RELEASE))
-HANDOFF_LEVELS = $(if $(filter 1.0,$(RELEASE)),,$(if $(filter 1.1,$(RELEASE)),--top-build $(ECO_DIR) --top-sdc $(ECO_SDC),\
-  --slice-build $(SPARE_DIR) --top-build $(SPARE_DIR) --top-sdc $(ECO_SDC) \
+HANDOFF_LEVELS_1.0 :=
+HANDOFF_LEVELS_1.1 = --top-build $(ECO_DIR) --top-sdc $(ECO_SDC)
+HANDOFF_LEVELS_1.2 = --slice-build $(SPARE_DIR) --top-build $(SPARE_DIR) --top-sdc $(ECO_SDC) \
   --spare-list ldpc_slice=$(SPARE_SLICE_FINAL)/ldpc_slice_spares.tsv \
-  --spare-list ldpc_decoder=$(SPARE_TOP_FINAL)/ldpc_decoder_spares.tsv))
+  --spare-list ldpc_decoder=$(SPARE_TOP_FINAL)/ldpc_decoder_spares.tsv
+HANDOFF_LEVELS_1.3 = --slice-build $(SPARE_DIR) --top-build $(V13_DIR) --top-sdc $(V13_SDC) \
+  --spare-list ldpc_slice=$(SPARE_SLICE_FINAL)/ldpc_slice_spares.tsv \
+  --spare-list ldpc_decoder=$(V13_FINAL)/ldpc_decoder_spares.tsv --mask-compare $(V13_FINAL)/mask_compare.rpt
+HANDOFF_LEVELS = $(HANDOFF_LEVELS_$(RELEASE))
 
 .PHONY: handoff
 handoff:
@@ -217,6 +232,8 @@ include eco/1.1/rules.mk
 include tools/eco.mk
 include eco/1.2/rules.mk
 include tools/spares.mk
+include eco/1.3/rules.mk
+include tools/eco13.mk
 
 # OWN CHECKS
 # Targets of the requirements that the sign-off command does not judge. Each exits 1 on a miss

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Picture of the area that a functional ECO changed, with the added and removed cells marked."""
+"""Picture of the area that an ECO changed, with the added, removed or used cells marked."""
 
 import argparse
 import glob
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -16,7 +17,31 @@ from layout_def import Design, LayoutError, placed_box, read_lef  # noqa: E402
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 MARGIN_UM = 15.0
 COLOURS = {"released": (170, 170, 170), "added": (215, 25, 28), "removed": (33, 102, 172),
-           "macro": (60, 60, 76), "background": (247, 247, 242)}
+           "macro": (60, 60, 76), "wire": (0, 140, 70), "background": (247, 247, 242)}
+
+
+def net_segments(def_path, names):
+    """Straight segments, in um, of the routed wires of the named nets."""
+    text = open(def_path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nNETS "):text.index("END NETS")]
+    segments = []
+    found = set()
+    for block in section.split(";"):
+        match = re.match(r"\s*-\s+(\S+)", block)
+        if not match or match.group(1).replace("\\", "") not in names:
+            continue
+        found.add(match.group(1).replace("\\", ""))
+        for route in re.split(r"\b(?:ROUTED|NEW)\s+", block)[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", route):
+                last = points[-1] if points else (0, 0)
+                points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
+            segments += list(zip(points, points[1:]))
+    missing = set(names) - found
+    if missing:
+        raise LayoutError("no wires of %d nets, such as %s" % (len(missing), sorted(missing)[0]))
+    return segments
 
 
 def main():
@@ -29,6 +54,9 @@ def main():
     parser.add_argument("--whole", action="store_true", help="draw the whole die, not the changed area")
     parser.add_argument("--added-text", default="added by the ECO")
     parser.add_argument("--least-pixels", type=int, default=1, help="smallest size of an added cell, pixels")
+    parser.add_argument("--window", nargs=4, type=float, help="x0 y0 x1 y1 of the area drawn, um")
+    parser.add_argument("--marked", help="file of instances to mark as changed, for a change without new cells")
+    parser.add_argument("--nets", help="file of nets whose wires are drawn")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -41,6 +69,12 @@ def main():
         before = Design(args.start_def)
         added = [component for name, component in after.components.items()
                  if name not in before.components and not component.master.startswith(PHYSICAL)]
+        if args.marked:
+            marked = set(open(args.marked).read().split())
+            added = [component for name, component in after.components.items() if name in marked]
+            if len(added) != len(marked):
+                raise LayoutError("%d of %d marked cells are not in the DEF" % (len(marked) - len(added), len(marked)))
+        segments = net_segments(args.def_path, set(open(args.nets).read().split())) if args.nets else []
         removed = [component for name, component in before.components.items()
                    if name not in after.components and not component.master.startswith(PHYSICAL)]
         if not added:
@@ -56,6 +90,8 @@ def main():
         y1 = min(after.die[3], numpy.percentile(ys, 90) + MARGIN_UM)
         if args.whole:
             x0, y0, x1, y1 = after.die
+        if args.window:
+            x0, y0, x1, y1 = args.window
         inside = sum(1 for x, y in zip(xs, ys) if x0 <= x <= x1 and y0 <= y <= y1)
         scale = args.width / (x1 - x0)
         height = max(1, int(round((y1 - y0) * scale)))
@@ -83,6 +119,8 @@ def main():
             if box[2] < x0 or box[0] > x1 or box[3] < y0 or box[1] > y1:
                 continue
             fill(box, COLOURS["macro"] if (box[2] - box[0]) > 10 else COLOURS["released"])
+        for (ax, ay), (bx, by) in segments:
+            fill((min(ax, bx), min(ay, by), max(ax, bx), max(ay, by)), COLOURS["wire"])
         for component in added:
             fill(placed_box(component, sizes), COLOURS["added"], least=args.least_pixels)
         for component in removed:
@@ -93,6 +131,8 @@ def main():
 
     legend = ["-font", "DejaVu-Sans", "-pointsize", "11"]
     keys = [("released", "released cells"), ("added", args.added_text)]
+    if segments:
+        keys.append(("wire", "wires routed again"))
     if removed:
         keys.append(("removed", "removed by the ECO (outline)"))
     for index, (key, text) in enumerate(keys):

@@ -28,12 +28,15 @@ SESSION_TIMEOUT_S = 1800
 KIT_CELL_LEFS = tuple(f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("R", "L", "SL"))
 SPARE_PREFIX = "spare_g"
 SPARE_HEADER = ["instance", "cell", "x_um", "y_um", "orient", "group", "unit", "ties", "clock_leaf"]
+SPARE_USE = re.compile(r"^(gate|register) (\S+) (\S+)$")
 SPARE_TIES = {"tiehi": "H", "tielo": "L"}
 ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
 DEF_PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 STAMP_LINE = re.compile(r"^([0-9a-f]{64})  (.+)$")
 BAD_LOG_LINE = re.compile(r"^\[ERROR|^Error|not found")
+MASK_PASS = "mask comparison: PASS"
+METAL_ONLY_RELEASES = ("1.3",)
 SDC_FORBIDDEN = (
     (re.compile(r"(^|[;\[{]\s*)source\b"), "sources a file"),
     (re.compile(r"::env\b|\$env\(|\bgetenv\b"), "reads an environment variable"),
@@ -245,8 +248,8 @@ def check_netlists(logical_path, physical_path, level):
 
 
 def check_chains(path, logical_path, level, spares=frozenset()):
-    """The chains against the logical netlist's scan flops. The spare flops, named in the spare list,
-    join no chain."""
+    """The chains against the logical netlist's scan flops. The spare flops, the unused ones named in
+    the spare list, join no chain."""
     logical = netlist.read(logical_path)[level]
     scan_flops = {instance.name.replace("\\", "") for instance in logical.instances
                   if instance.master.startswith("SDF")}
@@ -291,6 +294,13 @@ def check_chains(path, logical_path, level, spares=frozenset()):
             f"{spare_note}")
 
 
+def check_listed_chains(path, logical_path, level, listed):
+    """check_chains with the spares of a spare list: the unused ones off the chains, the used ones on."""
+    result = check_chains(path, logical_path, level, unused_spares(listed))
+    taken = sorted(name for name, spare in listed.items() if spare.use == "register")
+    return result + (f", the used spare flops {', '.join(taken)} on a chain" if taken else "")
+
+
 def check_spef(path, level):
     with open(path) as handle:
         head = handle.read(4096)
@@ -299,23 +309,50 @@ def check_spef(path, level):
         raise HandoffError(f"{path}: *DESIGN is not {level}")
 
 
+def check_mask_report(path):
+    """The last line of the mask comparison of a metal-only release (scripts/mask_compare.py)."""
+    if not os.path.isfile(path):
+        raise HandoffError(f"no mask comparison report {path}\n  it comes from make eco13-masks")
+    with open(path) as handle:
+        lines = [line.rstrip() for line in handle.read().splitlines() if line.strip()]
+    if not lines or lines[-1] != MASK_PASS:
+        raise HandoffError(f"{path} ends with '{lines[-1] if lines else ''}', not '{MASK_PASS}'")
+    changed = [line.split()[0] for line in lines if re.search(r"\s\d+\s+changed\b", line)]
+    return f"ends with '{MASK_PASS}', changed layers {', '.join(changed) or 'none'}"
+
+
 # SPARE LIST
 # Written by scripts/spare_report.py: '#' comment lines, a header row, then one tab-separated row a
-# spare or tie cell. A group's tie cells are GROUP_tiehi and GROUP_tielo.
+# spare or tie cell. A group's tie cells are GROUP_tiehi and GROUP_tielo. The list of a metal-only
+# release (scripts/spare_list13.py) has a last column, use: '-' for a spare still unused, or
+# 'gate NAME PIN=net,...' and 'register NAME PIN=net,...' for one the patch took, whose ties column
+# keeps only the pins still tied.
 
 class Spare:
-    __slots__ = ("instance", "cell", "x", "y", "orient", "group", "unit", "ties", "clock", "tie", "line")
+    __slots__ = ("instance", "cell", "x", "y", "orient", "group", "unit", "ties", "clock", "tie", "line",
+                 "use", "function", "pins")
 
     def __init__(self, **fields):
         for name, value in fields.items():
             setattr(self, name, value)
 
 
+def pin_list(text):
+    """PIN=net items of a ties or use field, or None if one is unreadable or a pin repeats."""
+    pins = {}
+    for item in text.split(","):
+        pin, _, net = item.partition("=")
+        if not re.match(r"^\w+$", pin) or not net or re.search(r"[\s,=]", net) or pin in pins:
+            return None
+        pins[pin] = net
+    return pins
+
+
 def read_spare_list(path):
     """Rows of a spare list by instance. An unreadable row fails the list."""
     spares = {}
     faults = []
-    header = False
+    header = None
     with open(path) as handle:
         lines = handle.read().splitlines()
     for number, line in enumerate(lines, 1):
@@ -323,15 +360,16 @@ def read_spare_list(path):
         if line.startswith("#"):
             continue
         fields = line.split("\t")
-        if not header:
-            if fields != SPARE_HEADER:
-                raise HandoffError(f"{where}: the header row is not '{' '.join(SPARE_HEADER)}' (tab-separated)")
-            header = True
+        if header is None:
+            if fields not in (SPARE_HEADER, SPARE_HEADER + ["use"]):
+                raise HandoffError(f"{where}: the header row is not '{' '.join(SPARE_HEADER)}', with or without "
+                                   f"'use' at the end (tab-separated)")
+            header = fields
             continue
-        if len(fields) != len(SPARE_HEADER) or any(not field or field != field.strip() for field in fields):
-            faults.append(f"{where}: not {len(SPARE_HEADER)} tab-separated fields")
+        if len(fields) != len(header) or any(not field or field != field.strip() for field in fields):
+            faults.append(f"{where}: not {len(header)} tab-separated fields")
             continue
-        instance, cell, x, y, orient, group, unit, ties, clock = fields
+        instance, cell, x, y, orient, group, unit, ties, clock = fields[:len(SPARE_HEADER)]
         if not NUMBER.match(x) or not NUMBER.match(y):
             faults.append(f"{where}: location {x}, {y} is not in um")
             continue
@@ -342,27 +380,43 @@ def read_spare_list(path):
             faults.append(f"{where}: {instance} is not named after its group {group}, which starts with {SPARE_PREFIX}")
             continue
         tie = next((kind for kind in SPARE_TIES if instance == f"{group}_{kind}"), None)
-        pins = {}
-        if ties != "-":
-            for item in ties.split(","):
-                pin, _, net = item.partition("=")
-                if not re.match(r"^\w+$", pin) or not net or re.search(r"[\s,=]", net) or pin in pins:
-                    faults.append(f"{where}: tie '{item}' is not PIN=net once a pin")
-                    break
-                pins[pin] = net
+        pins = {} if ties == "-" else pin_list(ties)
+        if pins is None:
+            faults.append(f"{where}: ties '{ties}' are not PIN=net items once a pin")
+            continue
         if tie and (pins or clock != "-"):
             faults.append(f"{where}: the tie cell {instance} lists ties or a clock leaf")
+        use = function = None
+        connections = {}
+        if len(fields) > len(SPARE_HEADER) and fields[-1] != "-":
+            match = SPARE_USE.match(fields[-1])
+            connections = pin_list(match.group(3)) if match else None
+            if connections is None:
+                faults.append(f"{where}: use '{fields[-1]}' is not 'gate NAME PIN=net,...' or "
+                              f"'register NAME PIN=net,...'")
+                continue
+            use, function = match.group(1), match.group(2)
+            if tie:
+                faults.append(f"{where}: the tie cell {instance} is listed as used")
+            both = sorted(set(pins) & set(connections))
+            if both:
+                faults.append(f"{where}: pins {', '.join(both)} listed both tied and connected")
         if instance in spares:
             faults.append(f"{where}: {instance} listed again (first on line {spares[instance].line})")
         spares[instance] = Spare(instance=instance, cell=cell, x=x, y=y, orient=orient, group=group, unit=unit,
-                                 ties=pins, clock=None if clock == "-" else clock, tie=tie, line=number)
-    if not header:
+                                 ties=pins, clock=None if clock == "-" else clock, tie=tie, line=number,
+                                 use=use, function=function, pins=connections)
+    if header is None:
         raise HandoffError(f"{path}: no header row")
     if faults:
         raise HandoffError(f"{path}: {len(faults)} unreadable rows\n  " + "\n  ".join(faults[:20]))
     if not spares:
         raise HandoffError(f"{path}: no cells listed")
     return spares
+
+
+def unused_spares(spares):
+    return {name for name, spare in spares.items() if not spare.use}
 
 
 def lef_signal_pins(paths):
@@ -456,12 +510,25 @@ def check_spare_list(path, logical_path, def_path, level, lef_paths):
             for bit in bits:
                 connections[bit].append((instance.name, pin))
     ports = set(port_bits(module))
+    inputs = {bit for direction, name, msb, lsb in module.ports if direction == "input"
+              for bit in netlist.bit_names(name, msb, lsb)}
     aliased = {bit for pair in module.aliases for bit in pair}
     faults = []
+
+    def direction(name, pin):
+        return cell_pins.get(instances[name].master, {}).get(pin)
+
+    # Nets on the outputs of the listed tie cells. A used spare's pin on one of them is a tie and
+    # must be listed under ties.
+    tie_outputs = set()
+    for spare in spares.values():
+        if spare.tie and spare.instance in instances:
+            tie_outputs.update(instances[spare.instance].pins.get(SPARE_TIES[spare.tie], []))
 
     # CELLS AND THEIR PINS
     tie_groups = collections.defaultdict(set)
     tie_loads = collections.defaultdict(set)
+    used = collections.Counter()
     for spare in spares.values():
         name = spare.instance
         instance = instances.get(name)
@@ -499,15 +566,50 @@ def check_spare_list(path, logical_path, def_path, level, lef_paths):
             faults.append(f"{name}: clock leaf {spare.clock} listed, but {spare.cell} has no CLK")
         elif clocked and connected.get("CLK") != [spare.clock]:
             faults.append(f"{name}/CLK is on {bits_text(connected.get('CLK'))} in the netlist, listed {spare.clock}")
-        for pin, direction in pins.items():
-            if pin in spare.ties or (pin == "CLK" and clocked):
+
+        # USED SPARES
+        # A used spare's listed pins are on the patch's nets, each output the one driver of its net
+        # and each input on a driven net that is not a tie net.
+        if spare.use:
+            used[spare.use] += 1
+            if (spare.use == "register") != clocked:
+                faults.append(f"{name}: a {spare.cell} listed as a {spare.use}")
+        for pin, net in spare.pins.items():
+            kind = pins.get(pin)
+            if pin not in pins:
+                faults.append(f"{name}: connected pin {pin} is not a signal pin of {spare.cell}")
                 continue
-            if direction == "OUTPUT":
-                if pin in connected:
-                    faults.append(f"{name}/{pin} drives {bits_text(connected[pin])}, a spare's output is open")
+            if connected.get(pin) != [net]:
+                faults.append(f"{name}/{pin} is on {bits_text(connected.get(pin))} in the netlist, listed {net}")
+                continue
+            if pin == "CLK" and net != spare.clock:
+                faults.append(f"{name}/CLK is listed on {net} and on the clock leaf {spare.clock}")
+            if net in tie_outputs:
+                faults.append(f"{name}/{pin} is on the tie net {net} but listed as connected, not tied")
+            if kind == "OUTPUT":
+                others = [member for member in connections[net] if member != (name, pin)
+                          and direction(*member) == "OUTPUT"]
+                others += [("port", net)] if net in inputs else []
+                if others:
+                    faults.append(f"{name}/{pin} drives {net}, which "
+                                  f"{', '.join('/'.join(member) for member in others[:3])} also drive")
             else:
-                faults.append(f"{name}/{pin} ({(direction or 'no direction').lower()}) is on "
-                              f"{bits_text(connected.get(pin))}, listed neither tied nor clocked")
+                sources = [member for member in connections[net] if direction(*member) != "INPUT"]
+                if not sources and net not in ports and net not in aliased:
+                    faults.append(f"{name}/{pin} is on {net}, which nothing drives")
+
+        for pin, kind in pins.items():
+            if pin in spare.ties or pin in spare.pins or (pin == "CLK" and clocked):
+                continue
+            if kind == "OUTPUT":
+                if pin in connected:
+                    faults.append(f"{name}/{pin} drives {bits_text(connected[pin])}, a spare's output is open"
+                                  if not spare.use else
+                                  f"{name}/{pin} drives {bits_text(connected[pin])}, listed open")
+            else:
+                faults.append(f"{name}/{pin} ({(kind or 'no direction').lower()}) is on "
+                              f"{bits_text(connected.get(pin))}, listed neither tied nor clocked"
+                              f"{' nor connected' if spare.use else ''}")
 
     # TIE NETS
     # Each driven by its group's tie cell alone, and reaching only the pins listed on it.
@@ -564,12 +666,17 @@ def check_spare_list(path, logical_path, def_path, level, lef_paths):
     groups = {spare.group for spare in spares.values()}
     ties = sum(1 for spare in spares.values() if spare.tie)
     flops = [spare for spare in spares.values() if spare.clock]
-    counts = (len(spares), len(groups))
-    return counts, (f"{len(spares)} cells in {len(groups)} groups: {len(spares) - ties} spares, {len(flops)} of "
-                    f"them flops on {len({spare.clock for spare in flops})} clock leaves, and {ties} tie cells; in the "
-                    f"netlist with their cells, {len(tie_groups)} tie nets each driven by its group's tie cell alone, "
-                    f"clock leaves as listed, outputs open, no {SPARE_PREFIX}* cell unlisted; in the DEF placed as "
-                    f"listed")
+    counts = (len(spares), len(groups), sum(used.values()))
+    result = (f"{len(spares)} cells in {len(groups)} groups: {len(spares) - ties} spares, {len(flops)} of "
+              f"them flops on {len({spare.clock for spare in flops})} clock leaves, and {ties} tie cells; in the "
+              f"netlist with their cells, {len(tie_groups)} tie nets each driven by its group's tie cell alone, "
+              f"clock leaves as listed, outputs open, no {SPARE_PREFIX}* cell unlisted; in the DEF placed as "
+              f"listed")
+    if used:
+        result = result.replace("outputs open", "outputs of unused spares open")
+        result += (f"; {used['gate']} spares used as gates and {used['register']} as a register, on their listed "
+                   f"nets, each output the one driver of its net")
+    return counts, result
 
 
 # HAND-OFF
@@ -579,13 +686,15 @@ class Handoff:
         self.args = args
         self.build = args.build
         # Each level's build folder and constraints. Release 1.1 takes the top from the ECO's folder,
-        # release 1.2 both levels from the spare stage's.
+        # release 1.2 both levels from the spare stage's, and release 1.3 the slice from the spare
+        # stage's and the top from the metal-only stage's.
         self.level_build = {SLICE: args.slice_build or args.build, TOP: args.top_build or args.build}
         self.level_sdc = {SLICE: f"constraints/{SLICE}.sdc", TOP: args.top_sdc or f"constraints/{TOP}.sdc"}
         self.slice_final = os.path.join(self.level_build[SLICE], SLICE, "final")
         self.spare_lists = dict(item.split("=", 1) for item in args.spare_list)
         self.kit_lefs = [os.path.join(args.platform, "lef", name) for name in KIT_CELL_LEFS]
         self.spare_counts = {}
+        self.mask_report = args.mask_compare
         self.out = args.out
         self.logs = args.out + ".logs"
         self.pnr = shlex.split(args.pnr)
@@ -595,6 +704,7 @@ class Handoff:
         self.stamp_counts = {}
         self.failures = []
         self.signoff_verdicts = {}
+        self.other_layout = []
 
     def final(self, level, name):
         return os.path.join(self.level_build[level], level, "final", name)
@@ -653,6 +763,8 @@ class Handoff:
             faults += missing_files(list(self.spare_lists.values()),
                                     "the spare lists come from make spares-report")
             faults += missing_files(self.kit_lefs, "the spare lists are checked with the kit's cell LEF")
+        if self.mask_report:
+            faults += missing_files([self.mask_report], "the mask comparison comes from make eco13-masks")
         if faults:
             raise HandoffError("\n".join(faults))
 
@@ -676,7 +788,10 @@ class Handoff:
             layout = self.final(level, f"{level}.def")
             signed = report.get("inputs", {}).get(layout)
             if signed != sha256(layout):
-                raise HandoffError(f"{folder} was run on another {layout} than the one built")
+                if not self.args.trial:
+                    raise HandoffError(f"{folder} was run on another {layout} than the one built")
+                self.other_layout.append(level)
+                self.note(f"{level} sign-off run", f"TRIAL {folder} was run on another {layout} than the one built")
             self.signoff_verdicts[level] = report.get("verdict", "unknown")
 
     def attempt(self, what, step):
@@ -826,9 +941,17 @@ class Handoff:
             path = self.deliverable(level, f"{level}_chains.txt")
             shutil.copyfile(os.path.join(self.level_build[level], level, "scan", "chains.txt"), path)
             listed = read_spare_list(spare_list) if level in self.spare_lists else {}
-            return check_chains(path, logical, level, set(listed))
+            return check_listed_chains(path, logical, level, listed)
 
         self.attempt(f"{level} scan chains", chains)
+
+    def mask_comparison(self):
+        gds = self.final(TOP, f"{TOP}.gds")
+        if os.path.getmtime(self.mask_report) < os.path.getmtime(gds):
+            raise HandoffError(f"{self.mask_report} is older than {gds}: compare the masks again")
+        path = self.deliverable(TOP, "mask_compare.rpt")
+        shutil.copyfile(self.mask_report, path)
+        return check_mask_report(path)
 
     def liberty_comparison(self):
         folder = os.path.join(self.out, "liberty")
@@ -863,6 +986,9 @@ class Handoff:
                 handle.write("tree clean\n")
             handle.write(f"built {start:%Y-%m-%d %H:%M} UTC\n")
             handle.write(f"release {self.args.release}\n")
+            if self.other_layout:
+                handle.write(f"TRIAL, not for release: the parasitics of {', '.join(self.other_layout)} come from "
+                             f"a sign-off run of another layout\n")
             for level in LEVELS:
                 handle.write(f"{level} from {os.path.join(self.level_build[level], level)}, constraints "
                              f"{self.level_sdc[level]}\n")
@@ -872,9 +998,12 @@ class Handoff:
                 handle.write(f"parasitics of {level} from {self.signoff[level]}, sign-off verdict "
                              f"{self.signoff_verdicts[level]}\n")
                 if level in self.spare_counts:
-                    cells, groups = self.spare_counts[level]
-                    handle.write(f"spare list of {level}: {cells} cells, {groups} groups, checked against the "
-                                 f"netlist and the DEF\n")
+                    cells, groups, used = self.spare_counts[level]
+                    taken = f", {used} of them used by the patch" if used else ""
+                    handle.write(f"spare list of {level}: {cells} cells, {groups} groups{taken}, checked against "
+                                 f"the netlist and the DEF\n")
+            if self.mask_report:
+                handle.write(f"masks of {TOP} compared with the previous release's in {self.mask_report}: PASS\n")
             handle.write(f"constraints resolved at {SDC_CORNER}\n\n")
             handle.write(f"{'bytes':>12}  {'sha256':64}  file\n")
             for name, size, digest in sorted(rows):
@@ -890,6 +1019,8 @@ class Handoff:
         os.makedirs(self.logs)
         for level in LEVELS:
             self.level(level)
+        if self.mask_report:
+            self.attempt(f"{TOP} mask comparison", self.mask_comparison)
         self.attempt("derived Liberty", self.liberty_comparison)
 
         # Every check runs, so one call lists all misses. The manifest is only written for a
@@ -903,6 +1034,9 @@ class Handoff:
         files = self.manifest(start)
         seconds = (datetime.datetime.now(datetime.timezone.utc) - start).total_seconds()
         print(f"hand-off of {', '.join(LEVELS)}: {files} files in {self.out} in {seconds:.0f} s")
+        if self.other_layout:
+            print(f"note: trial build, the parasitics of {', '.join(self.other_layout)} come from a sign-off run of "
+                  f"another layout")
         unsigned = [f"{level} {verdict}" for level, verdict in self.signoff_verdicts.items() if verdict != "PASS"]
         if unsigned:
             print(f"note: the parasitics come from sign-off runs that did not pass ({', '.join(unsigned)}), "
@@ -926,13 +1060,19 @@ def main():
     build.add_argument("--top-sdc", help="constraints of the top, if not constraints/ldpc_decoder.sdc")
     build.add_argument("--slice-build", help="build folder of the slice, if not --build")
     build.add_argument("--spare-list", action="append", default=[], metavar="LEVEL=PATH",
-                       help="spare list of a level, from scripts/spare_report.py; repeatable")
+                       help="spare list of a level, from scripts/spare_report.py or scripts/spare_list13.py; "
+                            "repeatable")
+    build.add_argument("--mask-compare", metavar="FILE",
+                       help="the top's mask comparison report (scripts/mask_compare.py); required for release "
+                            + ", ".join(METAL_ONLY_RELEASES))
+    build.add_argument("--trial", action="store_true",
+                       help="accept a sign-off run of another layout for a trial build; the manifest says so")
     check = commands.add_parser("check-sdc")
     check.add_argument("files", nargs="+")
     chains = commands.add_parser("check-chains")
     chains.add_argument("--netlist", required=True)
     chains.add_argument("--level", required=True)
-    chains.add_argument("--spare-list", help="spare list of the level; its spare flops join no chain")
+    chains.add_argument("--spare-list", help="spare list of the level; its unused spare flops join no chain")
     chains.add_argument("chains")
     spares = commands.add_parser("check-spares", help="checks a spare list against a netlist and a DEF")
     spares.add_argument("--netlist", required=True, help="the level's logical netlist")
@@ -940,12 +1080,14 @@ def main():
     spares.add_argument("--level", required=True)
     spares.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     spares.add_argument("spare_list")
+    masks = commands.add_parser("check-mask", help="checks that a mask comparison report ends in PASS")
+    masks.add_argument("report")
     args = parser.parse_args()
 
     if args.command == "check-chains":
         try:
             listed = read_spare_list(args.spare_list) if args.spare_list else {}
-            print(check_chains(args.chains, args.netlist, args.level, set(listed)))
+            print(check_listed_chains(args.chains, args.netlist, args.level, listed))
         except (HandoffError, OSError, netlist.NetlistError) as error:
             sys.exit(f"FAIL {error}")
         sys.exit(0)
@@ -959,6 +1101,13 @@ def main():
             sys.exit(f"FAIL {error}")
         sys.exit(0)
 
+    if args.command == "check-mask":
+        try:
+            print(f"mask comparison {args.report}: {check_mask_report(args.report)}")
+        except (HandoffError, OSError) as error:
+            sys.exit(f"FAIL {error}")
+        sys.exit(0)
+
     if args.command == "check-sdc":
         faults = [fault for path in args.files for fault in sdc_text_faults(path)]
         print("\n".join(faults) or f"{len(args.files)} SDC files are standalone")
@@ -969,6 +1118,10 @@ def main():
     if wrong or len(set(levels)) != len(levels):
         sys.exit(f"FAIL hand-off: --spare-list takes LEVEL=PATH once a level, LEVEL one of {', '.join(LEVELS)}: "
                  f"{' '.join(args.spare_list)}")
+
+    if args.release in METAL_ONLY_RELEASES and not args.mask_compare:
+        sys.exit(f"FAIL hand-off: release {args.release} changes metal only and needs its mask comparison "
+                 f"(--mask-compare)")
 
     for level in LEVELS:
         if not any(item.startswith(level + "=") for item in args.signoff):
