@@ -870,6 +870,124 @@ release.
   cells_added, cells_removed, cells_moved and cells_resized to 0. The netlist and logic checks
   then follow from equiv and rtl against the new RTL.
 
+Release 1.3: a metal-only change
+================================
+
+Release 1.3 adds the error flag STATUS[2] and moves ID to 0x4C44_0102 (Junebug-LDPC interface,
+sections Revisions and STATUS). The change comes after the base layers of release 1.2 are committed,
+so it is made in metal only on the 1.2 top. This is the first use of the spare pool; it follows the
+section Use in the next release above.
+
+Function and registers
+----------------------
+
+* The RTL change is in the APB register block alone, on apb_clk: one new register (the flag), the
+  read value of STATUS bit 2 and ID bits 1:0. The RTL adds no other register, because the pool has
+  exactly one spare flop on an apb_clk leaf (below).
+* The flag is set from the registered response (respond, penable and pslverr at the completing
+  edge), never from a signal of the core domain, so a counter read that a core reset ends sets it
+  through the synchronized core_ready that already decides pslverr. It clears when a read of
+  0x008 completes, and a set wins over a clear.
+* The flag is reset by the block's synchronous rst_n, the APB reset after its synchronizer and
+  the scan_mode bypass, like every other APB register. No scan flop has an asynchronous reset.
+
+Finding the patch
+-----------------
+
+1. The 1.3 tree is the 1.1 tree with the 1.3 patch. Synthesis runs on it as for 1.1, with the same
+   script and constraints.
+2. The layout tool's netlist update compares the synthesized netlist with a copy of the 1.2 top's
+   final database, and the netlist that it leaves is compared with the released one. Its result is
+   only read; the change itself is made by the mapping below, on the 1.2 database.
+3. The synthesized netlist has no scan, so the update also reports the scan structure as changed.
+   Each such difference must be of four kinds, or the step fails: a scan flop taken back to its
+   plain twin, its SI and SE pins, the scan port nets, and ties on scan_out. They are counted and
+   left out. What remains is the functional patch: new gates, the new register, pins of released
+   cells that move to other nets, and released drivers of nets that the patch now drives, whose
+   output pins are cut.
+4. Putting the released scan structure into the netlist before the update, as the section Use in
+   the next release proposed, was not needed for this change, since the four kinds separate
+   cleanly. Sign-off's equiv (against the 1.3 synthesis), rtl (against the 1.3 tree) and the scan
+   shift check prove the result.
+
+Mapping onto spares
+-------------------
+
+* The functional patch is written as a module of assignments over released nets and synthesized
+  onto the spare kinds alone (NAND2, NOR2, INV, BUF, AO22, OAI22, OAI21, XOR2 and XNOR2), from
+  Liberty copies that hold only those cells. A kind that the mix lacks thus becomes two or three
+  spares.
+* Each gate goes to the nearest free spare of its kind from the centre of the released pins that
+  its nets reach: the driver of a net that the patch reads, the readers of a net that it drives.
+  Gates with the most released pins go first, and a placed gate's spare then counts for the nets
+  of the others.
+* The flag register takes spare_g006_ff_1 (x = 422.1 um, y = 26.5 um), the only spare flop on an
+  apb_clk leaf (clknet_leaf_2_apb_clk, which also clocks prdata and select registers), so the clock
+  tree keeps its cells, places and sinks. Its D joins the patch. It joins the APB chain (20)
+  between the two consecutive links whose added wire is least: its SI takes the earlier link's QN,
+  the later link's SI pin moves to the flag's QN, and its SE joins the later link's scan enable
+  branch. The chain record gets the new link. The parity of every later link and of scan_out[20]
+  flips, since the scan flop's output is inverted, and the flag leaves the list of off-chain
+  spare flops.
+* A used spare's inputs are cut from their tie nets. Tie cells stay, also where they then drive
+  nothing, and unused spares stay tied. Released cells that the patch leaves without a reader stay
+  in place and wired.
+* Hold, if a patch path or a new chain link needs it, is repaired only with spare BUF and INV
+  pairs; no cell is added.
+
+Layers and routing
+------------------
+
+* Only wires and vias of the top's signal layers change: M2 to M7 with the vias V1 to V6. The
+  routing has no M1 wire, and a V1 via's bottom enclosure lies on the cell's M1 pin. No cell is
+  added, removed, moved or resized, fill and taps included, and the grid's layers above M7 keep
+  every shape.
+* The stage reads the 1.2 top's final database, edits the nets, removes the wires of each net
+  whose pins change and routes them again, globally and then in detail, with the other wires kept.
+  The fill stays in place throughout.
+
+Checks
+------
+
+* Sign-off's [frozen] starts from the 1.2 top's final DEF and keeps base_layers (the same cells in
+  the same places, fill too), ports, pins, pin_order, outline and clock_tree, and the wires and
+  vias on V7, M8, V8 and M9. It counts a V1 via's bottom enclosure as a change on M1, so M1 can't be
+  kept there; the mask comparison below bounds M1 instead. Its goals hold cells_added, cells_removed, cells_moved and
+  cells_resized at 0 and bound nets_rerouted by three times the nets whose pins change (the patch
+  nets, the cut tie nets and the chain's nets), which the stage lists.
+* equiv proves the 1.3 layout against the 1.3 synthesis, rtl against the 1.3 tree, and levels reads
+  the 1.2 slice's whole run.
+* A mask comparison reads the 1.2 and 1.3 top GDS layer by layer and lists each layer that differs
+  with its shape counts. No layer below V1 may differ, except M1 shapes that are the bottom
+  enclosures of V1 vias. It is seen to fail on 1.1 against 1.2, whose spares changed the base
+  layers.
+* The project's own checks run as for 1.2: flat timing at SS and FF through the hierarchy with the
+  1.2 slices, clock budgets, IR sum, scan shift of every chain with the new link, reset simulation,
+  SLVT and floorplan.
+
+Limit of the pool
+-----------------
+
+The APB and counter logic that release 1.1 placed at the west end and in the south channel has no
+spare flop within 356 um (counters, core_clk) and 384 um (APB): the nearest spare flops are those
+beside the APB registers and counters at x = 376 to 460 um. A fix there that needs a register on
+core_clk would put about 356 um of wire on each side of it, into and out of the register. With the
+platform's M4 values (20 ohm and 0.19 fF per um), one such wire unbuffered has an Elmore delay of
+about 240 ps, and with spare buffers as repeaters still about 100 ps; two of them take a third of
+the 1.0 GHz cycle from paths whose released setup slack at the top is 30 to 40 ps. Such a fix can't
+be made in metal from this pool. It needs an all-layer release that adds spare flops there. The
+base layers of 1.2 are committed, so this limit stands until the next all-layer release.
+
+Release 1.3 showed that a crossing fails on apb_clk too, for slew rather than for time. Its patch
+joins the address decode at the west end, beside the APB pins, with the flag and the registered
+response at the APB registers 370 um east, and no mapping avoids two such crossings. The released
+design crosses with BUFx3 repeaters every 48 to 72 um. The pool has BUFx2 and weaker cells, one
+group every 30 to 71 um along the south channel, and at SS none of them drives such a hop within
+the 100 ps slew limit: the best of four mappings still left 61 pins over 85 ps in the flow
+(runs/ldpc_decoder_1v3.rst). A metal-only fix that crosses the channel therefore needs, in the
+next all-layer release, repeaters of BUFx4 or stronger every 35 um along the channel from x = 30
+to 380 um, about ten cells in its free sites, which such a fix would then take as its buffers.
+
 Frame error rate
 ================
 

@@ -354,3 +354,76 @@ Not run
 * The release build has no ATPG run and no pattern set (integration notes, section Scan chains).
 * No patch has been mapped onto the spares; that is the next release's work (plan of record,
   section Spare cells, Use in the next release).
+
+Release 1.3
+===========
+
+Release 1.3 is not released: its top, ldpc_decoder-1v3, misses the slew and capacitance limits on
+the nets of its metal-only patch (runs/ldpc_decoder_1v3.rst), which no mapping onto the 1.2 spares
+mends. ``make release`` would stop at the release bars, where nothing may be open, so we built
+the same 1.3 sources (commit 26efea9 on an earlier machine, not kept in this history) with ``make signoff`` and ``make handoff`` instead, in a fresh clone with an empty
+build folder: the slice and the 1.0 top from the RTL, the 1.1 ECO, the 1.2 spare stage and report,
+the 1.3 change with its mask comparison and spare list, the sign-off command on the 1.2 slice and
+the 1.3 top at the normal bars with figures recorded, the own checks on them (``make
+eco13-checks``), and the hand-off.
+
+======================= =========================================================
+item                    value
+======================= =========================================================
+commit                  26efea9, tree clean
+start                   2026-12-21 11:06:47 UTC
+sign-off and checks end 2026-12-21 13:02:15 UTC, exit status 0
+hand-off end            2026-12-21 13:06:10 UTC, exit status 0
+sign-off command        version 1.6d, -j 6 on the slice and -j 8 on the top
+======================= =========================================================
+
+Verdicts::
+
+    SIGNOFF PASS ldpc_slice-1v2: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF OPEN ldpc_decoder-1v3 (not signed off): 30 passed; open: electrical; not applicable: antenna, faults, record
+
+The record check was not applicable because both runs wrote their figures (runs/signoff.csv now
+holds ldpc_decoder-1v3's from this build). Every own check passed: reset simulation of the 1.3 tree
+and netlist, scan shift of all 21 top chains (chain 20 with 55 flops) and the slice's four, clock
+budgets, flat timing, SLVT, floorplan targets and the IR sum. The hand-off built 34 files in 234 s,
+every check passing, with the 1.3 spare list (21 spares used as gates and one as a register), the
+chain file and the mask comparison, and its manifest names release 1.3 with the note that the top's
+run did not pass.
+
+The earlier databases rebuild
+-----------------------------
+
+============================ ================================================================
+final DEF                    SHA-256
+============================ ================================================================
+ldpc_slice 1.0 and 1.1       18e1eb3ab9e1d95cdd3f7e2314ae4c97e1cc09a8240da23fea698c8a71e126a2
+ldpc_decoder 1.0             59b876afc5f526556a7276f5be02513b4ef500deeded3c2d7c79997972a0e004
+ldpc_decoder 1.1             81b63855293e978637c21a3cb3f8b2cef4fbdbe26ebcfb754941bafbfd6f2eff
+ldpc_slice 1.2 (and 1.3)     0168846619fe6cab23432ec17e5b1f8fe07081b45e4d2e29b64ce61f989e1f0b
+ldpc_decoder 1.2             c098f7e5cb3b688d7ccb5db345e4a3fe3b2b348b9b247cd83152e42fe265e85f
+ldpc_decoder 1.3             37040768161d4b2eb811e14cc46b7fb0d801a809d332a9ae10a91a83cfc64d77
+============================ ================================================================
+
+The 1.3 top's DEF is the one that sign-off run 3 of runs/ldpc_decoder_1v3.rst read. ``make signoff
+RELEASE=1.2`` and ``RELEASE=1.1`` keep their branches of the Makefile unchanged, and this build
+wrote their databases with the recorded sums; their sign-off runs were not repeated.
+
+Figures against 1.2
+-------------------
+
+================================ ================================ ================================
+figure                           release 1.2                      1.3 build
+================================ ================================ ================================
+top setup, SS / TT / FF          +32.4 / +224.5 / +285.6 ps       +32.4 / +224.5 / +285.5 ps
+top hold (FF)                    +11.8 ps                         +11.7 ps, the same chain 20 path
+flat setup, SS / FF              +33.3 / +282.0 ps                +33.3 / +282.0 ps
+flat hold, SS / FF               +35.8 / +11.8 ps                 +35.6 / +11.7 ps
+insertion and skew, SS           585.1 ps, 63.2 ps                585.1 ps, 63.2 ps
+clock slew, top                  40.4 ps                          40.6 ps (limit 50)
+IR drop                          0.26% + 1.67% = 1.94%            0.26% + 1.67% = 1.93%
+power at TT (top, all levels)    344.0 mW                         344.0 mW
+max slew (limit 100 ps at SS)    met                              1.26 ns on 55 pins: open
+================================ ================================ ================================
+
+Not run: ``make release`` at the release bars, which 1.3 cannot pass, and the sign-off runs of
+releases 1.0 to 1.2 in this build.
