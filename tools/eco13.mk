@@ -21,14 +21,6 @@ $(V13_TOP)/patch/updated.v: $(V13_TOP)/synth/netlist.v $(SPARE_TOP)/spares/spare
 	cat $(@D)/update.txt
 	mv $@.new $@
 
-# MAPPING SYNTHESIS
-# The functional patch onto the spare kinds alone, from Liberty copies that hold only those cells.
-$(V13_PATCH)/mapped.v: $(V13_PATCH)/patch.v $(V13_PATCH)/spare_lib/done
-	cd $(@D) && $(SYNTH) --top eco13_patch $(foreach lib,$(sort $(wildcard $(V13_PATCH)/spare_lib/*.lib)),--lib spare_lib/$(notdir $(lib))) \
-	  -o mapped.v.new patch.v > mapped.log 2>&1 || { tail -n 20 mapped.log; exit 1; }
-	grep -h "FLOW-040" $(@D)/mapped.log
-	mv $@.new $@
-
 # METAL-ONLY STAGE
 $(V13_TOP)/eco13/eco13.odb: $(V13_TOP)/eco13/eco13.sha
 	@start=$$(date +%s); \
