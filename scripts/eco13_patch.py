@@ -188,6 +188,119 @@ def net_used_outside(net, function, updated, cells):
     return False
 
 
+# HAND-WRITTEN PATCH
+# A gate-level patch already on the spare kinds, each gate named after the spare that it takes,
+# over released nets, with comment directives for the new register and for the released pins
+# that move to patch nets. It is written out as the mapped patch for 'map'; the record keeps the
+# netlist update's patch beside it.
+
+def hand(options):
+    cells = read_liberty(sorted(p for pattern in options.liberty for p in glob_all(pattern)))
+    released = read_netlist(options.released)
+    text = open(options.source).read()
+    drivers = {}
+    pins_of = {}
+    for name, (master, pins) in released.items():
+        cell = cells.get(master)
+        pins_of[plain(name)] = (master, pins)
+        for pin, net in pins.items():
+            if cell and cell['pins'].get(pin) == 'output':
+                drivers[plain(net)] = (plain(name), pin)
+    registers = []
+    moved = []
+    chain = None
+    for line in text.splitlines():
+        match = re.match(r'\s*//\s*register\s+(\S+)\s+(\S+)\s+D=(\S+)\s+QN=(\S+)\s*$', line)
+        if match:
+            name, master, d, qn = match.groups()
+            if cells.get(master, {}).get('kind') != 'flop':
+                raise PatchError('register %s: %s is not a flop' % (name, master))
+            registers.append({'name': name, 'master': master, 'pins': {'D': d, 'QN': qn}})
+            continue
+        match = re.match(r'\s*//\s*move\s+(\S+)\s+(\w+)\s+(\S+)\s+(\S+)\s*$', line)
+        if match:
+            instance, pin, old, new = match.groups()
+            if instance not in pins_of:
+                raise PatchError('move: no released instance %s' % instance)
+            master, pins = pins_of[instance]
+            if plain(pins.get(pin, '')) != old:
+                raise PatchError('move: %s/%s is on %s, not %s' % (instance, pin, pins.get(pin), old))
+            moved.append({'instance': instance, 'master': master, 'pin': pin, 'old': old, 'new': new})
+            continue
+        match = re.match(r'\s*//\s*chain\s+si\s+(\S+)\s+cut\s+(\S+)\s+(\w+)\s*$', line)
+        if match:
+            chain = {'si': match.group(1), 'cut_instance': match.group(2), 'cut_pin': match.group(3)}
+    code = re.sub(r'//[^\n]*', '', text)
+    module = re.search(r'\bmodule\s+eco13_patch\s*\((.*?)\);(.*?)\bendmodule', code, re.S)
+    if not module:
+        raise PatchError('%s holds no module eco13_patch' % options.source)
+    inputs, outputs = [], []
+    for direction, name in re.findall(r'\b(input|output)\s+(\w+)', module.group(1)):
+        (inputs if direction == 'input' else outputs).append(name)
+    gates = []
+    for master, name, body in re.findall(r'^\s*(\w+)\s+(\w+)\s*\((.*?)\);', module.group(2), re.S | re.M):
+        kind = [k for k, m in SPARE_KINDS.items() if m == master]
+        if not kind:
+            raise PatchError('gate %s is %s, not a spare kind' % (name, master))
+        found = re.fullmatch(r'spare_g\d+_([a-z0-9]+?)_\d+', name)
+        if not found or found.group(1) != kind[0]:
+            raise PatchError('gate %s of kind %s is not named after a spare of that kind' % (name, kind[0]))
+        pins = dict(re.findall(r'\.(\w+)\s*\(\s*(\w+)\s*\)', body))
+        wanted_pins = set(cells[master]['pins']) - {'VDD', 'VSS'}
+        if set(pins) != wanted_pins:
+            raise PatchError('gate %s connects %s, not %s' % (name, sorted(pins), sorted(wanted_pins)))
+        gates.append({'name': name, 'master': master, 'pins': pins})
+    if not gates:
+        raise PatchError('%s holds no gate' % options.source)
+    names = [g['name'] for g in gates]
+    if len(set(names)) != len(names):
+        raise PatchError('a spare is taken twice')
+    new_nets = {r['pins']['QN'] for r in registers}
+    for net in inputs:
+        if net not in drivers and net not in new_nets:
+            raise PatchError('input %s is neither a released net with a driver nor a new register\'s output' % net)
+    wanted = {m['new'] for m in moved} | {r['pins']['D'] for r in registers}
+    if set(outputs) != wanted:
+        raise PatchError('outputs %s differ from the moved pins\' and registers\' nets %s'
+                         % (sorted(outputs), sorted(wanted)))
+    driven = collections.Counter()
+    for gate in gates:
+        for pin, net in gate['pins'].items():
+            if cells[gate['master']]['pins'].get(pin) == 'output':
+                driven[net] += 1
+    for net in outputs:
+        if net in drivers or driven[net] != 1:
+            raise PatchError('output %s is a released net or not driven by one gate' % net)
+    for gate in gates:
+        for pin, net in gate['pins'].items():
+            if cells[gate['master']]['pins'].get(pin) != 'output' and net not in inputs and driven[net] != 1:
+                raise PatchError('gate %s reads %s, which neither an input nor one gate gives' % (gate['name'], net))
+    update = json.load(open(options.update)) if options.update else None
+    record = {'source': 'hand', 'file': options.source,
+              'scan': update['scan'] if update else None,
+              'function': {'gates': [{'name': g['name'], 'master': g['master'], 'pins': g['pins']} for g in gates],
+                           'registers': registers, 'moved': moved},
+              'inputs': inputs, 'outputs': outputs, 'chain': chain,
+              'update': update['function'] if update else None,
+              'added': update['added'] if update else 0, 'removed': update['removed'] if update else 0}
+    with open(options.json, 'w') as handle:
+        json.dump(record, handle, indent=1)
+    internal = sorted(set(driven) - set(outputs))
+    lines = ['// Written by scripts/eco13_patch.py (hand) from %s.' % options.source,
+             'module eco13_patch(%s);' % ', '.join(inputs + outputs)]
+    lines += ['  input %s;' % n for n in inputs] + ['  output %s;' % n for n in outputs]
+    lines += ['  wire %s;' % n for n in internal]
+    for gate in gates:
+        lines.append('  %s %s (%s);' % (gate['master'], gate['name'],
+                                        ', '.join('.%s(%s)' % item for item in sorted(gate['pins'].items()))))
+    lines.append('endmodule')
+    with open(options.verilog, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    print('patch: hand-written, %d gates on spares, %d inputs from released nets, %d register, %d moved pins; the '
+          'netlist update\'s patch had %s gates' % (len(gates), len(inputs), len(registers), len(moved),
+                                                   len(update['function']['gates']) if update else 'no'))
+
+
 # SPARE LIBERTY
 # Copies of the slow corner's Liberty files that hold only the spare kinds, so that synthesis can
 # map the patch onto nothing else. Each copy keeps its file's header and templates.
@@ -339,7 +452,8 @@ def map_patch(options):
     placed = {}
     free = {name: row for name, row in spares.items() if row['kind_name'] in SPARE_KINDS}
     net_points = collections.defaultdict(list)
-    # A released net that the patch reads counts at its driver; one that the patch drives counts at
+    # A released net that the patch reads counts at its driver and at each of its readers, since the
+    # router joins the new reader to the nearest part of the net; one that the patch drives counts at
     # its readers. A port counts at its readers.
     # An input port counts six times at its readers, which sit at the port, so that a gate that reads
     # it goes beside the pin: a long wire there would load the port, which the views give the chip.
@@ -356,6 +470,7 @@ def map_patch(options):
     for net in set(n for g in gates for n in g['pins'].values()):
         if net in drivers and net not in patch_driven:
             net_points[net].append(where(drivers[net][0]))
+            net_points[net].extend(where(instance) for instance, _ in loads.get(net, []))
         else:
             for instance, _ in loads.get(net, []):
                 net_points[net].extend([where(instance)] * (6 if net in ports else 1))
@@ -374,10 +489,16 @@ def map_patch(options):
             raise PatchError('gate %s reaches no placed pin' % gate['name'])
         cx = sum(p[0] for p in points) / len(points)
         cy = sum(p[1] for p in points) / len(points)
-        candidates = [row for row in free.values() if row['kind_name'] == gate['kind']]
-        if not candidates:
-            raise PatchError('no free spare of kind %s' % gate['kind'])
-        best = min(candidates, key=lambda row: (math.hypot(row['x'] - cx, row['y'] - cy), row['instance']))
+        if gate['name'] in spares:
+            # A gate named after a spare takes that spare.
+            if gate['name'] not in free or free[gate['name']]['kind_name'] != gate['kind']:
+                raise PatchError('gate %s names a spare that is taken or of another kind' % gate['name'])
+            best = free[gate['name']]
+        else:
+            candidates = [row for row in free.values() if row['kind_name'] == gate['kind']]
+            if not candidates:
+                raise PatchError('no free spare of kind %s' % gate['kind'])
+            best = min(candidates, key=lambda row: (math.hypot(row['x'] - cx, row['y'] - cy), row['instance']))
         del free[best['instance']]
         gate['spare'] = best['instance']
         gate['target'] = (round(cx, 2), round(cy, 2))
@@ -428,6 +549,31 @@ def map_patch(options):
     earlier_qn = plain(released['\\' + earlier if '\\' + earlier in released else earlier][1]['QN'])
     later_si = plain(released['\\' + later if '\\' + later in released else later][1]['SI'])
     scan_enable = plain(released['\\' + later if '\\' + later in released else later][1]['SE'])
+    later_pin = (tcl_word(later), 'SI')
+    chain_override = patch.get('chain')
+    if chain_override:
+        # The flag goes inside a buffered link: its SI takes a net that buffers alone lead to from the
+        # earlier link's QN, and the cut pin is the input of a buffer that buffers alone lead from to
+        # the later link's SI.
+        def buffered_from(net, source):
+            seen = 0
+            while net != source:
+                instance, _ = drivers.get(net, (None, None))
+                master = released.get(instance, released.get('\\' + str(instance), (None, {})))
+                if instance is None or not (master[0] or '').startswith('BUF') or seen > 8:
+                    return False
+                net = plain(master[1]['A'])
+                seen += 1
+            return True
+        if not buffered_from(chain_override['si'], earlier_qn):
+            raise PatchError('chain: %s is not %s through buffers' % (chain_override['si'], earlier_qn))
+        cut = chain_override['cut_instance']
+        cut_cell = released.get(cut, released.get('\\' + cut, (None, {})))
+        if not (cut_cell[0] or '').startswith('BUF') or not buffered_from(later_si, plain(cut_cell[1]['Y'])):
+            raise PatchError('chain: %s does not lead through buffers to %s/SI' % (cut, later))
+        earlier_qn = chain_override['si']
+        later_pin = (tcl_word(cut), chain_override['cut_pin'])
+        later_si = plain(cut_cell[1][chain_override['cut_pin']])
     for pin in ('D', 'SI', 'SE'):
         edits.append('eco13_cut %s %s' % (options.flag_spare, pin))
         touched.add(flop_spare['ties'][pin])
@@ -435,8 +581,8 @@ def map_patch(options):
     edits.append('eco13_join %s QN %s' % (options.flag_spare, tcl_word(flag_qn)))
     edits.append('eco13_join %s SE %s' % (options.flag_spare, tcl_word(scan_enable)))
     edits.append('eco13_join %s SI %s' % (options.flag_spare, tcl_word(earlier_qn)))
-    edits.append('eco13_cut %s SI' % tcl_word(later))
-    edits.append('eco13_join %s SI %s' % (tcl_word(later), tcl_word(flag_qn)))
+    edits.append('eco13_cut %s %s' % later_pin)
+    edits.append('eco13_join %s %s %s' % (later_pin + (tcl_word(flag_qn),)))
     touched.update([flag_d, flag_qn, scan_enable, earlier_qn, later_si])
 
     # Register pins that the patch reaches, for the timing reports of the stage.
@@ -507,6 +653,7 @@ def map_patch(options):
         'moved': patch['function']['moved'],
         'cut': cuts,
         'chain': {'chain': options.chain, 'after': earlier, 'before': later, 'added_wire_um': round(added_wire, 2),
+                  'si': earlier_qn, 'qn_to': '%s/%s' % (plain(later_pin[0].strip('{}')), later_pin[1]),
                   'scan_enable': scan_enable, 'length': len(flops) + 1},
         'used': dict(used), 'pool': dict(pool), 'left': {k: left[k] for k in pool},
         'touched_nets': sorted(touched), 'renamed': renamed,
@@ -541,6 +688,13 @@ def main():
     step.add_argument('--liberty', nargs='+', required=True)
     step.add_argument('--verilog', required=True)
     step.add_argument('--json', required=True)
+    step = commands.add_parser('hand')
+    step.add_argument('--source', required=True, help='the hand-written gate-level patch with its directives')
+    step.add_argument('--released', required=True, help='the 1.2 top netlist')
+    step.add_argument('--liberty', nargs='+', required=True)
+    step.add_argument('--update', help='patch.json of extract, kept in the record')
+    step.add_argument('--verilog', required=True)
+    step.add_argument('--json', required=True)
     step = commands.add_parser('map')
     step.add_argument('--patch', required=True, help='patch.json of extract')
     step.add_argument('--mapped', required=True, help='the patch after synthesis onto the spare kinds')
@@ -563,6 +717,8 @@ def main():
     try:
         if options.command == 'extract':
             extract(options)
+        elif options.command == 'hand':
+            hand(options)
         elif options.command == 'map':
             map_patch(options)
         elif options.command == 'liberty':

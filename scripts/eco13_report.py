@@ -62,18 +62,31 @@ def main():
     sections = []
 
     # PATCH
-    before = collections.Counter(gate['master'] for gate in patch['function']['gates'])
+    # The netlist update's patch, kept in the record, and the patch that was mapped: the same when
+    # the mapping synthesis took the update's patch, or the hand-written gate-level patch.
+    update = patch['update'] if patch.get('source') == 'hand' else patch['function']
+    before = collections.Counter(gate['master'] for gate in update['gates'])
     rows = [[master, count] for master, count in sorted(before.items())]
-    rows.append(['register (DFFHQNx1_ASAP7_75t_R)', len(patch['function']['registers'])])
+    rows.append(['register (DFFHQNx1_ASAP7_75t_R)', len(update['registers'])])
     sections.append('Patch from the netlist update\n\n' + table(['cell', 'count'], rows))
     scan = patch['scan']
     sections.append('Scan differences left out: %d flop kind changes, %d scan pins, %d scan port nets, %d scan_out '
                     'ties, %d cells that the update removed.' % (scan['kind_changes'], scan['scan_pins'],
                                                                   len(scan['scan_nets']), len(scan['scan_out_ties']),
                                                                   patch['removed']))
-    moves = [[m['instance'], m['pin'], m['old'], m['new']] for m in patch['function']['moved']]
-    sections.append('Released pins moved\n\n' + table(['instance', 'pin', 'from', 'to'], moves))
+    moves = [[m['instance'], m['pin'], m['old'], m['new']] for m in update['moved']]
+    sections.append('Released pins that the update moved\n\n' + table(['instance', 'pin', 'from', 'to'], moves))
+    if patch.get('source') == 'hand':
+        reads = sorted(patch['inputs'])
+        sections.append('Patch mapped: the hand-written gate-level patch (%d gates), which reads %d released nets: %s'
+                        % (len(patch['function']['gates']), len(reads), ', '.join(reads)))
+        moves = [[m['instance'], m['pin'], m['old'], m['new']] for m in patch['function']['moved']]
+        sections.append('Released pins that the patch moves\n\n' + table(['instance', 'pin', 'from', 'to'], moves))
     sections.append('Released outputs cut: %s' % (', '.join(mapping['cut']) or 'none'))
+    chain = mapping['chain']
+    sections.append('Chain %s: the flag follows %s and precedes %s; its SI takes %s and its QN drives %s '
+                    '(%d flops).' % (chain['chain'], chain['after'], chain['before'], chain.get('si', '-'),
+                                     chain.get('qn_to', chain['before'] + '/SI'), chain['length']))
 
     # SPARES
     used = mapping['used']

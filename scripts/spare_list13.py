@@ -107,7 +107,8 @@ def main():
         uses[spare.instance] = ("gate", gate["name"], connected, tied)
 
     # FLAG REGISTER
-    # Its scan-in is the output of the link it follows in the chain, read from the 1.2 netlist.
+    # Its scan-in is the net that the mapping joined, or else the output of the link it follows in
+    # the chain, read from the 1.2 netlist.
     register = record["register"]
     chain = record["chain"]
     name = SYNTH_SUFFIX.sub("", register["name"])
@@ -121,7 +122,7 @@ def main():
                           f"in the mapping")
         else:
             pins = {"CLK": spare.clock, "D": register["d"], "QN": register["qn"], "SE": chain["scan_enable"],
-                    "SI": flop_output(args.released_netlist, args.level, chain["after"])}
+                    "SI": chain.get("si") or flop_output(args.released_netlist, args.level, chain["after"])}
             untouched = sorted(set(spare.ties) - set(pins))
             if untouched:
                 faults.append(f"{what}: {spare.instance} keeps the tied pins {', '.join(untouched)}")

@@ -44,20 +44,23 @@ V13_PATCH := $(V13_TOP)/patch
 V13_RELEASED := $(SPARE_TOP_FINAL)/ldpc_decoder
 V13_FLAG_SPARE := spare_g006_ff_1
 
-$(V13_PATCH)/patch.v: $(V13_PATCH)/updated.v scripts/eco13_patch.py
+$(V13_PATCH)/update_patch.v: $(V13_PATCH)/updated.v scripts/eco13_patch.py
 	python3 scripts/eco13_patch.py extract --released $(V13_RELEASED).v --updated $< \
-	  --liberty '$(LIB_DIR)/$(SLOW_CORNER)/asap7sc7p5t_*.lib' --verilog $@ --json $(@D)/patch.json
+	  --liberty '$(LIB_DIR)/$(SLOW_CORNER)/asap7sc7p5t_*.lib' --verilog $@ --json $(@D)/update_patch.json
 
-$(V13_PATCH)/spare_lib/done: scripts/eco13_patch.py $(LIB_STAMP)
-	rm -rf $(@D)
-	python3 scripts/eco13_patch.py liberty --liberty '$(LIB_DIR)/$(SLOW_CORNER)/asap7sc7p5t_*_LVT_*.lib' --out $(@D)
-	touch $@
+# The patch that is mapped is written by hand at gate level on the spares (eco/1.3/patch.v), over
+# released nets that reach the APB registers, because the netlist update's patch reads the decode
+# at the west end (plan of record, section Release 1.3). The update's patch stays in the record.
+$(V13_PATCH)/mapped.v: eco/1.3/patch.v $(V13_PATCH)/update_patch.v $(V13_RELEASED).v scripts/eco13_patch.py
+	python3 scripts/eco13_patch.py hand --source eco/1.3/patch.v --released $(V13_RELEASED).v \
+	  --liberty '$(LIB_DIR)/$(SLOW_CORNER)/asap7sc7p5t_*.lib' --update $(V13_PATCH)/update_patch.json \
+	  --verilog $@.new --json $(@D)/patch.json
+	mv $@.new $@
 
 # MAPPING
-# The patch after synthesis onto the spare kinds (tools/eco13.mk), given spares, the flag's spare
-# flop and its chain link. Writes the edit script, the endpoints, the new chain record and the
+# The gate-level patch onto its spares, with the flag's spare flop and its chain link. Writes the edit script, the endpoints, the new chain record and the
 # mapping record.
-$(V13_PATCH)/edits.tcl: $(V13_PATCH)/mapped.v $(V13_PATCH)/patch.v scripts/eco13_patch.py $(SPARE_TOP)/scan/chains.txt
+$(V13_PATCH)/edits.tcl: $(V13_PATCH)/mapped.v scripts/eco13_patch.py $(SPARE_TOP)/scan/chains.txt
 	python3 scripts/eco13_patch.py map --patch $(V13_PATCH)/patch.json --mapped $(V13_PATCH)/mapped.v \
 	  --released $(V13_RELEASED).v --def $(V13_RELEASED).def --spares $(SPARE_TOP_FINAL)/ldpc_decoder_spares.tsv \
 	  --liberty '$(LIB_DIR)/$(SLOW_CORNER)/asap7sc7p5t_*.lib' --chains $(SPARE_TOP)/scan/chains.txt --chain 20 \
