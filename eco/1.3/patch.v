@@ -13,8 +13,8 @@
 //   net785      !respond, a buffered copy of the register's QN
 //   net43850    !pslverr, a buffered copy of the register's QN
 //   eco1_n_303  respond's next state, which is rst_n && !penable while respond is 1
-//   _19501_     rst_n, the APB reset synchronizer's output
-//   net784      !rst_n
+//   _19501_     rst_n: the APB reset synchronizer's output, or rst_apb_n itself in scan_mode
+//   _19371_     !rst_n, the same bypass included
 //   net172      pwrite
 //   net27669    !mapped, which for a read of word 2 is !aligned
 //   eco1_n_103, eco1_n_165, eco1_n_221   the released next state of prdata[0], [1] and [2]
@@ -53,7 +53,7 @@ module eco13_patch (
   input  net785,
   input  net43850,
   input  eco1_n_303,
-  input  net784,
+  input  _19371_,
   input  net27669,
   input  _19501_,
   input  eco1_n_103,
@@ -80,7 +80,7 @@ module eco13_patch (
 
   // FLAG, IN g002
   NOR2xp33_ASAP7_75t_L spare_g002_nor2_0  (.A(net785), .B(respond_next), .Y(completes));
-  NOR2xp33_ASAP7_75t_L spare_g002_nor2_1  (.A(net43850), .B(net784), .Y(error_rst));        // pslverr && rst_n
+  NOR2xp33_ASAP7_75t_L spare_g002_nor2_1  (.A(net43850), .B(_19371_), .Y(error_rst));        // pslverr && rst_n
   NAND2xp5_ASAP7_75t_L spare_g002_nand2_0 (.A(completes), .B(error_rst), .Y(set_n));
   AO22x1_ASAP7_75t_L   spare_g002_ao22_0  (.A1(status_word_read_n), .A2(status_word_read_n), .B1(net27669), .B2(net27669),
                                            .Y(status_ok_n));                                  // not a read of STATUS, aligned
