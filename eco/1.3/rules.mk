@@ -141,12 +141,12 @@ eco13-mask-test: $(ECO_FINAL)/gds.done $(SPARE_TOP_FINAL)/gds.done scripts/mask_
 	  || { echo "FAIL: the comparison of 1.1 against 1.2 did not fail on the base layers"; exit 1; }
 
 # PICTURE
-# The south channel and the APB registers, with the spares that the patch uses and the wires that
+# The APB registers and the spare groups beside them, with the spares that the patch uses and the wires that
 # were routed again.
 eco13-picture: scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $(V13_FINAL)/ldpc_decoder.def --start-def $(V13_RELEASED).def \
 	  --lef '$(KIT_LEF)/asap7sc7p5t_28_*_1x_220121a.lef' $(KIT_LEF)/fakeram7_64x256.lef $(SPARE_SLICE_FINAL)/ldpc_slice.lef \
-	  --marked $(V13_PATCH)/used_spares.txt --nets $(V13_PATCH)/touched_nets.txt --window 0 0 460 60 \
+	  --marked $(V13_PATCH)/used_spares.txt --nets $(V13_PATCH)/touched_nets.txt --window 340 0 450 40 \
 	  --added-text "spares used by the patch" --least-pixels 3 --width 1000 \
 	  --label "ldpc_decoder 1.3, final DEF of commit $(LAYOUT_COMMIT)" --out runs/ldpc_decoder_1v3.png
 
