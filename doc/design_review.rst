@@ -13,8 +13,8 @@ released layout. R27 to R30 were found by working the spare cells of release 1.2
 section Spare cells) through the released clock tree, sign-off's checks and a later metal-only
 change. R31 to R42 are the findings of a review of the release 1.3 interface change (the error flag
 STATUS[2] and the new ID) and of the plan of record's section Release 1.3, made before the RTL patch
-was written. R43 was found by the 1.3 sign-off run. Every fix is now part of those two documents,
-except R43's, which needs base-layer changes, and no requirement was eased. Tests are named by their testbench run and layout checks by the run record that will hold
+was written. R43 and R44 were found by the 1.3 sign-off runs. Every fix is now part of those two
+documents, and no requirement was eased. Tests are named by their testbench run and layout checks by the run record that will hold
 them. Runs of the slice's own bench, tb/ldpc_slice_tb.sv (the plan of record, section
 Verification), are named as the slice bench's. That bench counts for the slice's coverage and
 mutants checks but not at a release, where only the top's testbench binds.
@@ -468,17 +468,30 @@ mutants checks but not at a release, where only the top's testbench binds.
      - Whole tie nets, a scan enable branch and a QN net that also drives logic are rerouted, and the
        router may rip up neighbours, so "three times the nets" had no count to multiply.
      - low
-     - The stage lists the nets whose pins change (62) and the goal bounds nets_rerouted by three
-       times that (186), written by the mapping script and checked by [[rebuilt]].
+     - The stage lists the nets whose pins change (43 for the final patch) and the goal bounds
+       nets_rerouted by three times that (129), written by the mapping script and checked by
+       [[rebuilt]].
      - the 1.3 sign-off's goals and rebuilt checks
    * - R43
      - The spare pool cannot carry a patch across the south channel within the slew limit
-     - The 1.3 patch joins the address decode at the west end with the APB registers 370 um east.
-       Spare gates and released NAND2xp33 drivers gave 55 pins over 100 ps at SS (worst 1.26 ns)
-       and three released drivers over their capacitance limit. Repeaters from the pool, one group
-       every 30 to 71 um, left 61 to 113 pins over 85 ps in the flow.
+     - The netlist update's 1.3 patch joins the address decode at the west end with the APB
+       registers 370 um east. Spare gates and released NAND2xp33 drivers gave 55 pins over 100 ps
+       at SS (worst 1.26 ns) and three released drivers over their capacitance limit. Repeaters
+       from the pool, one group every 30 to 71 um, left 61 to 113 pins over 85 ps in the flow.
      - high
-     - None within metal: the miss stands in tb/pending and release 1.3 is not signed off. The
-       plan of record's section Limit of the pool names the base-layer fix (BUFx4 or stronger
-       repeaters every 35 um along the channel, or the change as an all-layer ECO).
-     - ldpc_decoder-1v3 run 3, electrical; the four mappings in runs/ldpc_decoder_1v3.rst
+     - The patch is written by hand at gate level over released nets that already reach the APB
+       registers (the completing edge through respond's next state, the alignment through the
+       released decode), in spare groups within 45 um of them, and crosses nothing. A fix that
+       must cross the channel still needs repeaters in an all-layer release (plan of record,
+       section Limit of the pool).
+     - ldpc_decoder-1v3 sign-off, electrical and equiv; the five mappings in
+       runs/ldpc_decoder_1v3.rst
+   * - R44
+     - The hand-written patch reset the flag from the synchronizer alone
+     - With scan_mode at 1 the APB registers' rst_n is rst_apb_n itself, not the synchronizer's
+       output, and the first layout of the hand-written patch took the flag's reset term from a
+       buffer of the synchronizer's output, so its next state differed from the RTL in scan_mode.
+       A simulation of the patch before its layout had held scan_mode at 0.
+     - medium
+     - The reset term reads the net that carries the bypass (_19371_, !rst_n).
+     - ldpc_decoder-1v3 sign-off, equiv and rtl, which leave scan_mode free

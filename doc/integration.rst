@@ -16,10 +16,8 @@ Release 1.3
 
 Release 1.3 adds the error flag STATUS[2] and moves ID to 0x4C44_0102 (interface, sections
 Revisions and STATUS). It is made in metal only on the 1.2 top: 21 spare gates and one spare flop
-of 1.2 take the patch, and only wires and vias of the top's signal layers changed
-(runs/ldpc_decoder_1v3.rst). It is not signed off: 55 pins of the patch's nets exceed the slew
-limit at SS, and the fix needs base-layer changes, so a chip should take release 1.2. What 1.3
-would change for the chip:
+of 1.2 take a patch written by hand over nets at the APB registers, and only wires and vias of the
+top's signal layers changed (runs/ldpc_decoder_1v3.rst). For the chip:
 
 * Masks. Only the top's V1 to M7 masks change, with M1 only where a V1 via's bottom enclosure
   moved. Every layer below them, the grid's layers V7 to M9 and the slices are those of 1.2. The
@@ -32,10 +30,9 @@ would change for the chip:
 * Scan chain 20 holds 55 flops, one more than in 1.2 (the flag, on spare_g006_ff_1), and
   scan_out[20] now comes out with the other parity. The hand-off's chain file gives the order and
   the parity of every link.
-* The top's timing views, netlist, parasitics and GDS are new files. The APB inputs that the patch
-  reads gained load: apb_paddr[0] from 0.71 to 1.25 fF and apb_paddr[1] from 0.68 to 1.45 fF at
-  SS, and the APB paths through the patch keep more than 0.5 ns of setup slack on the 10 ns
-  apb_clk.
+* The top's timing views, netlist, parasitics and GDS are new files. The patch reads no port, so
+  the APB inputs keep 1.2's load, and the APB paths through the patch keep more than 0.6 ns of
+  setup slack on the 10 ns apb_clk in the flow.
 * The top's spare list marks the 22 spares that the patch uses and what each now is. The unused
   spares stay tied, and the pool that remains is in the record.
 

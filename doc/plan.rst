@@ -898,34 +898,54 @@ Finding the patch
    script and constraints.
 2. The layout tool's netlist update compares the synthesized netlist with a copy of the 1.2 top's
    final database, and the netlist that it leaves is compared with the released one. Its result is
-   only read; the change itself is made by the mapping below, on the 1.2 database.
+   only read and kept in the record.
 3. The synthesized netlist has no scan, so the update also reports the scan structure as changed.
    Each such difference must be of four kinds, or the step fails: a scan flop taken back to its
    plain twin, its SI and SE pins, the scan port nets, and ties on scan_out. They are counted and
-   left out. What remains is the functional patch: new gates, the new register, pins of released
-   cells that move to other nets, and released drivers of nets that the patch now drives, whose
-   output pins are cut.
-4. Putting the released scan structure into the netlist before the update, as the section Use in
-   the next release proposed, was not needed for this change, since the four kinds separate
-   cleanly. Sign-off's equiv (against the 1.3 synthesis), rtl (against the 1.3 tree) and the scan
-   shift check prove the result.
+   left out. What remains is the update's functional patch: 11 gates, the new register and three
+   moved pins.
+4. That patch reads the address decode and apb_penable at the west end of the south channel,
+   beside the APB pins, 370 um from the APB registers, and no mapping of it onto the spares met the
+   slew limit (Limit of the pool, below). The patch that is mapped is therefore written by hand at
+   gate level from the RTL difference (eco/1.3/patch.v), over released nets that already reach the
+   APB registers:
+
+   * an access completes where respond is 1 and its released next state is 0, since that next
+     state is rst_n && !penable while respond is 1, so the flag reads apb_penable through it;
+   * a read of word 2 is misaligned exactly when the access is bad (!bad_access and !mapped are
+     both at the registers), which stands for apb_paddr[1:0];
+   * the ID read term of prdata's ID bits, word != 2 on its way to prdata[1], pwrite, respond,
+     pslverr and rst_n (with its scan_mode bypass) are there in buffered copies;
+   * while ID is loaded, prdata[0]'s released next state is 1 and prdata[1]'s is 0, and while STATUS
+     is loaded prdata[2]'s is 0, so each of the three D pins moves to an XOR or OR of its released
+     next state with the load.
+
+   A step checks the hand-written patch before mapping: every gate on a spare kind and named after
+   a free spare of that kind, every input a released net with a driver, every output a moved pin's
+   or the register's net. Sign-off's equiv (against the 1.3 synthesis), rtl (against the 1.3 tree)
+   and the scan shift check prove the result.
+5. Putting the released scan structure into the netlist before the update, as the section Use in
+   the next release proposed, was not needed, since the four kinds separate cleanly and the mapped
+   patch is written over released nets.
 
 Mapping onto spares
 -------------------
 
-* The functional patch is written as a module of assignments over released nets and synthesized
-  onto the spare kinds alone (NAND2, NOR2, INV, BUF, AO22, OAI22, OAI21, XOR2 and XNOR2), from
-  Liberty copies that hold only those cells. A kind that the mix lacks thus becomes two or three
-  spares.
-* Each gate goes to the nearest free spare of its kind from the centre of the released pins that
-  its nets reach: the driver of a net that the patch reads, the readers of a net that it drives.
-  Gates with the most released pins go first, and a placed gate's spare then counts for the nets
-  of the others.
+* The patch's gates are already on the spare kinds (NAND2, NOR2, INV, BUF, AO22, OAI22, OAI21, XOR2
+  and XNOR2; an AO22 with paired inputs serves as an OR2, an OAI21 with A1 and A2 joined as a
+  NAND2), each named after the spare that it takes. They sit in the groups nearest their pins: the
+  prdata logic, and every reader of a weak released driver, in g001 beside the APB registers; the
+  flag's next state in g002, between them and the flag's flop; a buffer of g006 beside the flop for
+  the flag's QN. Every wire of more than 10 um starts at a BUFx2, an INVx1 or a buffer of the
+  released design. A gate that names no spare would take the nearest free spare of its kind from
+  the centre of the released pins that its nets reach, a read net counted at its driver and its
+  readers.
 * The flag register takes spare_g006_ff_1 (x = 422.1 um, y = 26.5 um), the only spare flop on an
   apb_clk leaf (clknet_leaf_2_apb_clk, which also clocks prdata and select registers), so the clock
   tree keeps its cells, places and sinks. Its D joins the patch. It joins the APB chain (20)
-  between the two consecutive links whose added wire is least: its SI takes the earlier link's QN,
-  the later link's SI pin moves to the flag's QN, and its SE joins the later link's scan enable
+  between the two consecutive links whose added wire is least, clear[4] and request, whose link
+  runs through two buffers: its SI takes the net between them, beside the flop, and its QN drives
+  the second buffer, so the shift path keeps both. Its SE joins the later link's scan enable
   branch. The chain record gets the new link. The parity of every later link and of scan_out[20]
   flips, since the scan flop's output is inverted, and the flag leaves the list of off-chain
   spare flops.
@@ -933,7 +953,7 @@ Mapping onto spares
   nothing, and unused spares stay tied. Released cells that the patch leaves without a reader stay
   in place and wired.
 * Hold, if a patch path or a new chain link needs it, is repaired only with spare BUF and INV
-  pairs; no cell is added.
+  pairs; no cell is added. None was needed.
 
 Layers and routing
 ------------------
@@ -978,15 +998,17 @@ the 1.0 GHz cycle from paths whose released setup slack at the top is 30 to 40 p
 be made in metal from this pool. It needs an all-layer release that adds spare flops there. The
 base layers of 1.2 are committed, so this limit stands until the next all-layer release.
 
-Release 1.3 showed that a crossing fails on apb_clk too, for slew rather than for time. Its patch
-joins the address decode at the west end, beside the APB pins, with the flag and the registered
-response at the APB registers 370 um east, and no mapping avoids two such crossings. The released
-design crosses with BUFx3 repeaters every 48 to 72 um. The pool has BUFx2 and weaker cells, one
-group every 30 to 71 um along the south channel, and at SS none of them drives such a hop within
-the 100 ps slew limit: the best of four mappings still left 61 pins over 85 ps in the flow
-(runs/ldpc_decoder_1v3.rst). A metal-only fix that crosses the channel therefore needs, in the
-next all-layer release, repeaters of BUFx4 or stronger every 35 um along the channel from x = 30
-to 380 um, about ten cells in its free sites, which such a fix would then take as its buffers.
+Release 1.3 showed that a crossing fails on apb_clk too, for slew rather than for time. The
+netlist update's patch joins the address decode at the west end, beside the APB pins, with the
+flag and the registered response at the APB registers 370 um east, twice. The released design
+crosses with BUFx3 repeaters every 48 to 72 um. The pool has BUFx2 and weaker cells, one group
+every 30 to 71 um along the south channel, and at SS none of them drives such a hop within the
+100 ps slew limit: the best of four mappings of that patch still left 61 pins over 85 ps in the
+flow (runs/ldpc_decoder_1v3.rst). The change went through only because everything that the flag
+needs already reaches the APB registers, so a patch written over those nets crosses nothing. A
+later metal-only fix that must cross the channel needs, in the next all-layer release, repeaters of
+BUFx4 or stronger every 35 um along the channel from x = 30 to 380 um, about ten cells in its free
+sites, which such a fix would then take as its buffers.
 
 Frame error rate
 ================
