@@ -35,8 +35,10 @@ run                   stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow  
 `release`_ 1.2 slice  SIGNOFF PASS      +30.3     0         +14.1     0          0     19,910
 `release`_ 1.2 top    SIGNOFF PASS      +32.4     0         +11.8     0          0     177,844
 `top_1v3`_ run 3      SIGNOFF FAIL      +32.4     0         +11.7     0          0     177,844
+`top_1v3`_ run 4      SIGNOFF FAIL      +32.4     0         +11.8     0          0     177,844
+`top_1v3`_ run 5      SIGNOFF FAIL      +32.4     0         +11.8     0          0     177,844
 `release`_ 1.3 slice  SIGNOFF PASS      +30.3     0         +14.1     0          0     19,910
-`release`_ 1.3 top    SIGNOFF OPEN      +32.4     0         +11.7     0          0     177,844
+`release`_ 1.3 top    SIGNOFF PASS      +32.4     0         +11.8     0          0     177,844
 ===================== ================= ========= ========= ========= ========== ===== ==========
 
 .. _release: release.rst
@@ -45,11 +47,14 @@ run                   stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow  
 
 .. _top_1v3: ldpc_decoder_1v3.rst
 
-The top_1v3 row is the sign-off run of release 1.3's top (ldpc_decoder-1v3), the 1.2 top with the
-error flag and the new ID made in metal only on the 1.2 spares. It failed electrical on the
-patch's slew and capacitance (55 and 3 pins), which no mapping onto the spares mended, and levels,
-because the slice's GDS had been merged again after the slice's own run. Runs 1 and 2 were stopped
-after their first checks.
+The top_1v3 rows are sign-off runs of release 1.3's top (ldpc_decoder-1v3), the 1.2 top with the
+error flag and the new ID made in metal only on the 1.2 spares. Run 3 (on an earlier machine, the
+netlist update's patch mapped by synthesis) failed electrical on the patch's slew and capacitance
+(55 and 3 pins), and levels, because the slice's GDS had been merged again after the slice's own
+run; runs 1 and 2 were stopped after their first checks. Run 4, on the first layout of the
+hand-written patch, passed electrical and failed equiv and rtl (design review, R44), and was
+stopped there. Run 5, on the corrected layout, failed only levels, for the same reason as run 3;
+the release rebuilt its layout and signed it off.
 
 .. image:: ldpc_decoder_1v3.png
    :width: 400
@@ -72,8 +77,8 @@ met copied logic without a buffer; run 2 is the layout that release 1.1 rebuilt.
 The release rows are clean rebuilds at the sign-off command's release bars: release 1.0 of commit
 8b8a179, with the same final DEFs as runs F and D, release 1.1 of commit 664978e, with the
 slice of run F and the 1.1 top of top_eco1 run 2, and release 1.2 of commit 45d62d4, with the
-layouts of spares slice 2 and top 1. The 1.3 rows are a clean build of the same 1.3 sources (commit 26efea9 on an earlier machine, not kept in this history) at the normal bars, since
-the top's open electrical item keeps it from the release bars.
+layouts of spares slice 2 and top 1, and release 1.3 of commit a23cd64, with the 1.2 slice and the
+layout of top_1v3 run 5.
 
 .. _slice_signoff: slice_signoff.rst
 

@@ -358,37 +358,42 @@ Not run
 Release 1.3
 ===========
 
-Release 1.3 is not released: its top, ldpc_decoder-1v3, misses the slew and capacitance limits on
-the nets of its metal-only patch (runs/ldpc_decoder_1v3.rst), which no mapping onto the 1.2 spares
-mends. ``make release`` would stop at the release bars, where nothing may be open, so we built
-the same 1.3 sources (commit 26efea9 on an earlier machine, not kept in this history) with ``make signoff`` and ``make handoff`` instead, in a fresh clone with an empty
-build folder: the slice and the 1.0 top from the RTL, the 1.1 ECO, the 1.2 spare stage and report,
-the 1.3 change with its mask comparison and spare list, the sign-off command on the 1.2 slice and
-the 1.3 top at the normal bars with figures recorded, the own checks on them (``make
-eco13-checks``), and the hand-off.
+Release 1.3 is commit a23cd648f12419332db69d04e1ecb7ce83e4519e, the 1.3 row of the README's release
+table. It adds the error flag STATUS[2] and moves ID to 0x4C44_0102 in metal only on the 1.2 top,
+with a patch written by hand at gate level on the 1.2 spares (runs/ldpc_decoder_1v3.rst), and keeps
+the 1.2 slice. ``make release`` ran in a fresh clone with an empty build folder: the slice and the
+1.0 top from the RTL, the 1.1 ECO, the 1.2 spare stage and report, the 1.3 change with its mask
+comparison and spare list, the sign-off command on the 1.2 slice and the 1.3 top at the release
+bars, the own checks on them (``make eco13-checks``), and the hand-off.
 
 ======================= =========================================================
 item                    value
 ======================= =========================================================
-commit                  26efea9, tree clean
-start                   2026-12-21 11:06:47 UTC
-sign-off and checks end 2026-12-21 13:02:15 UTC, exit status 0
-hand-off end            2026-12-21 13:06:10 UTC, exit status 0
+commit                  a23cd64, tree clean
+start                   2026-12-21 16:57:00 UTC
+sign-off and checks end 2026-12-21 18:49:26 UTC, exit status 0
+hand-off end            2026-12-21 18:57:17 UTC, exit status 0
 sign-off command        version 1.6d, -j 6 on the slice and -j 8 on the top
 ======================= =========================================================
 
 Verdicts::
 
-    SIGNOFF PASS ldpc_slice-1v2: 30 passed; not applicable: antenna, levels, faults, record
-    SIGNOFF OPEN ldpc_decoder-1v3 (not signed off): 30 passed; open: electrical; not applicable: antenna, faults, record
+    SIGNOFF PASS ldpc_slice-1v2: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ldpc_decoder-1v3: 32 passed; not applicable: antenna, faults
 
-The record check was not applicable because both runs wrote their figures (runs/signoff.csv now
-holds ldpc_decoder-1v3's from this build). Every own check passed: reset simulation of the 1.3 tree
-and netlist, scan shift of all 21 top chains (chain 20 with 55 flops) and the slice's four, clock
-budgets, flat timing, SLVT, floorplan targets and the IR sum. The hand-off built 34 files in 234 s,
-every check passing, with the 1.3 spare list (21 spares used as gates and one as a register), the
-chain file and the mask comparison, and its manifest names release 1.3 with the note that the top's
-run did not pass.
+Both report.json files carry ``"release": true`` and an empty ``not_run`` list. The top's frozen
+check passed against the 1.2 top's final DEF with base_layers, ports, pins, pin_order, outline,
+clock_tree and V7 to M9 kept, and the goals with no cell added, removed, moved or resized and 48
+nets rerouted (bound 129). equiv and rtl passed against the 1.3 synthesis and tree, and electrical
+with no pin over its slew or capacitance limit. The levels check read the slice's run of the same
+build.
+
+The record check compared both levels' figures with their rows in runs/signoff.csv and passed. The
+slice's rows are those of release 1.2. The top's rows are still those that the clean build of the
+first 1.3 layout (mapping 1 of runs/ldpc_decoder_1v3.rst) recorded on an earlier machine; this
+layout's figures lie within the check's 2% of them (hold +11.806 against +11.741 ps, wire 870,475
+against 872,002 um, power 344.014 mW in both). No whole run with ``--record`` on this layout had
+its levels check pass before the release, so the rows were not renewed.
 
 The earlier databases rebuild
 -----------------------------
@@ -401,29 +406,79 @@ ldpc_decoder 1.0             59b876afc5f526556a7276f5be02513b4ef500deeded3c2d7c7
 ldpc_decoder 1.1             81b63855293e978637c21a3cb3f8b2cef4fbdbe26ebcfb754941bafbfd6f2eff
 ldpc_slice 1.2 (and 1.3)     0168846619fe6cab23432ec17e5b1f8fe07081b45e4d2e29b64ce61f989e1f0b
 ldpc_decoder 1.2             c098f7e5cb3b688d7ccb5db345e4a3fe3b2b348b9b247cd83152e42fe265e85f
-ldpc_decoder 1.3             37040768161d4b2eb811e14cc46b7fb0d801a809d332a9ae10a91a83cfc64d77
+ldpc_decoder 1.3             93b109d481532ec1bb48b31df01272e2f5c7a32b74c7985b02e0fb5656b1f5ca
 ============================ ================================================================
 
-The 1.3 top's DEF is the one that sign-off run 3 of runs/ldpc_decoder_1v3.rst read. ``make signoff
-RELEASE=1.2`` and ``RELEASE=1.1`` keep their branches of the Makefile unchanged, and this build
-wrote their databases with the recorded sums; their sign-off runs were not repeated.
+The 1.3 top's DEF is the one that runs 5 and the release read in runs/ldpc_decoder_1v3.rst.
+``make signoff RELEASE=1.2``, ``RELEASE=1.1`` and ``RELEASE=1.0`` keep their branches of the
+Makefile unchanged, and this build wrote their databases with the recorded sums; their sign-off
+runs were not repeated. A clean build of commit 9d3309f on this machine (``make signoff``, stopped
+in the top's sign-off once the patch was replaced) wrote the same 1.0, 1.1 and 1.2 sums and the
+first 1.3 layout's (37040768...).
 
 Figures against 1.2
 -------------------
 
 ================================ ================================ ================================
-figure                           release 1.2                      1.3 build
+figure                           release 1.2                      release 1.3
 ================================ ================================ ================================
-top setup, SS / TT / FF          +32.4 / +224.5 / +285.6 ps       +32.4 / +224.5 / +285.5 ps
-top hold (FF)                    +11.8 ps                         +11.7 ps, the same chain 20 path
-flat setup, SS / FF              +33.3 / +282.0 ps                +33.3 / +282.0 ps
-flat hold, SS / FF               +35.8 / +11.8 ps                 +35.6 / +11.7 ps
+slice setup, SS / TT / FF        +30.3 / +102.5 / +134.7 ps       the same slice
+top setup, SS / TT / FF          +32.4 / +224.5 / +285.6 ps       +32.4 / +224.5 / +285.8 ps
+top hold (FF)                    +11.8 ps                         +11.8 ps, the same chain 20 path
+flat setup, SS / FF              +33.3 / +282.0 ps                +33.3 / +279.1 ps
+flat hold, SS / FF               +35.8 / +11.8 ps                 +35.6 / +11.8 ps
 insertion and skew, SS           585.1 ps, 63.2 ps                585.1 ps, 63.2 ps
-clock slew, top                  40.4 ps                          40.6 ps (limit 50)
+clock slew, top                  40.4 ps                          40.5 ps (limit 50)
 IR drop                          0.26% + 1.67% = 1.94%            0.26% + 1.67% = 1.93%
 power at TT (top, all levels)    344.0 mW                         344.0 mW
-max slew (limit 100 ps at SS)    met                              1.26 ns on 55 pins: open
+top cell area                    7,157.4 um2                      7,157.4 um2, no cell changed
+wire length, top                 870,055 um                       870,475 um
+scan chain 20                    54 flops                         55 flops, the flag included
 ================================ ================================ ================================
 
-Not run: ``make release`` at the release bars, which 1.3 cannot pass, and the sign-off runs of
-releases 1.0 to 1.2 in this build.
+Own checks and hand-off
+-----------------------
+
+``make eco13-checks`` on the release build:
+
+========================= ================================================ ======
+check                     figure                                           result
+========================= ================================================ ======
+mask comparison           only M1 (V1 enclosures), V1 to V6, M2 to M7      pass
+reset, RTL and netlist    27 control outputs known for 200 core cycles     pass
+scan shift, slice         4 chains, 512 bits                               pass
+scan shift, top           21 chains, 6,073 bits, chain 20 with the flag    pass
+clock, flat               585.1 ps insertion and 63.2 ps skew at SS,       pass
+                          357.2 and 42.2 ps at FF
+flat slack                setup +33.3 / +279.1 ps, hold +35.6 / +11.8 ps   pass
+                          at SS / FF
+SLVT share                0% at both levels                                pass
+floorplan targets         slice utilization, channels                      pass
+IR sum                    0.26% + 1.67% = 1.93% of 3%                      pass
+========================= ================================================ ======
+
+``make handoff`` passed every check of its 34 files in 470 s: the 1.2 slice and the 1.3 top, the
+top's spare list with the 22 used spares marked (checked against the delivered netlist and DEF),
+the chain file with the flag on chain 20 (55 flops), and the mask comparison ending in PASS. The
+manifest names release 1.3.
+
+Earlier record
+--------------
+
+The first record of 1.3 (on an earlier machine) built the netlist update's patch, mapped onto the
+spares by synthesis, and its top stayed SIGNOFF OPEN with electrical pending (55 slew pins, worst
+1.26 ns). Four mappings of that patch failed the slew limit; the hand-written patch of
+runs/ldpc_decoder_1v3.rst replaced them.
+
+Not run
+-------
+
+* antenna and faults were not applicable at both levels, and levels at the slice, which holds no
+  hardened block.
+* The 1.0 slice, the 1.0 and 1.1 tops and the 1.2 top were rebuilt but not signed off again in this
+  build; their releases did that.
+* The top's rows in runs/signoff.csv were not renewed from this layout (above).
+* CI is not part of ``make release``. It ran on commit 5c3e22d, whose sources the release commit
+  keeps (a23cd64 only moved the picture's window), in a fresh clone with an empty HOME: 28 passed,
+  0 failed, in 1,019 s, beside a whole sign-off run.
+* The release build has no ATPG run and no pattern set (integration notes, section Scan chains).
