@@ -389,11 +389,13 @@ with no pin over its slew or capacitance limit. The levels check read the slice'
 build.
 
 The record check compared both levels' figures with their rows in runs/signoff.csv and passed. The
-slice's rows are those of release 1.2. The top's rows are still those that the clean build of the
-first 1.3 layout (mapping 1 of runs/ldpc_decoder_1v3.rst) recorded on an earlier machine; this
-layout's figures lie within the check's 2% of them (hold +11.806 against +11.741 ps, wire 870,475
-against 872,002 um, power 344.014 mW in both). No whole run with ``--record`` on this layout had
-its levels check pass before the release, so the rows were not renewed.
+slice's rows are those of release 1.2. The top's rows were then those that the clean build of the
+first 1.3 layout (mapping 1 of runs/ldpc_decoder_1v3.rst) recorded on an earlier machine, and this
+layout's figures lay within the check's 2% of them (hold +11.806 against +11.741 ps, wire 870,475
+against 872,002 um, power 344.014 mW in both). After the release, a whole run on the release build
+with ``--record`` (``--out`` a folder of its own, 19:04 to 20:12 UTC) gave ``SIGNOFF PASS
+ldpc_decoder-1v3: 31 passed; not applicable: antenna, faults, record`` and renewed the top's rows
+with this layout's hold and wire length.
 
 The earlier databases rebuild
 -----------------------------
@@ -477,7 +479,6 @@ Not run
   hardened block.
 * The 1.0 slice, the 1.0 and 1.1 tops and the 1.2 top were rebuilt but not signed off again in this
   build; their releases did that.
-* The top's rows in runs/signoff.csv were not renewed from this layout (above).
 * CI is not part of ``make release``. It ran on commit 5c3e22d, whose sources the release commit
   keeps (a23cd64 only moved the picture's window), in a fresh clone with an empty HOME: 28 passed,
   0 failed, in 1,019 s, beside a whole sign-off run.

@@ -35,7 +35,7 @@ ldpc_decoder-1v3,core_area_um2,221839
 ldpc_decoder-1v3,die_area_um2,224499
 ldpc_decoder-1v3,excepted_endpoints,954
 ldpc_decoder-1v3,exceptions,15
-ldpc_decoder-1v3,hold_slack_ns,0.011741
+ldpc_decoder-1v3,hold_slack_ns,0.011806
 ldpc_decoder-1v3,max_delays_ns,1
 ldpc_decoder-1v3,payload_gbps,53.3333
 ldpc_decoder-1v3,period_ns,1
@@ -43,7 +43,7 @@ ldpc_decoder-1v3,power_mw,344.014
 ldpc_decoder-1v3,setup_slack_ns,0.032449
 ldpc_decoder-1v3,synth_cells,18143
 ldpc_decoder-1v3,timed_endpoints,37891
-ldpc_decoder-1v3,wire_length_um,872002
+ldpc_decoder-1v3,wire_length_um,870475
 ldpc_decoder-eco1,bench_frame_cycles,216
 ldpc_decoder-eco1,cell_area_um2,7064.24
 ldpc_decoder-eco1,core_area_um2,221839
