@@ -158,7 +158,9 @@ are valid in the cycle where apb_pready is 1. A write returns prdata = 0.
   reset alone).
 * Counter reads and CLEAR writes with a clearing bit set (bit 0 in 1.0; any of bits 5:0 in 1.1,
   see CLEAR) cross into the core domain and insert wait states until the core acknowledges. There
-  are at least two, and the count depends on the phase of the two clocks. The count is the same
+  are at least two. The count depends on the phase of the two clocks, and is one more when the
+  setup phase directly follows the completion of another counter read or CLEAR write with a
+  clearing bit set, because that handshake's acknowledge is still falling. The count is the same
   for every combination of clearing bits.
 
 Register map
@@ -191,7 +193,7 @@ offset name               access reset        fields
 * STATUS.core_ready is 1 when the core domain is out of reset. STATUS.busy is 1 when any slot
   holds a frame, any LLR frame buffer holds beats (a partial frame included) or any decision
   buffer is claimed. Both are synchronized into apb_clk and lag the core by two to three apb_clk
-  cycles.
+  cycles. Their synchronizers have no reset, so both also follow the core through an APB reset.
 * The counters live in the core domain, are 32 bits wide and wrap. FRAMES_UNCONVERGED and
   ITERATIONS change only together with FRAMES_OUT. FRAMING_ERRORS counts one per discarded partial
   frame and one per dropped beat.
@@ -261,11 +263,11 @@ STATUS.error shows them.
   STATUS.core_ready fell included.
 * A STATUS read is a read at byte address 0x008 exactly. It completes without error and returns
   the flag as sampled at the apb_clk edge that prepares its response: the edge that ends its setup
-  phase, or, for a read held in wait states after an APB reset, the edge at which the APB reset
-  synchronizer releases it. The flag clears at the edge at which the read completes. The next
-  STATUS read therefore returns 0 unless another access has completed with an error between the
-  two reads. Since APB has one access at a time, no error can complete between a STATUS read's
-  sampling edge and its completion, and should a set and a clear ever meet, the set wins.
+  phase, or, for a read held in wait states after an APB reset, the third apb_clk edge after the
+  release. The flag clears at the edge at which the read completes. The next STATUS read therefore
+  returns 0 unless another access has completed with an error between the two reads. Since APB has
+  one access at a time, no error can complete between a STATUS read's sampling edge and its
+  completion, and should a set and a clear ever meet, the set wins.
 * A read of 0x009, 0x00A or 0x00B is not a STATUS read. It is an error (unaligned address), so it
   sets the flag.
 * A write to STATUS is an error: it completes with apb_pslverr = 1, does not clear the flag, and sets
@@ -323,9 +325,10 @@ effect other than setting STATUS.error in 1.3:
 
 A counter read or a CLEAR write with a clearing bit set also ends with apb_pslverr = 1 and apb_prdata = 0
 when STATUS.core_ready is 0 at any apb_clk edge while it waits, without wait states if it is 0
-from the start. An access that finds STATUS.core_ready at 0 in its setup phase does not raise the
-counter request, so it never reaches the core. A CLEAR write with no clearing bit set completes
-without wait states and has no effect.
+from the start. An access that finds STATUS.core_ready at 0 at the edge that prepares its response
+(the end of its setup phase, or the third apb_clk edge after an APB release for an access held
+there) does not raise the counter request, so it never reaches the core. A CLEAR write with no
+clearing bit set completes without wait states and has no effect.
 
 Counter reads
 -------------
@@ -471,8 +474,11 @@ CLEAR and a counter read                 cannot overlap, as APB has one access a
 CTRL changes
 ------------
 
-CTRL bits reach the core domain through per-bit two-flop synchronizers, two to three core_clk
-cycles after the write completes.
+CTRL takes a write's value at the apb_clk edge that ends its setup phase (for a write held after
+an APB reset, the third apb_clk edge after the release), one apb_clk cycle before the write
+completes. Its bits reach the core domain through per-bit two-flop synchronizers two to three
+core_clk cycles after that edge. A CTRL write cut off by an APB reset after that edge has acted
+until the reset returns CTRL to its reset value.
 
 * enable = 0. llr_ready is 0 from the core cycle after the synchronized bit falls, also in the
   middle of a frame. The partial frame waits and continues when enable returns to 1. Frames already
@@ -480,9 +486,8 @@ cycles after the write completes.
 * max_iter. MAXIT is sampled for each frame when its init pass is decided, so frames already
   decided keep their value. The core takes a new max_iter only once the synchronized field has
   been equal at two consecutive core_clk edges, so a frame gets either the old or the new value,
-  not a mixture of their bits. Each frame whose first LLR beat is accepted after the write
-  completes gets the new value. A frame accepted before the write and not yet decided may get
-  either.
+  not a mixture of their bits. Each frame accepted after the write completes gets the new value.
+  A frame accepted before the write and not yet decided may get either.
 
 Back-pressure
 -------------
@@ -534,7 +539,8 @@ hold register and its answered flag are not reset (see Counter reads).
   there on is framed and decoded as usual.
 
 After the release, llr_ready stays 0 until the core reset synchronizer releases (two core_clk
-edges) and then rises if the synchronized enable is 1. A beat offered in the first cycle after the
+edges) and rises after the third core_clk edge after the release if the synchronized enable is 1,
+so the first beat can transfer at the fourth. A beat offered in the first cycle after the
 release is taken only on an edge where llr_ready is 1. The first frame accepted gets sequence
 number 0, and all counters start from 0.
 
@@ -551,8 +557,9 @@ rst_apb_n clears CTRL to 0x0000_0081, STATUS.error in 1.3 and any APB handshake 
 Decoding goes on.
 
 * apb_pready is 0 from the assertion of rst_apb_n, so no access completes during the reset.
-* The core sees enable = 1 and max_iter = 8 two to three core_clk cycles later. llr_ready can
-  therefore rise if enable was 0, and frames decided from then on use MAXIT = 8.
+* rst_apb_n returns CTRL to 0x0000_0081 at the first apb_clk edge after its assertion, and the
+  core sees enable = 1 and max_iter = 8 two to three core_clk cycles after that edge. llr_ready
+  can therefore rise if enable was 0, and frames decided from then on use MAXIT = 8.
 * A counter read cut off by the reset returns nothing. The core sees the request fall and lowers
   its acknowledge.
 * A CLEAR cut off by the reset may or may not have cleared the counters that it selects,
@@ -561,9 +568,11 @@ Decoding goes on.
 * The LLR and payload ports and the counters are not affected.
 
 After the release, apb_pready stays 0 until the APB reset synchronizer releases (two apb_clk
-edges). An access started in the first cycle after the release is held in wait states until then
-and completes normally. A counter read or CLEAR started then also waits until the acknowledge of a
-handshake cut off by the reset has returned to 0, so it cannot complete with an old value.
+edges). An access started in the first cycle after the release is held in wait states. Its
+response is prepared at the third apb_clk edge after the release, the first at which the domain is
+out of reset, and it completes at the fourth. A counter read or CLEAR started then also waits until
+the acknowledge of a handshake cut off by the reset has returned to 0, so it cannot complete with
+an old value.
 
 Outputs during reset
 --------------------
