@@ -94,38 +94,61 @@ def clock_nets(port, components, instance_pins, port_nets):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="design", required=True)
-    parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--clock", dest="clocks", metavar="CLOCK", action="extend", nargs="+", required=True,
+                        help="clock port to trace, given for each clock of the level")
     parser.add_argument("--lowest", default="M5", help="lowest layer allowed above the last buffer level")
     parser.add_argument("--access", type=float, default=1.0,
                         help="longest piece below that layer taken as the way into a pin, in um")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    clocks = list(dict.fromkeys(args.clocks))
 
     units, components, instance_pins, port_nets, segments = read_def(args.design)
-    leaves, upper = clock_nets(args.clock, components, instance_pins, port_nets)
     lowest = int(args.lowest.lstrip("M"))
-    failures, lines = [], []
-    for net in sorted(upper):
-        below = [(layer, length / units) for layer, length in segments.get(net, [])
-                 if re.fullmatch(r"M\d+", layer) and int(layer[1:]) < lowest]
-        wires = [piece for piece in below if piece[1] > args.access]
-        total = sum(length for _, length in below)
-        lines.append(f"{net} {len(below)} {total:.3f} {len(wires)}")
-        if wires:
-            failures.append(f"{net}: {len(wires)} wires below {args.lowest}, longest "
-                            f"{max(length for _, length in wires):.3f} um on {max(wires, key=lambda piece: piece[1])[0]}")
-        if not segments.get(net):
-            failures.append(f"{net}: not routed")
+    sections, totals = [], collections.Counter()
+    for clock in clocks:
+        # TRACE
+        if clock in port_nets:
+            leaves, upper = clock_nets(clock, components, instance_pins, port_nets)
+            failures = [] if upper else [f"{clock}: no upper net"]
+        else:
+            leaves, upper = [], []
+            failures = [f"{clock}: the port is on no net of the DEF"]
+
+        # WIRES BELOW THE LOWEST LAYER
+        lines = []
+        for net in sorted(upper):
+            below = [(layer, length / units) for layer, length in segments.get(net, [])
+                     if re.fullmatch(r"M\d+", layer) and int(layer[1:]) < lowest]
+            wires = [piece for piece in below if piece[1] > args.access]
+            total = sum(length for _, length in below)
+            lines.append(f"{net} {len(below)} {total:.3f} {len(wires)}")
+            if wires:
+                failures.append(f"{net}: {len(wires)} wires below {args.lowest}, longest "
+                                f"{max(length for _, length in wires):.3f} um on {max(wires, key=lambda piece: piece[1])[0]}")
+            if not segments.get(net):
+                failures.append(f"{net}: not routed")
+        summary = f"clock {clock}: {len(upper)} upper nets, {len(leaves)} leaf nets, {len(failures)} failing"
+        sections.append((summary, lines, failures))
+        print(summary)
+        for failure in failures[:20]:
+            print(failure)
+        totals.update(upper=len(upper), leaves=len(leaves), failing=len(failures))
+
+    # REPORT
+    overall = (f"clocks {' '.join(clocks)}: {totals['upper']} upper nets, {totals['leaves']} leaf nets, "
+               f"{totals['failing']} failing")
     with open(args.report, "w") as report:
-        report.write(f"clock {args.clock}: {len(upper)} upper nets, {len(leaves)} leaf nets\n")
         report.write(f"pieces below {args.lowest} up to {args.access} um count as pin access\n")
-        report.write("net pieces_below length_below_um wires_below\n")
-        report.write("\n".join(lines) + "\n")
-        report.write("\n".join(failures) + "\n" if failures else "no clock wire below the limit\n")
-    print(f"clock {args.clock}: {len(upper)} upper nets, {len(leaves)} leaf nets, {len(failures)} failing")
-    for failure in failures[:20]:
-        print(failure)
-    if not upper or failures:
+        for summary, lines, failures in sections:
+            report.write(f"\n{summary}\n")
+            if lines:
+                report.write("net pieces_below length_below_um wires_below\n")
+                report.write("\n".join(lines) + "\n")
+            report.write("\n".join(failures) + "\n" if failures else "no clock wire below the limit\n")
+        report.write(f"\n{overall}\n{'FAIL' if totals['failing'] else 'PASS'}\n")
+    print(overall)
+    if totals["failing"]:
         sys.exit(1)
 
 

@@ -23,6 +23,7 @@ MODES = ("func", "shift")
 ROLES = {"SS": "slow", "TT": "typical", "FF": "fast"}
 SDC_CORNER = "SS"
 CLOCK_LOWEST = {SLICE: "M5", TOP: "M6"}
+CLOCKS = {SLICE: ["core_clk"], TOP: ["core_clk", "apb_clk"]}
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 SESSION_TIMEOUT_S = 1800
 KIT_CELL_LEFS = tuple(f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("R", "L", "SL"))
@@ -927,8 +928,9 @@ class Handoff:
         def clock_layers():
             report = self.deliverable(level, "clock_layers.rpt")
             status = subprocess.run([sys.executable, "scripts/clock_layers.py", "--def",
-                                     self.final(level, f"{level}.def"), "--lowest", CLOCK_LOWEST[level],
-                                     "--report", report], capture_output=True, text=True)
+                                     self.final(level, f"{level}.def"), "--clock", *CLOCKS[level],
+                                     "--lowest", CLOCK_LOWEST[level], "--report", report],
+                                    capture_output=True, text=True)
             if status.returncode != 0:
                 raise HandoffError(f"{status.stdout}{status.stderr}".strip())
             return status.stdout.strip().splitlines()[-1] + f", none below {CLOCK_LOWEST[level]}"
