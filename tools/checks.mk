@@ -47,6 +47,46 @@ check-reset-netlist: $(CHECKS_DIR)/cells/files.f
 	  --top ldpc_reset_tb > $(RESET_OUT)/netlist.log 2>&1; \
 	$(call judge_log,$(RESET_OUT)/netlist.log,PASS reset)
 
+# CORE RESET AT A SERVING EDGE
+# The routed top with its delays at one corner and the slices as RTL. A short core reset is swept
+# across the edge that serves a waiting counter read and the edge that takes an LLR beat. The
+# testbench checks each read's outcome. Timing checks only report, so each flop takes its input as
+# it stands at its clock edge, and a report of a register without reset whose setup or hold window
+# the reset reaches fails the check. COUNTER_RESET_BUILD names the top's build folder, whose final
+# folder holds the database, netlist and parasitics.
+COUNTER_RESET_BUILD ?= $(BUILD)/spares/ldpc_decoder
+COUNTER_RESET_SLICE_VIEWS ?= $(BUILD)/spares/ldpc_slice/final
+COUNTER_RESET_CORNER ?= SS
+COUNTER_RESET_OUT ?= $(CHECKS_DIR)/counter_reset
+COUNTER_RESET_FILES = $(COUNTER_RESET_BUILD)/final/ldpc_decoder.odb $(COUNTER_RESET_BUILD)/final/ldpc_decoder.v \
+  $(COUNTER_RESET_BUILD)/final/ldpc_decoder.spef $(COUNTER_RESET_SLICE_VIEWS)/ldpc_slice.lef \
+  $(COUNTER_RESET_SLICE_VIEWS)/ldpc_slice_$(COUNTER_RESET_CORNER).lib
+COUNTER_RESET_WATCH := u_counters.hold u_counters.answered u_llr_stager.stage_buffer u_llr_stager.stage_beat \
+  u_llr_stager.stage_data u_llr_stager.u_stage_gate
+
+.PHONY: check-counter-reset
+
+check-counter-reset: $(CHECKS_DIR)/cells/files.f
+	@for file in $(COUNTER_RESET_FILES); do test -f $$file || { echo "FAIL counter reset: missing $$file"; exit 1; }; done
+	@mkdir -p $(COUNTER_RESET_OUT)
+	@rm -f $(COUNTER_RESET_OUT)/violations.tsv
+	@echo "core reset at a serving edge, layout $(COUNTER_RESET_BUILD), $(COUNTER_RESET_CORNER)"
+	@DATABASE=$(COUNTER_RESET_BUILD)/final/ldpc_decoder.odb SPEF=$(COUNTER_RESET_BUILD)/final/ldpc_decoder.spef \
+	  SDF=$(COUNTER_RESET_OUT)/ldpc_decoder.sdf CORNER=$(COUNTER_RESET_CORNER) SLICE_VIEWS=$(COUNTER_RESET_SLICE_VIEWS) \
+	  THREADS=$(CHECK_THREADS) $(PNR) -threads $(CHECK_THREADS) -exit scripts/checks/write_sdf.tcl \
+	  > $(COUNTER_RESET_OUT)/sdf.log 2>&1 || { tail -n 20 $(COUNTER_RESET_OUT)/sdf.log; echo "FAIL counter reset: no delays"; exit 1; }
+	@printf '%s\n' $(COUNTER_RESET_BUILD)/final/ldpc_decoder.v $(filter-out %/ldpc_decoder.sv,$(RESET_RTL_FILES)) \
+	  $(SRAM_MODEL) tests/counter_reset/ldpc_counter_reset_tb.sv > $(COUNTER_RESET_OUT)/files.f
+	@timeout $(CHECK_TIMEOUT) $(SIM) sim -tchk_report $(COUNTER_RESET_OUT)/violations.tsv \
+	  -sdf max:ldpc_counter_reset_tb.dut=$(COUNTER_RESET_OUT)/ldpc_decoder.sdf \
+	  -f $(CHECKS_DIR)/cells/files.f -f $(COUNTER_RESET_OUT)/files.f --top ldpc_counter_reset_tb \
+	  > $(COUNTER_RESET_OUT)/sim.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|outcome|[0-9]+ (beat )?trials|poppy: warning)' $(COUNTER_RESET_OUT)/sim.log; \
+	windows=0; python3 scripts/checks/reset_windows.py --report $(COUNTER_RESET_OUT)/violations.tsv \
+	  --log $(COUNTER_RESET_OUT)/sim.log --scope ldpc_counter_reset_tb.dut --watch $(COUNTER_RESET_WATCH) || windows=1; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS counter read' $(COUNTER_RESET_OUT)/sim.log || [ $$windows -ne 0 ]; then \
+	  echo "FAIL core reset at a serving edge: see $(COUNTER_RESET_OUT)"; exit 1; fi
+
 # NETLIST FROM A DEF
 # For stages that write only a DEF. NETLIST_LEF names extra LEFs, such as the slice abstract.
 $(CHECKS_DIR)/netlists/%.v: FORCE

@@ -1,5 +1,5 @@
-# SPARE STAGE OF RELEASE 1.2
-# The layout tool's runs of the spare stage and of the 1.2 views. The other rules are in
+# SPARE STAGE
+# The layout tool's runs of the spare stage and of the views of both levels with their spares. The other rules are in
 # eco/1.2/rules.mk.
 define spare_stage
 	@start=$$(date +%s); \
@@ -16,7 +16,7 @@ $(SPARE_SLICE)/spares/spares.odb: $(SPARE_SLICE)/spares/spares.sha
 	$(call spare_stage,ldpc_slice,$(SPARE_SLICE),constraints/ldpc_slice.sdc,$(SLICE_FINAL)/ldpc_slice)
 
 $(SPARE_TOP)/spares/spares.odb: $(SPARE_TOP)/spares/spares.sha
-	$(call spare_stage,ldpc_decoder,$(SPARE_TOP),$(ECO_SDC),$(ECO_FINAL)/ldpc_decoder)
+	$(call spare_stage,ldpc_decoder,$(SPARE_TOP),$(TOP_SDC),$(TOP_FINAL)/ldpc_decoder)
 
 # One session a corner, as for the released views.
 $(SPARE_SLICE_FINAL)/views.done: $(SPARE_SLICE)/spares/spares.odb flow/ldpc_slice/abstract.tcl
@@ -29,7 +29,7 @@ $(SPARE_SLICE_FINAL)/views.done: $(SPARE_SLICE)/spares/spares.odb flow/ldpc_slic
 
 $(SPARE_TOP_FINAL)/views.done: $(SPARE_TOP)/spares/spares.odb flow/ldpc_decoder/abstract.tcl
 	@for corner in $(VIEW_CORNERS); do \
-	  LEVEL=ldpc_decoder BUILD_DIR=$(SPARE_TOP) SDC=$(ECO_SDC) CORNER=$$corner THREADS=$(PNR_THREADS) \
+	  LEVEL=ldpc_decoder BUILD_DIR=$(SPARE_TOP) SDC=$(TOP_SDC) CORNER=$$corner THREADS=$(PNR_THREADS) \
 	    SLICE_VIEWS=$(SPARE_SLICE_FINAL) $(PNR) -threads $(PNR_THREADS) -exit flow/ldpc_decoder/abstract.tcl \
 	    > $(@D)/abstract_$$corner.log 2>&1 || { tail -n 30 $(@D)/abstract_$$corner.log; exit 1; }; \
 	done
