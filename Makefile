@@ -29,6 +29,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The top is synthesized from the patched tree of the current release.
+include eco/1.4/rules.mk
+SYNTH_RTL_FILES = $(if $(filter ldpc_decoder,$(LEVEL)),$(V14_RTL_FILES),$(RTL_FILES))
+
 LIB_STAMP := $(if $(filter $(BUILD)/lib,$(LIB_DIR)),$(BUILD)/lib/lib.sha)
 LIB_FILES = $(LIB_DIR)/$(SLOW_CORNER)/*
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
@@ -50,10 +54,10 @@ $(BUILD)/lib/done: $(BUILD)/lib/lib.sha
 # SYNTHESIS
 synth: $(B)/synth/netlist.v
 
-$(B)/synth/inputs.sha: $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(LIB_STAMP) $(if $(LIB_STAMP),$(BUILD)/lib/done) FORCE
+$(B)/synth/inputs.sha: $(SYNTH_RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(LIB_STAMP) $(if $(LIB_STAMP),$(BUILD)/lib/done) FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) > $(@D)/files.f
-	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VT) $(SYNTH_BLACKBOX),$(LIB_FILES))
+	@printf '%s\n' $(SYNTH_RTL_FILES) > $(@D)/files.f
+	$(call stamp,$(SYNTH_RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VT) $(SYNTH_BLACKBOX),$(LIB_FILES))
 
 # LAYOUT
 # Each stage reads the previous stage's database and writes its own database and DEF.
@@ -111,51 +115,35 @@ $(FINAL)/gds.done: $(B)/finish/finish.odb scripts/gds_merge.py
 	touch $@
 
 # CLOCK LAYERS
-# Exits 1 if a clock net above the last buffer level has wire below M5 in the slice or M6 at the top.
+# Exits 1 if a net of any clock above the last buffer level has wire below M5 in the slice or M6 at
+# the top, or if a clock port is missing.
 CLOCK_LOWEST_ldpc_slice := M5
 CLOCK_LOWEST_ldpc_decoder := M6
+CLOCKS_ldpc_slice := core_clk
+CLOCKS_ldpc_decoder := core_clk apb_clk
 clock-layers: $(B)/finish/finish.odb
-	python3 scripts/clock_layers.py --def $(FINAL)/$(LEVEL).def --lowest $(CLOCK_LOWEST_$(LEVEL)) \
+	python3 scripts/clock_layers.py --def $(FINAL)/$(LEVEL).def --clock $(CLOCKS_$(LEVEL)) --lowest $(CLOCK_LOWEST_$(LEVEL)) \
 	  --report $(FINAL)/clock_layers.rpt
 
 # SIGN-OFF
 # signoff rebuilds both levels from the RTL to GDS and runs the sign-off command on each, the slice
 # first because the top's levels check reads the slice's verdict, then the project's own checks.
-# RELEASE picks what is signed off: 1.3 makes the change of eco/1.3 in metal only on the 1.2 top and
-# signs off the 1.2 slice and that top; 1.2 puts the spare cells into the 1.0 slice and the 1.1 top
-# and signs off both 1.2 levels; 1.1 grafts the change of eco/1.1 onto the 1.0 top by the ECO and
-# signs off the slice and that top; 1.0 signs off the released top as it is.
+# Release 1.4 signs off the 1.2 slice (the 1.0 slice with its spare cells) and the 1.4 top, laid out
+# from the patched tree with the spare cells put in afterwards. Earlier releases build from their
+# release commits (README, section Release).
 # Every step runs even after a failure, so one call lists all misses; the exit status is the worst.
 # SIGNOFF_FLAGS is --record while closing, so that a run renews runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
-RELEASE ?= 1.3
+RELEASE := 1.4
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=ldpc_slice lib finish views gds clock-layers || status=1; \
-	case "$(RELEASE)" in 1.0|1.1) signoff run signoff/ldpc_slice.toml -j 6 $(SIGNOFF_FLAGS) || status=1;; esac; \
 	$(MAKE) --no-print-directory LEVEL=ldpc_decoder finish top-gds clock-layers || status=1; \
-	if [ "$(RELEASE)" = 1.0 ]; then \
-	  signoff run signoff/ldpc_decoder.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory checks || status=1; \
-	elif [ "$(RELEASE)" = 1.1 ]; then \
-	  $(MAKE) --no-print-directory LEVEL=ldpc_decoder eco-final || status=1; \
-	  signoff run signoff/ldpc_decoder_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory eco-checks || status=1; \
-	elif [ "$(RELEASE)" = 1.2 ]; then \
-	  $(MAKE) --no-print-directory LEVEL=ldpc_decoder eco-final || status=1; \
-	  $(MAKE) --no-print-directory spares-report || status=1; \
-	  signoff run signoff/ldpc_slice_1v2.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
-	  signoff run signoff/ldpc_decoder_1v2.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory spares-checks || status=1; \
-	else \
-	  $(MAKE) --no-print-directory LEVEL=ldpc_decoder eco-final || status=1; \
-	  $(MAKE) --no-print-directory spares-report || status=1; \
-	  $(MAKE) --no-print-directory eco13 eco13-masks eco13-spare-list || status=1; \
-	  signoff run signoff/ldpc_slice_1v2.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
-	  signoff run signoff/ldpc_decoder_1v3.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory eco13-checks || status=1; \
-	fi; \
+	$(MAKE) --no-print-directory LEVEL=ldpc_decoder spares spares-report || status=1; \
+	signoff run signoff/ldpc_slice_1v2.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ldpc_decoder_1v4.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory spares-checks || status=1; \
 	exit $$status
 
 # RELEASE
@@ -183,25 +171,13 @@ slack: $(B)/finish/finish.odb
 # Views, netlists, parasitics and constraints of both levels for chip integration, with a manifest,
 # in build/handoff. It builds no layout: a missing or stale input fails the target. The parasitics
 # are sign-off's, from the release's sign-off run of each level unless SLICE_SIGNOFF or TOP_SIGNOFF
-# names another run. Release 1.1 hands off the ECO'd top with the 1.0 slice; release 1.2 hands off
-# both levels with their spare cells and a spare list for each; release 1.3 hands off the 1.2 slice
-# and the metal-only 1.3 top, with the used spares marked in its list and the mask comparison.
+# names another run. Both levels come with their spare cells and a spare list each.
 HANDOFF_THREADS := 4
-SLICE_SIGNOFF ?= $(if $(filter 1.2 1.3,$(RELEASE)),$(BUILD)/signoff/ldpc_slice-1v2,$(BUILD)/signoff/ldpc_slice)
-TOP_SIGNOFF_1.0 := $(BUILD)/signoff/ldpc_decoder
-TOP_SIGNOFF_1.1 := $(BUILD)/signoff/ldpc_decoder-eco1
-TOP_SIGNOFF_1.2 := $(BUILD)/signoff/ldpc_decoder-1v2
-TOP_SIGNOFF_1.3 := $(BUILD)/signoff/ldpc_decoder-1v3
-TOP_SIGNOFF ?= $(TOP_SIGNOFF_$(RELEASE))
-HANDOFF_LEVELS_1.0 :=
-HANDOFF_LEVELS_1.1 = --top-build $(ECO_DIR) --top-sdc $(ECO_SDC)
-HANDOFF_LEVELS_1.2 = --slice-build $(SPARE_DIR) --top-build $(SPARE_DIR) --top-sdc $(ECO_SDC) \
+SLICE_SIGNOFF ?= $(BUILD)/signoff/ldpc_slice-1v2
+TOP_SIGNOFF ?= $(BUILD)/signoff/ldpc_decoder-1v4
+HANDOFF_LEVELS = --slice-build $(SPARE_DIR) --top-build $(SPARE_DIR) --top-sdc $(TOP_SDC) \
   --spare-list ldpc_slice=$(SPARE_SLICE_FINAL)/ldpc_slice_spares.tsv \
   --spare-list ldpc_decoder=$(SPARE_TOP_FINAL)/ldpc_decoder_spares.tsv
-HANDOFF_LEVELS_1.3 = --slice-build $(SPARE_DIR) --top-build $(V13_DIR) --top-sdc $(V13_SDC) \
-  --spare-list ldpc_slice=$(SPARE_SLICE_FINAL)/ldpc_slice_spares.tsv \
-  --spare-list ldpc_decoder=$(V13_FINAL)/ldpc_decoder_spares.tsv --mask-compare $(V13_FINAL)/mask_compare.rpt
-HANDOFF_LEVELS = $(HANDOFF_LEVELS_$(RELEASE))
 
 .PHONY: handoff
 handoff:
@@ -228,12 +204,8 @@ clean:
 	rm -rf $(B)
 
 include flow/ldpc_decoder/rules.mk
-include eco/1.1/rules.mk
-include tools/eco.mk
 include eco/1.2/rules.mk
 include tools/spares.mk
-include eco/1.3/rules.mk
-include tools/eco13.mk
 
 # OWN CHECKS
 # Targets of the requirements that the sign-off command does not judge. Each exits 1 on a miss
@@ -249,7 +221,8 @@ KIT_LEF := $(PLATFORM_DIR)/lef
 SLICE_DEF ?= $(BUILD)/ldpc_slice/final/ldpc_slice.def
 TOP_DEF ?= $(BUILD)/ldpc_decoder/final/ldpc_decoder.def
 SLICE_LEF ?= $(BUILD)/ldpc_slice/final/ldpc_slice.lef
-CHECK_TARGETS := check-reset check-scan-slice check-scan-top check-flat check-slvt check-floorplan-targets check-ir
+CHECK_TARGETS := check-reset check-counter-reset check-scan-slice check-scan-top check-flat check-slvt check-floorplan-targets \
+  check-ir
 
 .PHONY: checks checks-early flat-sessions check-flat check-clock check-flat-slack check-slvt \
   check-floorplan-targets check-ir

@@ -1,8 +1,8 @@
-# RELEASE 1.2
-# Spare cells in both levels, put into the free sites of the released layouts by the spare stage:
-# the 1.0 slice and the 1.1 top, each with every released cell fixed. The plan is in the plan of
-# record, section Spare cells, and its figures in eco/1.2/spares.toml. The top stage reads the 1.2
-# slice's views. Function and scan chains are those of 1.1.
+# SPARE CELLS
+# Spare cells in both levels, put into the free sites of the routed layouts by the spare stage of
+# release 1.2: the 1.0 slice and the 1.4 top, each with every other cell fixed. The plan is in the
+# plan of record, section Spare cells, and its figures in eco/1.2/spares.toml. The top stage reads
+# the 1.2 slice's views. The spares join no scan chain.
 SPARE_DIR := $(BUILD)/spares
 SPARE_PLAN_FILE := eco/1.2/spares.toml
 SPARE_SLICE := $(SPARE_DIR)/ldpc_slice
@@ -26,11 +26,11 @@ $(SPARE_SLICE)/spares/plan.tcl: $(SPARE_SLICE)/spares/plan.sha
 	  --liberty '$(LIB_DIR)/TT/*.lib' --plan $(SPARE_PLAN_FILE) --level ldpc_slice \
 	  --json $(@D)/plan.json --tcl $@ --goals $(@D)/spares.toml
 
-$(SPARE_TOP)/spares/plan.sha: $(ECO_TOP)/eco1/eco1.odb $(SPARE_PLAN_FILE) $(SPARE_SCRIPTS) FORCE
-	$(call stamp,$(ECO_FINAL)/ldpc_decoder.def $(SPARE_PLAN_FILE) $(SPARE_SCRIPTS),,$(LIB_DIR)/TT/*)
+$(SPARE_TOP)/spares/plan.sha: $(TOP)/finish/finish.odb $(SPARE_PLAN_FILE) $(SPARE_SCRIPTS) FORCE
+	$(call stamp,$(TOP_FINAL)/ldpc_decoder.def $(SPARE_PLAN_FILE) $(SPARE_SCRIPTS),,$(LIB_DIR)/TT/*)
 
 $(SPARE_TOP)/spares/plan.tcl: $(SPARE_TOP)/spares/plan.sha
-	python3 scripts/spare_plan.py --def $(ECO_FINAL)/ldpc_decoder.def --lef $(SPARE_LEF) $(SLICE_FINAL)/ldpc_slice.lef \
+	python3 scripts/spare_plan.py --def $(TOP_FINAL)/ldpc_decoder.def --lef $(SPARE_LEF) $(SLICE_FINAL)/ldpc_slice.lef \
 	  --liberty '$(LIB_DIR)/TT/*.lib' --plan $(SPARE_PLAN_FILE) --level ldpc_decoder \
 	  --json $(@D)/plan.json --tcl $@ --goals $(@D)/spares.toml
 
@@ -43,10 +43,10 @@ $(SPARE_SLICE)/spares/spares.sha: $(SPARE_SLICE)/spares/plan.tcl $(SLICE_FINAL)/
 	$(call stamp,$(SPARE_SLICE)/spares/plan.tcl $(SLICE_FINAL)/ldpc_slice.odb $(SLICE_FINAL)/ldpc_slice.spef \
 	  constraints/ldpc_slice.sdc flow/ldpc_slice/settings.tcl $(SPARE_FLOW_INPUTS),,$(CORNER_LIB_FILES))
 
-$(SPARE_TOP)/spares/spares.sha: $(SPARE_TOP)/spares/plan.tcl $(ECO_TOP)/eco1/eco1.odb $(SPARE_SLICE_FINAL)/views.done \
+$(SPARE_TOP)/spares/spares.sha: $(SPARE_TOP)/spares/plan.tcl $(TOP)/finish/finish.odb $(SPARE_SLICE_FINAL)/views.done \
   $(SPARE_FLOW_INPUTS) FORCE
-	$(call stamp,$(SPARE_TOP)/spares/plan.tcl $(ECO_FINAL)/ldpc_decoder.odb $(ECO_FINAL)/ldpc_decoder.spef \
-	  $(ECO_SDC) flow/ldpc_decoder/settings.tcl flow/ldpc_decoder/flow_exceptions.tcl $(SPARE_FLOW_INPUTS) \
+	$(call stamp,$(SPARE_TOP)/spares/plan.tcl $(TOP_FINAL)/ldpc_decoder.odb $(TOP_FINAL)/ldpc_decoder.spef \
+	  $(TOP_SDC) flow/ldpc_decoder/settings.tcl flow/ldpc_decoder/flow_exceptions.tcl $(SPARE_FLOW_INPUTS) \
 	  $(SPARE_SLICE_FINAL)/ldpc_slice.lef $(VIEW_CORNERS:%=$(SPARE_SLICE_FINAL)/ldpc_slice_%.lib),,$(CORNER_LIB_FILES))
 
 # GDS, CHAINS AND CLOCK LAYERS
@@ -63,19 +63,19 @@ $(SPARE_TOP_FINAL)/gds.done: $(SPARE_TOP)/spares/spares.odb $(SPARE_SLICE_FINAL)
 	  || { tail -n 20 $(SPARE_TOP_FINAL)/gds.log; exit 1; }
 	touch $@
 
-# The spares join no chain: the chains are those of 1.0 in the slice and of 1.1 at the top.
+# The spares join no chain, so the chains are those of the layouts that they went into.
 $(SPARE_SLICE)/scan/chains.txt: $(SPARE_SLICE)/spares/spares.odb $(BUILD)/ldpc_slice/scan/chains.txt
 	@mkdir -p $(@D)
 	cp $(BUILD)/ldpc_slice/scan/chains.txt $@
 
-$(SPARE_TOP)/scan/chains.txt: $(SPARE_TOP)/spares/spares.odb $(ECO_TOP)/scan/chains.txt
+$(SPARE_TOP)/scan/chains.txt: $(SPARE_TOP)/spares/spares.odb $(TOP)/scan/scan.odb
 	@mkdir -p $(@D)
-	cp $(ECO_TOP)/scan/chains.txt $@
+	cp $(TOP)/scan/chains.txt $@
 
 spares-clock-layers: $(SPARE_SLICE)/spares/spares.odb $(SPARE_TOP)/spares/spares.odb
-	python3 scripts/clock_layers.py --def $(SPARE_SLICE_FINAL)/ldpc_slice.def --lowest $(CLOCK_LOWEST_ldpc_slice) \
+	python3 scripts/clock_layers.py --def $(SPARE_SLICE_FINAL)/ldpc_slice.def --clock $(CLOCKS_ldpc_slice) --lowest $(CLOCK_LOWEST_ldpc_slice) \
 	  --report $(SPARE_SLICE_FINAL)/clock_layers.rpt
-	python3 scripts/clock_layers.py --def $(SPARE_TOP_FINAL)/ldpc_decoder.def --lowest $(CLOCK_LOWEST_ldpc_decoder) \
+	python3 scripts/clock_layers.py --def $(SPARE_TOP_FINAL)/ldpc_decoder.def --clock $(CLOCKS_ldpc_decoder) --lowest $(CLOCK_LOWEST_ldpc_decoder) \
 	  --report $(SPARE_TOP_FINAL)/clock_layers.rpt
 
 spares: $(SPARE_SLICE_FINAL)/views.done $(SPARE_SLICE_FINAL)/gds.done $(SPARE_SLICE)/scan/chains.txt \
@@ -91,27 +91,27 @@ spares-report: spares
 	  --plan $(SPARE_SLICE)/spares/plan.json --plan-toml $(SPARE_PLAN_FILE) --lef $(SPARE_REPORT_LEF) \
 	  --netlist $(SPARE_SLICE_FINAL)/ldpc_slice.v --json $(SPARE_SLICE)/spares/report.json \
 	  --list $(SPARE_SLICE_FINAL)/ldpc_slice_spares.tsv
-	python3 scripts/spare_report.py --start-def $(ECO_FINAL)/ldpc_decoder.def --def $(SPARE_TOP_FINAL)/ldpc_decoder.def \
+	python3 scripts/spare_report.py --start-def $(TOP_FINAL)/ldpc_decoder.def --def $(SPARE_TOP_FINAL)/ldpc_decoder.def \
 	  --plan $(SPARE_TOP)/spares/plan.json --plan-toml $(SPARE_PLAN_FILE) --lef $(SPARE_REPORT_LEF) \
 	  --netlist $(SPARE_TOP_FINAL)/ldpc_decoder.v --json $(SPARE_TOP)/spares/report.json \
 	  --list $(SPARE_TOP_FINAL)/ldpc_decoder_spares.tsv
 
-# OWN CHECKS ON 1.2
-# The same targets as for 1.1, on both 1.2 levels and their sign-off runs. The spare flops are the
+# OWN CHECKS
+# On the 1.2 slice and the 1.4 top with their spare cells, and their sign-off runs. The spare flops are the
 # only registers off the chains besides the reset synchronizers, at the top also under the slices.
 SPARE_SLICE_SIGNOFF := $(BUILD)/signoff/ldpc_slice-1v2
-SPARE_TOP_SIGNOFF := $(BUILD)/signoff/ldpc_decoder-1v2
+SPARE_TOP_SIGNOFF := $(BUILD)/signoff/ldpc_decoder-1v4
 SPARE_CHECK_SETTINGS := SLICE_DEF=$(SPARE_SLICE_FINAL)/ldpc_slice.def TOP_DEF=$(SPARE_TOP_FINAL)/ldpc_decoder.def \
   SLICE_LEF=$(SPARE_SLICE_FINAL)/ldpc_slice.lef SLICE_NETLIST=$(SPARE_SLICE_FINAL)/ldpc_slice.v \
   TOP_NETLIST=$(SPARE_TOP_FINAL)/ldpc_decoder.v SLICE_CHAINS=$(SPARE_SLICE)/scan/chains.txt \
   TOP_CHAINS=$(SPARE_TOP)/scan/chains.txt SPARE_OFF_CHAIN='spare_g* u_slice*/spare_g*' \
-  RESET_RTL_DIR=$(ECO_TREE)/rtl RESET_NETLIST=$(ECO_TOP)/synth/netlist.v RESET_TB_DIR=$(ECO_TREE)/tests/reset \
+  RESET_RTL_DIR=$(V14_TREE)/rtl RESET_NETLIST=$(TOP)/synth/netlist.v RESET_TB_DIR=$(V14_TREE)/tests/reset \
   FLAT_TOP_NETLIST=$(SPARE_TOP_SIGNOFF)/layout/final.v FLAT_SLICE_NETLIST=$(SPARE_SLICE_SIGNOFF)/layout/final.v \
   FLAT_TOP_SPEF='$(SPARE_TOP_SIGNOFF)/parasitics/$$(FLAT_CORNER).spef' \
-  FLAT_SLICE_SPEF='$(SPARE_SLICE_SIGNOFF)/parasitics/$$(FLAT_CORNER).spef' FLAT_SDC=$(ECO_SDC) \
+  FLAT_SLICE_SPEF='$(SPARE_SLICE_SIGNOFF)/parasitics/$$(FLAT_CORNER).spef' FLAT_SDC=$(TOP_SDC) \
   FLAT_TOP_BUILD=$(SPARE_TOP) FLAT_SLICE_VIEWS=$(SPARE_SLICE_FINAL) \
   TOP_SIGNOFF_REPORT=$(SPARE_TOP_SIGNOFF)/report.json SLICE_SIGNOFF_REPORT=$(SPARE_SLICE_SIGNOFF)/report.json \
-  CHECKS_DIR=$(BUILD)/checks_1v2
+  CHECKS_DIR=$(BUILD)/checks_1v4
 
 spares-checks:
 	$(MAKE) --no-print-directory checks $(SPARE_CHECK_SETTINGS)
@@ -123,7 +123,7 @@ spares-picture:
 	  --lef '$(KIT_LEF)/asap7sc7p5t_28_*_1x_220121a.lef' $(KIT_LEF)/fakeram7_64x256.lef --whole --least-pixels 3 \
 	  --added-text "spare and tie cells" --width 420 \
 	  --label "ldpc_slice 1.2, final DEF of commit $(LAYOUT_COMMIT)" --out runs/ldpc_slice_spares.png
-	python3 scripts/eco_picture.py --def $(SPARE_TOP_FINAL)/ldpc_decoder.def --start-def $(ECO_FINAL)/ldpc_decoder.def \
+	python3 scripts/eco_picture.py --def $(SPARE_TOP_FINAL)/ldpc_decoder.def --start-def $(TOP_FINAL)/ldpc_decoder.def \
 	  --lef '$(KIT_LEF)/asap7sc7p5t_28_*_1x_220121a.lef' $(KIT_LEF)/fakeram7_64x256.lef $(SLICE_FINAL)/ldpc_slice.lef \
 	  --whole --least-pixels 3 --added-text "spare and tie cells" --width 900 \
-	  --label "ldpc_decoder 1.2, final DEF of commit $(LAYOUT_COMMIT)" --out runs/ldpc_decoder_spares.png
+	  --label "ldpc_decoder 1.4, final DEF of commit $(LAYOUT_COMMIT)" --out runs/ldpc_decoder_spares.png
