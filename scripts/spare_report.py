@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of one 1.2 level against its plan and the released layout, and the spare list."""
+"""Spare cells of one level against its plan and the layout that they went into, and the spare list."""
 
 import argparse
 import collections
@@ -233,7 +233,7 @@ def main():
         json.dump(summary, handle, indent=1)
         handle.write("\n")
     with open(args.list, "w") as handle:
-        handle.write(f"# Spare and tie cells of {level} in release 1.2, written by scripts/spare_report.py from\n"
+        handle.write(f"# Spare and tie cells of {level}, written by scripts/spare_report.py from\n"
                      f"# {os.path.basename(args.def_path)}; x and y are the lower-left corner in um.\n")
         handle.write("instance\tcell\tx_um\ty_um\torient\tgroup\tunit\tties\tclock_leaf\n")
         for name, (group, unit, kind, master, ties, clock) in sorted(cells.items()):
