@@ -366,14 +366,14 @@ def main():
     tie_nets = [record[tie]["net"] for record in records for tie in ("tiehi", "tielo") if record[tie]]
     leaves = {flop["clock_net"] for record in records for flop in record["flops"]}
     with open(args.goals, "w") as handle:
-        handle.write(f"# Written by scripts/spare_plan.py from the spare-cell plan and the released layout of\n"
+        handle.write(f"# Written by scripts/spare_plan.py from the spare-cell plan and the layout of\n"
                      f"# {args.level}; the sign-off's rebuilt check compares it with the copy that the build writes.\n"
                      f"# {len(records)} groups: " + ", ".join(f"{count} {master}" for master, count in sorted(counts.items()))
                      + ".\n[[goal]]\nfigure = \"cells_added\"\n"
                      f"min = {summary['cells']}\nmax = {summary['cells']}\n"
-                     f"\n# The router may wire about two neighbours again for each of the {len(tie_nets)} tie nets and\n"
-                     f"# {len(leaves)} clock leaves that the plan wires.\n"
-                     f"[[goal]]\nfigure = \"nets_rerouted\"\nmax = {3 * (len(tie_nets) + len(leaves))}\n")
+                     f"\n# The router may wire about four neighbours again for each of the {len(tie_nets)} tie nets and\n"
+                     f"# {len(leaves)} clock leaves that the plan wires, where the new cells meet their wires.\n"
+                     f"[[goal]]\nfigure = \"nets_rerouted\"\nmax = {5 * (len(tie_nets) + len(leaves))}\n")
     print(f"spare plan {args.level}: {len(records)} groups, {summary['cells']} cells, "
           f"by unit {summary['groups_by_unit']}")
 

@@ -55,6 +55,25 @@ def netlist_connections(path, names):
     return found
 
 
+def routes(path):
+    """Pins and wire points of each routed net of a DEF, in um."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    result = {}
+    for entry in section.split(";"):
+        head = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not head:
+            continue
+        connections, _, routing = head.group(2).partition("+ ROUTED")
+        if not routing:
+            continue
+        pins = tuple(sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)))
+        points = tuple((int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", routing))
+        result[head.group(1)] = (pins, points)
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start-def", required=True, help="the released final DEF")
@@ -142,6 +161,32 @@ def main():
                 if pins.get(pin) != net:
                     misses.append(f"{name}/{pin} is on {pins.get(pin)} in the netlist, planned {net}")
 
+    # Rewired nets: the new tie nets, the nets whose pins changed and the neighbours that the router
+    # wired again, with the largest distance from a neighbour's changed wire to a spare or tie cell.
+    start_routes, final_routes = routes(args.start_def), routes(args.def_path)
+    spare_boxes = []
+    for name in added:
+        component = final.components[name]
+        width, height = sizes[component.master]
+        spare_boxes.append((component.x, component.y, component.x + width, component.y + height))
+    rewired = {"tie and new nets": 0, "nets with new pins": 0, "neighbours": 0}
+    farthest = 0.0
+    for net, (pins, points) in final_routes.items():
+        if net not in start_routes:
+            rewired["tie and new nets"] += 1
+            continue
+        old_pins, old_points = start_routes[net]
+        if old_points == points:
+            continue
+        if old_pins != pins:
+            rewired["nets with new pins"] += 1
+            continue
+        rewired["neighbours"] += 1
+        changed = set(points) ^ set(old_points)
+        distance = min((max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3])
+                        for x, y in changed for box in spare_boxes), default=0.0 if spare_boxes else math.inf)
+        farthest = max(farthest, distance)
+
     # Counts, area and utilization.
     by_master = collections.Counter(cells[name][3] for name in cells if name in final.components)
     spare_area = sum(sizes[master][0] * sizes[master][1] * count for master, count in by_master.items())
@@ -227,6 +272,8 @@ def main():
         "utilization_without_spares_pct": round(100 * (used - spare_area) / core_area, 2),
         "released_cells": sum(1 for component in start.components.values() if not PHYSICAL.match(component.master)),
         "distance_um": distances,
+        "rewired_nets": rewired,
+        "farthest_rewired_neighbour_um": round(farthest, 2),
         "misses": misses,
     }
     with open(args.json, "w") as handle:
@@ -248,6 +295,8 @@ def main():
           f"{summary['utilization_without_spares_pct']}% -> {summary['utilization_pct']}%")
     print(f"  groups moved up to {summary['largest_move_um']} um from their targets, "
           f"cells up to {summary['largest_spread_um']} um from their group's centre")
+    print(f"  wired again: " + ", ".join(f"{count} {kind}" for kind, count in rewired.items())
+          + f", neighbours up to {summary['farthest_rewired_neighbour_um']} um from a spare")
     for unit, row in distances.items():
         print(f"  {unit}: " + ", ".join(f"{key} {value}" for key, value in row.items()))
     for miss in misses[:50]:

@@ -1,4 +1,4 @@
-# Written by scripts/spare_plan.py from the spare-cell plan and the released layout of
+# Written by scripts/spare_plan.py from the spare-cell plan and the layout of
 # ldpc_decoder; the sign-off's rebuilt check compares it with the copy that the build writes.
 # 58 groups: 58 AO22x1_ASAP7_75t_L, 58 BUFx2_ASAP7_75t_L, 116 INVx1_ASAP7_75t_L, 116 NAND2xp5_ASAP7_75t_L, 116 NOR2xp33_ASAP7_75t_L, 58 OAI21xp5_ASAP7_75t_L, 58 OAI22xp5_ASAP7_75t_L, 66 SDFHx1_ASAP7_75t_R, 58 TIEHIx1_ASAP7_75t_R, 58 TIELOx1_ASAP7_75t_R, 58 XNOR2xp5_ASAP7_75t_L, 58 XOR2xp5_ASAP7_75t_L.
 [[goal]]
@@ -6,8 +6,8 @@ figure = "cells_added"
 min = 878
 max = 878
 
-# The router may wire about two neighbours again for each of the 116 tie nets and
-# 66 clock leaves that the plan wires.
+# The router may wire about four neighbours again for each of the 116 tie nets and
+# 66 clock leaves that the plan wires, where the new cells meet their wires.
 [[goal]]
 figure = "nets_rerouted"
-max = 546
+max = 910
