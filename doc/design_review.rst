@@ -13,7 +13,9 @@ released layout. R27 to R30 were found by working the spare cells of release 1.2
 section Spare cells) through the released clock tree, sign-off's checks and a later metal-only
 change. R31 to R42 are the findings of a review of the release 1.3 interface change (the error flag
 STATUS[2] and the new ID) and of the plan of record's section Release 1.3, made before the RTL patch
-was written. R43 and R44 were found by the 1.3 sign-off runs. Every fix is now part of those two
+was written. R43 and R44 were found by the 1.3 sign-off runs. R45 and R46 were found after
+release 1.3 by working a core reset through the counter read at gate level and by reading the clock
+layer report against exit criterion 2, and release 1.4 fixes both. Every fix is now part of those two
 documents, and no requirement was eased. Tests are named by their testbench run and layout checks by the run record that will hold
 them. Runs of the slice's own bench, tb/ldpc_slice_tb.sv (the plan of record, section
 Verification), are named as the slice bench's. That bench counts for the slice's coverage and
@@ -495,3 +497,31 @@ mutants checks but not at a release, where only the top's testbench binds.
      - medium
      - The reset term reads the net that carries the bypass (_19371_, !rst_n).
      - ldpc_decoder-1v3 sign-off, equiv and rtl, which leave scan_mode free
+   * - R45
+     - A counter read cut by a short core reset can return a mixture of two values
+     - The hold register and the answered flag have no reset, and their load term read rst_n, the
+       core reset synchronizer's output, which asserts between edges. With rst_core_n falling a few
+       picoseconds before the edge that serves a waiting read, some hold flops load the new count
+       and others keep the old value, answered is set, and after a reset shorter than two apb_clk
+       cycles the read completes with pslverr = 0 and the mixture. Zero-delay simulation can't
+       show it.
+     - high
+     - Release 1.4 adds a copy of the core reset that changes only at core_clk edges: a register
+       that takes the synchronizer's output. serve reads the copy, and so does the acknowledge, so
+       that both still change at the same edge after the release, one edge later than before. The
+       only other registers without reset whose load read rst_n, the LLR stager's write stage
+       (through llr_ready), read it too; the port still falls at once. In the APB domain no register
+       without reset reads the reset (select, clear and the synchronizers). The interface's outcomes
+       are unchanged.
+     - the own check of the counter read across a core reset on the routed top with its delays
+       (runs/ldpc_decoder_1v4.rst), which fails on the 1.3 layout
+   * - R46
+     - The top's clock layer report checked core_clk only
+     - The layer script took one clock, core_clk by default, and no rule named apb_clk, so an apb_clk
+       net above the last buffer level routed on M4 or M5 gave no line and the step passed. The
+       README's row for exit criterion 2 rested on core_clk alone at the top in every release.
+     - medium
+     - The script takes every clock of the level and fails on a clock port that the DEF lacks. Every
+       rule that writes the report and the hand-off name core_clk and apb_clk at the top and core_clk
+       in the slice.
+     - tests/clock_layers (an upper apb_clk net on M4 fails), and the 1.4 reports of both levels

@@ -11,6 +11,28 @@ two on each side of the core region. The DSP carries ten instances of the block.
 The decoding rule, schedule and budgets are in the Junebug-LDPC plan of record. What is seen at
 the ports and registers is specified in the Junebug-LDPC interface.
 
+Release 1.4
+===========
+
+Release 1.4 mends the counter read at a core reset: a read cut by a short core reset at the edge
+that served it could return a mixture of two values (interface, section Counter reads; design
+review R45). Its registers, ID (0x4C44_0102) and port behaviour are those of 1.3, so software
+sees no difference. The top is laid out again from the RTL with the changes of 1.1, 1.3 and 1.4,
+and the spare pool is put into the new layout by the rule of 1.2 (plan of record, section Release
+1.4; runs/ldpc_decoder_1v4.rst). For the chip:
+
+* The outline, the pins and their order, the power grid and the bumps are those of 1.3, and the
+  top's LEF abstract is equal to 1.3's byte for byte. The four slices are the 1.2 slice, with its
+  views, GDS and spare list unchanged.
+* Every layer of the top's GDS is new, and so are its timing views, netlists and parasitics. The
+  mask comparison of 1.3 does not apply.
+* The top's chains are stitched again by location: chains 16 to 19 hold 1,535 flops each and chain
+  20 holds 55, and every one of them now returns a bit inverted at scan_out. The hand-off's chain
+  file gives the order and the parity of every link.
+* The top holds 878 spare and tie cells in 58 groups, 66 of them spare flops (992 in 66 groups in
+  1.2 and 1.3). The spare list in the hand-off names each, and none is used.
+* The clock layer report in the hand-off covers core_clk and apb_clk at the top.
+
 Release 1.3
 ===========
 
@@ -215,8 +237,9 @@ Each chain runs from scan_in[n] to scan_out[n] within one clock domain. Slice s 
 top adds no flop and no inversion to them, only an AND with scan_en at the west end and another
 beside each slice output pin. Chains 16 to 19 hold the top's core_clk flops, mostly the parity
 store, with the LLR stager, the output packer, the controller, the counters and the core_clk
-synchronizers. Chain 20 holds the APB registers' flops: 50 in release 1.0 and 54 in 1.1, whose
-clear field grew from one flop to five.
+synchronizers. Chain 20 holds the APB registers' flops: 50 in release 1.0, 54 in 1.1, whose
+clear field grew from one flop to five, and 55 in 1.3 and 1.4 with the error flag. The table gives
+release 1.0. In 1.4 chains 16 to 19 hold 1,535 flops each, and all five of the top's chains invert.
 
 ===== ========================= ======== ================= ===== ========== =======
 chain ports                     clock    flops in          flops inversions inverts
@@ -248,7 +271,7 @@ chain ports                     clock    flops in          flops inversions inve
 Inversions count one for each flop, whose scan output is inverted, and one for each inverter on
 the path. Chains 17 to 19 have an odd count, so a bit leaves them as the complement of the bit
 shifted in. The other chains return it unchanged. The slices hold 22,656 of the 28,845 flops on
-chains and the top 6,189 (6,193 of 28,849 in 1.1).
+chains and the top 6,189 (6,193 of 28,849 in 1.1, 6,195 of 28,851 in 1.4).
 
 * The flops of u_core_reset_sync and u_apb_reset_sync (meta_n and sync_n in each) are on no
   chain. They are the block's only flops with an asynchronous reset, and ASAP7 has no scan flop

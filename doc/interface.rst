@@ -6,11 +6,14 @@ This document specifies what is seen at the ports of ``ldpc_decoder`` and of the
 ``ldpc_slice``, and at the APB registers. The testbench is written from it. The decoding rule and
 the schedule behind these ports are in the Junebug-LDPC plan of record.
 
-It covers three revisions of the block. Release 1.1 differs from release 1.0 only in the APB
+It covers four revisions of the block. Release 1.1 differs from release 1.0 only in the APB
 registers ID and CLEAR and in what a CLEAR write hands to the core domain. Release 1.2 has the
 function of 1.1 (it adds spare cells only), and what this text says of 1.1 holds for 1.2. Release
-1.3 differs from 1.1 only in ID and in the error flag STATUS[2] (see Revisions below). Where the
-text says nothing of a revision, it holds for all.
+1.3 differs from 1.1 only in ID and in the error flag STATUS[2] (see Revisions below). Release 1.4
+has the registers, ID included, and the port behaviour of 1.3, and what this text says of 1.3 holds
+for 1.4. It corrects the counter read at a core reset (see Counter reads), which in earlier
+releases could return a mixture of two values when rst_core_n asserted at the edge that served the
+read. Where the text says nothing of a revision, it holds for all.
 
 The decoder has two clock domains. The core domain runs on core_clk (1.0 GHz) and owns the LLR
 and payload ports, the decoding state and the counters. The APB domain runs on apb_clk (100 MHz,
@@ -202,7 +205,7 @@ Revisions
 ---------
 
 ========================= ============================ ====================================== ==========================
-item                      release 1.0                  release 1.1 (and 1.2)                  release 1.3
+item                      release 1.0                  release 1.1 (and 1.2)                  release 1.3 (and 1.4)
 ========================= ============================ ====================================== ==========================
 ID                        0x4C44_0100                  0x4C44_0101                            0x4C44_0102
 CLEAR clearing bits       [0]                          [5:0]                                  as 1.1
@@ -335,11 +338,14 @@ Counter reads
 
 A counter read is a four-phase handshake on the levels of a request and an acknowledge, through
 two-flop synchronizers in both directions. The core domain copies the selected counter into a hold
-register when it sees the request and then raises the acknowledge. The hold register is not reset
-and is not loaded while the core domain is in reset, so it stays stable while the acknowledge is
-high. The request falls when the access completes and the acknowledge follows it. A new request is
-raised only at an apb_clk edge where the synchronized acknowledge is 0, also after an APB reset, so
-an acknowledge still on its way from an earlier handshake cannot complete the new access.
+register when it sees the request and then raises the acknowledge. The hold register is not reset.
+Its load follows a copy of the core reset that changes only at core_clk edges, so all of its bits
+load at the same edge or none do, and it stays stable while the acknowledge is high. A request that
+the core sees at the first core_clk edge after rst_core_n asserts is still served there, with the
+count from before the reset. The request falls when the access completes and the acknowledge
+follows it. A new request is raised only at an apb_clk edge where the synchronized acknowledge is 0,
+also after an APB reset, so an acknowledge still on its way from an earlier handshake cannot
+complete the new access.
 
 * The value returned is the counter in the core cycle in which the request is seen. Increments
   after that cycle are not included.

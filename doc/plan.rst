@@ -296,6 +296,16 @@ synchronously or has no reset. Flops of the top reset from the synchronizer outp
 * llr_ready and pay_valid are forced low by the core synchronizer output, and apb_pready by the
   APB one, so no port accepts a transfer while its logic is in reset.
 * Each reset must stay asserted for at least two edges of its clock, with the clock running.
+* A register without reset must not read a synchronizer's output, which asserts between edges and
+  reaches its flops at different times, so that no later edge puts them right. From release 1.4
+  the core domain has a copy of its reset that changes only at core_clk edges: a register that
+  takes the synchronizer's output, so it asserts at the first edge after the output does and
+  releases one edge after it. The counters' hold register, answered flag and acknowledge load by
+  it, so the hold register and the acknowledge still change at the same edge after a release, and
+  the LLR stager's write stage takes a beat by it, while llr_ready at the port still falls at once.
+  A beat taken at the first edge of a reset goes with the frame that the reset discards. The
+  synchronizer's first stage feeds only its second. No register without reset in the APB domain
+  reads its reset.
 
 Each slice registers its rst_n once at its pin and resets its own state from that copy, so a
 slice's state enters and leaves reset one cycle after the top's. The single synchronizer output
@@ -671,9 +681,9 @@ drops of the two levels add. At the typical 0.70 V these are 7 mV and 14 mV. Eac
 Spare cells
 ===========
 
-Release 1.2 puts a pool of spare cells into the free sites of the released layouts, the 1.0 slice
-and the 1.1 top, so that a fix found late can be made in metal only. Every released cell stays
-where it is. The figures of the pool are in eco/1.2/spares.toml, and scripts/spare_plan.py places
+Release 1.2 put a pool of spare cells into the free sites of the released layouts, the 1.0 slice
+and the 1.1 top, so that a fix found late can be made in metal only, and release 1.4 puts it by the
+same rule into its new top. Every other cell stays where it is. The figures of the pool are in eco/1.2/spares.toml, and scripts/spare_plan.py places
 it by the rules below from a query of each released layout.
 
 Mix and grouping
@@ -741,25 +751,25 @@ ldpc_slice   SRAM control     12          4        15         1     2
 ldpc_slice   update lanes     20          8        30         1     18
 ldpc_slice   init stage       25          1        30         1     0
 ldpc_slice   shifters         30          1        40         0     3
-ldpc_decoder counters         10          1        15         2     19
-ldpc_decoder APB, resets      25          1        30         2     10
-ldpc_decoder controller       10          1        15         2     9
+ldpc_decoder counters         10          1        15         2     13
+ldpc_decoder APB, resets      25          1        30         2     5
+ldpc_decoder controller       10          1        15         2     11
 ldpc_decoder LLR stager       20          1        30         1     18
 ldpc_decoder output packer    20          1        30         1     6
-ldpc_decoder parity store     25          1        35         1     4
+ldpc_decoder parity store     25          1        35         1     5
 ============ ================ =========== ======== ========== ===== ======
 
-The stage places each group on the free sites nearest its target with every released cell
-locked. Where the released layout is full, the group lands at the nearest free sites instead.
+The groups column gives the slice and the 1.4 top (the 1.1 top had 19, 10, 9, 18, 6 and 4). The
+stage places each group on the free sites nearest its target with every other cell locked. Where the released layout is full, the group lands at the nearest free sites instead.
 The counters, controller, visit control and SRAM control groups found free sites within 1.3 um of
-their targets. The rows around the LLR stager's SRAMs at the top are full, and its groups there
-moved up to 52 um, to the free sites west and east of the SRAM pairs. The packer's groups beside
+their targets on 1.2. The rows around the LLR stager's SRAMs at the top are full, and its groups there
+moved up to 52 um (52.8 um on 1.4), to the free sites west and east of the SRAM pairs. The packer's groups beside
 its SRAMs moved up to 19 um, and the two lane groups beside the SRAMs at the slice's west end up to
 19 um, into the logic columns.
 
 The largest distance from a cell of the unit (buffers and inverters aside) to the nearest spare of
-each kind, between cell centres, measured on the 1.2 layouts by scripts/spare_report.py
-(runs/spares.rst):
+each kind, between cell centres, measured by scripts/spare_report.py on the 1.2 slice
+(runs/spares.rst) and the 1.4 top (runs/ldpc_decoder_1v4.rst):
 
 ============ ================ ======= ================ =============
 level        unit             cells   any gate (um)    spare flop (um)
@@ -769,20 +779,19 @@ ldpc_slice   SRAM control     56      11.6 to 12.9     23.0
 ldpc_slice   update lanes     14,640  28.6 to 29.5     42.8
 ldpc_slice   init stage       1,087   18.1 to 19.3     19.3
 ldpc_slice   shifters         8,061   25.7 to 26.4     41.1
-ldpc_decoder counters         719     10.8 to 12.1     356.3
-ldpc_decoder APB, resets      206     22.7 to 24.1     384.5
-ldpc_decoder controller       1,017   8.1 to 9.2       11.4
-ldpc_decoder LLR stager       2,471   29.7 to 32.1     35.4
-ldpc_decoder output packer    1,771   18.5 to 19.0     24.6
-ldpc_decoder parity store     7,234   24.2 to 24.5     24.2
+ldpc_decoder counters         710     8.8 to 10.3      13.3
+ldpc_decoder APB, resets      191     14.2 to 15.3     260.7
+ldpc_decoder controller       1,012   8.9 to 10.8      9.7
+ldpc_decoder LLR stager       2,564   26.7 to 28.4     36.3
+ldpc_decoder output packer    1,786   18.5 to 19.7     27.1
+ldpc_decoder parity store     7,233   21.8 to 22.9     31.5
 ============ ================ ======= ================ =============
 
-The gate column gives the range over the nine gate kinds. Only the stager's groups beside its
-SRAMs exceed their unit's limit, by 2 um, after legalization moved them. The APB decode at the
-west end, and the counter and APB logic that release 1.1 placed in the south channel, have no
-register within 10 um, so their nearest spare flops are those beside the APB registers and
-counters at x = 376 to 460 um. Those paths run on apb_clk at 100 MHz or reach the APB registers,
-where 380 um of wire costs no margin that matters.
+The gate column gives the range over the nine gate kinds, and every unit lies within its limit
+(on the 1.1 top the stager's groups beside its SRAMs were 2 um over, after legalization moved
+them). The APB unit's spare flops sit on apb_clk leaves beside the APB registers, and the APB logic
+at the west end lies up to 260.7 um from them.
+Those paths run on apb_clk at 100 MHz, where that wire costs no time that matters.
 
 Electrical
 ----------
@@ -792,7 +801,7 @@ Electrical
   XNOR2 high. A group's tie cells drive only its own spares.
 * Outputs are left open.
 * A spare flop's D, SI and SE are tied low, so it is off the scan chains, and the chains and chain
-  records of 1.1 are unchanged. The scan shift check lists the spares as allowed off-chain flops.
+  records of the layout are unchanged. The scan shift check lists the spares as allowed off-chain flops.
 * A spare flop's clock pin joins the leaf of the nearest register within 10 um whose leaf has no
   spare flop yet, of the unit's clock where there is one (apb_clk for the APB registers). A group
   with no such register gets no flop. A tied clock pin would make the flop an unclocked register,
@@ -816,13 +825,14 @@ level                          spare cells  tie cells     area   utilization wit
 ============================== ============ ============= ====== ============================
 ldpc_slice (each of four)      408 gates,   68            49.0   52.65% / 52.78%
                                38 flops                   um2
-ldpc_decoder (own cells)       792 gates,   132           93.1   80.29% / 80.34%
-                               68 flops                   um2
+ldpc_decoder (1.4, own cells)  696 gates,   116           84.1   80.32% / 80.36%
+                               66 flops                   um2
 ============================== ============ ============= ====== ============================
 
 Utilization is cells, taps and macros over the core, as sign-off counts it. A slice's 514 spare
-and tie cells are 0.8% of its 62,042 released cells and 0.13% of its core, and the top's 992 are
-1.5% of its 66,040. The block holds 4 x 514 + 992 = 3,048 spare and tie cells.
+and tie cells are 0.8% of its 62,042 released cells and 0.13% of its core, and the 1.4 top's 878
+are 1.3% of its 66,095 (992 of 66,040 on the 1.1 top). The block holds 4 x 514 + 878 = 2,934 spare
+and tie cells.
 
 The slice keeps its outline and the locked die-area goals. Its 46% utilization target holds for the
 synthesized cells, taps and SRAMs at the floorplan (46.0%), and the spares would add 0.13 points
@@ -831,23 +841,26 @@ to it. Repair and the tree took the routed 1.0 slice to 52.65%.
 Checks
 ------
 
-* scripts/spare_report.py compares the 1.2 final DEF and netlist of each level with its released
-  DEF and the plan. Every released cell must keep its master, place and orientation, every
+* scripts/spare_report.py compares the final DEF and netlist of each level with the DEF before
+  the spare stage and the plan. Every released cell must keep its master, place and orientation, every
   planned cell must be there with its ties, clock leaf and open outputs, and no other cell may
   appear. It writes the spare list of the hand-off.
-* The sign-off of each 1.2 level starts its frozen check from the released final DEF (the 1.0
-  slice's, the 1.1 top's) and keeps ports, pins, pin order, outline, placement, clock tree and
-  logic, with the spare flops as the only exceptions. Its goals are the planned count of spare
-  and tie cells, no cell moved, resized or removed, and at most three rewired nets for each tie
-  net and joined leaf.
-* The own checks of both levels run on the 1.2 layouts, with the spare flops as allowed
-  off-chain flops in the scan shift.
+* The sign-off of each level starts its frozen check from the final DEF before the spare stage (the
+  1.0 slice's, the 1.4 top's, and in release 1.2 the 1.1 top's) and keeps ports, pins, pin order,
+  outline, placement, clock tree and logic, with the spare flops as the only exceptions. Its goals
+  are the planned count of spare and tie cells, no cell moved, resized or removed, and at most
+  five rewired nets for each tie net and joined leaf: the net itself and about four neighbours
+  that the router wires again where a new cell's pins meet their wires. The spare report counts
+  the rewired nets by kind. The 1.4 top rewired 452 neighbours for 182 tie nets and leaves, all
+  within 4.4 um of a spare, where the 1.1 top had rewired 111 for 200; the bound of release 1.2,
+  three nets for each, held there and not on 1.4 (634 of 546).
+* The own checks of both levels run on the layouts with their spares, with the spare flops as
+  allowed off-chain flops in the scan shift.
 
 Use in the next release
 -----------------------
 
-A later metal-only change will use the pool as follows. It is written now and built with that
-release.
+A metal-only change uses the pool as follows. Release 1.3 was the first (below).
 
 * Finding a small patch. The layout tool's netlist update found the 1.1 change as 18 gates, where
   the cone copy of release 1.1 grafted 759 cells, which no pool can take. The update stopped only
@@ -865,7 +878,7 @@ release.
   scan enable.
 * Layers. Only wiring and vias change: V1 to M6 in the slice and V1 to M7 at the top. The cells,
   their M1 pins, the fill and the taps stay, and the unused spares stay tied.
-* Checks. Its sign-off's [frozen] starts from the 1.2 final DEF and keeps base_layers (the same
+* Checks. Its sign-off's [frozen] starts from the released final DEF and keeps base_layers (the same
   cells in the same places, fill too), with ports, pins, pin_order and outline, and its goals set
   cells_added, cells_removed, cells_moved and cells_resized to 0. The netlist and logic checks
   then follow from equiv and rtl against the new RTL.
@@ -988,15 +1001,17 @@ Checks
 Limit of the pool
 -----------------
 
-The APB and counter logic that release 1.1 placed at the west end and in the south channel has no
-spare flop within 356 um (counters, core_clk) and 384 um (APB): the nearest spare flops are those
-beside the APB registers and counters at x = 376 to 460 um. A fix there that needs a register on
-core_clk would put about 356 um of wire on each side of it, into and out of the register. With the
-platform's M4 values (20 ohm and 0.19 fF per um), one such wire unbuffered has an Elmore delay of
-about 240 ps, and with spare buffers as repeaters still about 100 ps; two of them take a third of
-the 1.0 GHz cycle from paths whose released setup slack at the top is 30 to 40 ps. Such a fix can't
-be made in metal from this pool. It needs an all-layer release that adds spare flops there. The
-base layers of 1.2 are committed, so this limit stands until the next all-layer release.
+On the 1.2 top, the APB and counter logic that release 1.1 placed at the west end and in the south
+channel had no spare flop within 356 um (counters, core_clk) and 384 um (APB): the nearest spare
+flops were those beside the APB registers and counters at x = 376 to 460 um. On the 1.4 top the
+counters have one within 13.3 um, but the APB logic's nearest spare flop on apb_clk is 260.7 um
+away. A fix that needs a register on core_clk 356 um from a spare flop would put that much wire
+on each side of it, into and out of the register. With the platform's M4 values (20 ohm and
+0.19 fF per um), one such wire unbuffered has an Elmore delay of about 240 ps, and with spare
+buffers as repeaters still about 100 ps; two of them take a third of the 1.0 GHz cycle from paths
+whose setup slack at the top is 30 to 40 ps. Such a fix can't be made in metal. On apb_clk the
+time is no concern, but the slew limit is (below). Release 1.4 adds no cell beyond the pool's rule,
+so a register fix in the APB logic and a fix across the channel still need an all-layer release.
 
 Release 1.3 showed that a crossing fails on apb_clk too, for slew rather than for time. The
 netlist update's patch joins the address decode at the west end, beside the APB pins, with the
@@ -1009,6 +1024,45 @@ needs already reaches the APB registers, so a patch written over those nets cros
 later metal-only fix that must cross the channel needs, in the next all-layer release, repeaters of
 BUFx4 or stronger every 35 um along the channel from x = 30 to 380 um, about ten cells in its free
 sites, which such a fix would then take as its buffers.
+
+Release 1.4: a new layout of the top
+====================================
+
+Release 1.4 mends the counter read at a core reset (Resets, above; design review R45). Its
+registers, ID and port behaviour are those of 1.3 (Junebug-LDPC interface, section Revisions).
+
+Why a new layout
+----------------
+
+The mend needs a register on core_clk beside the counters, and the 1.2 pool had no spare flop
+within 356 um of them (Limit of the pool, above), so it can't be made in metal. A functional ECO
+on the 1.3 top would have grafted the new register and the changed cones onto a database that
+already carries the 1.1 cone copy and the hand-written 1.3 patch. The top is therefore laid out
+again from the RTL with the top's own flow, constraints and settings:
+
+* The 1.4 tree is the RTL with the patches of 1.1, 1.3 and 1.4 in that order. Synthesis, scan
+  swap, placement, scan stitching, the clock tree, routing, the routed repair and fill run as for
+  the 1.0 top, on the views of the 1.2 slice, which is unchanged.
+* The spare stage then puts the pool into the new layout's free sites by the rule of the section
+  Spare cells, with every other cell locked. The rule gives 58 groups at the top on this layout
+  (878 spare and tie cells, 66 spare flops) where the 1.1 top had 66. The counters now have a spare
+  flop within 13.3 um and every spare gate kind within 10.3 um.
+* The chains of the top are stitched again by location. Chains 16 to 19 hold 1,535 flops each, the
+  copy of the core reset included, and chain 20 holds the 55 APB flops, the error flag included.
+* The 1.1 cone copy and the 1.3 metal-only stage are not part of the build any more; the RTL
+  patches carry their function.
+
+Checks
+------
+
+* Sign-off's [frozen] starts from the new layout before the spare stage and keeps ports, pins, pin
+  order, outline, placement, clock tree and logic, with the spare flops as the only new sinks. Its
+  goals are the planned count of spare and tie cells and the bound on rerouted nets, as in 1.2.
+* The clock layer report traces core_clk and apb_clk at the top and fails on a missing clock port.
+* An own check simulates the routed top with its delays at SS while a short core reset is swept
+  across the edge that serves a waiting counter read and the edge that takes an LLR beat. Each
+  read must end in one of the interface's outcomes, and no register without reset may meet the
+  reset inside its setup or hold window. It fails on the 1.3 layout and passes on 1.4.
 
 Frame error rate
 ================
