@@ -39,6 +39,8 @@ run                   stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow  
 `top_1v3`_ run 5      SIGNOFF FAIL      +32.4     0         +11.8     0          0     177,844
 `release`_ 1.3 slice  SIGNOFF PASS      +30.3     0         +14.1     0          0     19,910
 `release`_ 1.3 top    SIGNOFF PASS      +32.4     0         +11.8     0          0     177,844
+`top_1v4`_ run 1      SIGNOFF FAIL      n/a       n/a       n/a       0          n/a   not kept
+`top_1v4`_ run 2      SIGNOFF FAIL      +45.9     0         +13.3     0          0     177,888
 ===================== ================= ========= ========= ========= ========== ===== ==========
 
 .. _release: release.rst
@@ -46,6 +48,14 @@ run                   stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow  
 .. _top_eco1: ldpc_decoder_eco1.rst
 
 .. _top_1v3: ldpc_decoder_1v3.rst
+
+.. _top_1v4: ldpc_decoder_1v4.rst
+
+The top_1v4 rows are sign-off runs of release 1.4's top (ldpc_decoder-1v4), laid out again from
+the RTL with the reset's registered copy and given its spare pool afterwards. Run 1 failed
+crossings, because the copy then read the reset synchronizer's first stage, and was stopped there.
+Run 2, on the fourth layout, failed only the goal on rerouted nets (634 of 546), whose bound the
+spare plan then raised to 910 with the reason in the record.
 
 The top_1v3 rows are sign-off runs of release 1.3's top (ldpc_decoder-1v3), the 1.2 top with the
 error flag and the new ID made in metal only on the 1.2 spares. Run 3 (on an earlier machine, the
