@@ -1058,6 +1058,9 @@ Checks
 * Sign-off's [frozen] starts from the new layout before the spare stage and keeps ports, pins, pin
   order, outline, placement, clock tree and logic, with the spare flops as the only new sinks. Its
   goals are the planned count of spare and tie cells and the bound on rerouted nets, as in 1.2.
+* Sign-off's crossings check reads the reset's copy as a register on the synchronizer's output, and
+  the two scan bypass terms (scan_mode && rst_core_n, scan_mode && rst_apb_n) are kept wires, so
+  each is one gate whose output is constant in function mode and no register sees a raw reset.
 * The clock layer report traces core_clk and apb_clk at the top and fails on a missing clock port.
 * An own check simulates the routed top with its delays at SS while a short core reset is swept
   across the edge that serves a waiting counter read and the edge that takes an LLR beat. Each
