@@ -107,13 +107,14 @@ Outline
 
 The block was first released as 1.0 (commit 8b8a179), whose clean rebuild wrote the same final
 DEFs, byte for byte, as the layouts of commit a1fc6d1 signed off in runs F and D. Every figure of
-these notes that names those layouts or runs holds for release 1.0 unchanged, and for 1.1 where
-the section Release 1.1 says so.
+these notes that names those layouts or runs holds for release 1.0 unchanged, and for later
+releases where their sections say so.
 
 The tables of this section and of Pins, Power and Routing layers are written by
 scripts/integration_tables.py from the routed layout of commit a1fc6d1, signed off in run D: the
 top's final DEF, the slice's DEF and LEF, the top's settings and the bump points of the top's
-sign-off configuration. On the release build the script gave the same tables. On a new layout, ``make integration-tables`` writes them to build/integration_tables.rst, with
+sign-off configuration. On the release build, and on the 1.4 top of commit 2fa4af1, the script
+gave the same tables. On a new layout, ``make integration-tables`` writes them to build/integration_tables.rst, with
 LAYOUT_COMMIT set to the commit that the layout was built from, and they are copied here
 unchanged. The script stops on a missing input and on straps or bump points that do not agree
 with the settings.
