@@ -41,6 +41,8 @@ run                   stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow  
 `release`_ 1.3 top    SIGNOFF PASS      +32.4     0         +11.8     0          0     177,844
 `top_1v4`_ run 1      SIGNOFF FAIL      n/a       n/a       n/a       0          n/a   not kept
 `top_1v4`_ run 2      SIGNOFF FAIL      +45.9     0         +13.3     0          0     177,888
+`release`_ 1.4 slice  SIGNOFF PASS      +30.3     0         +14.1     0          0     19,910
+`release`_ 1.4 top    SIGNOFF PASS      +45.9     0         +13.3     0          0     177,888
 ===================== ================= ========= ========= ========= ========== ===== ==========
 
 .. _release: release.rst
@@ -87,8 +89,9 @@ met copied logic without a buffer; run 2 is the layout that release 1.1 rebuilt.
 The release rows are clean rebuilds at the sign-off command's release bars: release 1.0 of commit
 8b8a179, with the same final DEFs as runs F and D, release 1.1 of commit 664978e, with the
 slice of run F and the 1.1 top of top_eco1 run 2, and release 1.2 of commit 45d62d4, with the
-layouts of spares slice 2 and top 1, and release 1.3 of commit a23cd64, with the 1.2 slice and the
-layout of top_1v3 run 5.
+layouts of spares slice 2 and top 1, release 1.3 of commit a23cd64, with the 1.2 slice and the
+layout of top_1v3 run 5, and release 1.4 of commit 00ca1a1, with the 1.2 slice and the layout of
+top_1v4 run 2.
 
 .. _slice_signoff: slice_signoff.rst
 

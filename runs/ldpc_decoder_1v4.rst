@@ -62,11 +62,14 @@ stager's write stage with its clock gate.
 ================================= ============================= ==============================
 reads: before / error / since     108 / 21 / 30 of 159          107 / 31 / 21 of 159
 outcome not allowed               0                             0
-windows: hold register            19                            0
-windows: answered                 20                            0
-windows: write stage clock gate   8                             0
+reports: hold register flops      19                            0
+reports: answered                 20                            0
+reports: write stage clock gate   8                             0
 result                            FAIL                          PASS
 ================================= ============================= ==============================
+
+The reports rows count the simulator's setup and hold reports on those registers after the sweep
+starts.
 
 On the 1.3 layout no read returned a mixture, also at 1 ps steps (160 reads). Relative to its
 clock, the reset's change reaches answered's D about 13 ps earlier than the hold flops' D, which

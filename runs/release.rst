@@ -483,3 +483,59 @@ Not run
   keeps (a23cd64 only moved the picture's window), in a fresh clone with an empty HOME: 28 passed,
   0 failed, in 1,019 s, beside a whole sign-off run.
 * The release build has no ATPG run and no pattern set (integration notes, section Scan chains).
+
+Release 1.4
+===========
+
+Release 1.4 is commit 00ca1a13b34d454f7665a5ac3d4e8fb5b1e7c08c, the 1.4 row of the README's release
+table. It mends the counter read at a core reset with a copy of the core reset taken at core_clk
+edges, lays the top out again from the RTL with the patches of 1.1, 1.3 and 1.4, and puts the spare
+pool into the new layout (runs/ldpc_decoder_1v4.rst). The slice is the 1.2 slice. ``make release``
+ran in a fresh clone with an empty build folder: the slice from the RTL with its spare stage, the
+1.4 tree, the top from its synthesis to fill, the top's spare stage and the spare report, the
+sign-off command on the 1.2 slice and the 1.4 top at the release bars, the own checks on them
+(``make spares-checks``), and the hand-off.
+
+======================= =========================================================
+item                    value
+======================= =========================================================
+commit                  00ca1a1, tree clean
+start                   2026-12-22 05:02:55 UTC
+sign-off and checks end 2026-12-22 06:34:12 UTC, exit status 0
+hand-off end            2026-12-22 06:39:43 UTC, exit status 0
+sign-off command        version 1.6d, -j 6 on the slice and -j 8 on the top
+======================= =========================================================
+
+Verdicts::
+
+    SIGNOFF PASS ldpc_slice-1v2: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ldpc_decoder-1v4: 32 passed; not applicable: antenna, faults
+
+Both report.json files carry ``"release": true`` and an empty ``not_run`` list. The top's frozen
+check passed against the top's final DEF before the spare stage with ports, pins, pin order,
+outline, placement, clock tree and logic kept and the 66 spare flops as the only new sinks. Its
+goals passed with 878 cells added, none removed, moved or resized, and 634 nets rerouted (bound
+910). crossings, equiv and rtl passed on the 1.4 tree, the levels check read the slice's run of
+the same build, and the record check compared 15 figures with the rows that sign-off run 2 wrote
+and found each equal.
+
+======================= =========================================================
+final DEF               SHA-256
+======================= =========================================================
+ldpc_slice 1.0          18e1eb3ab9e1d95cdd3f7e2314ae4c97e1cc09a8240da23fea698c8a71e126a2
+ldpc_slice 1.2 (1.4)    0168846619fe6cab23432ec17e5b1f8fe07081b45e4d2e29b64ce61f989e1f0b
+ldpc_decoder 1.4        3ce0779cefe0b83e0caf9ca033a704e13de2439bf98e2eed3ca4408a60dfccef
+======================= =========================================================
+
+The slice's DEFs are those of the earlier releases. The top's final DEF is the one that sign-off
+run 2 read, and before its spares the layout's DEF began 9f1713d6 in both builds.
+
+The own checks passed on the release build with the figures of runs/ldpc_decoder_1v4.rst, section
+Own checks: the reset simulation, the core reset at a serving edge, the scan shift of 21 chains
+(6,072 bits), flat timing (setup +44.1 / +295.7 ps, hold +37.5 / +13.6 ps), the clock budgets, SLVT,
+floorplan targets and the IR sum (1.93%). The hand-off passed every check of its 33 files, among
+them both levels' clock layer reports (core_clk in the slice; core_clk and apb_clk at the top, 182
+upper nets, none below M6), and its manifest names release 1.4.
+
+Not run: the release build did not rebuild releases 1.0 to 1.3, whose rules stay at commit
+a23cd64; the core reset at a serving edge ran at SS alone.
