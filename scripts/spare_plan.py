@@ -371,9 +371,9 @@ def main():
                      f"# {len(records)} groups: " + ", ".join(f"{count} {master}" for master, count in sorted(counts.items()))
                      + ".\n[[goal]]\nfigure = \"cells_added\"\n"
                      f"min = {summary['cells']}\nmax = {summary['cells']}\n"
-                     f"\n# The router may wire about four neighbours again for each of the {len(tie_nets)} tie nets and\n"
-                     f"# {len(leaves)} clock leaves that the plan wires, where the new cells meet their wires.\n"
-                     f"[[goal]]\nfigure = \"nets_rerouted\"\nmax = {5 * (len(tie_nets) + len(leaves))}\n")
+                     f"\n# At most three rewired nets for each of the {len(tie_nets)} tie nets and {len(leaves)} clock leaves\n"
+                     f"# that the plan wires: the net itself and two neighbours.\n"
+                     f"[[goal]]\nfigure = \"nets_rerouted\"\nmax = {3 * (len(tie_nets) + len(leaves))}\n")
     print(f"spare plan {args.level}: {len(records)} groups, {summary['cells']} cells, "
           f"by unit {summary['groups_by_unit']}")
 

@@ -6,8 +6,8 @@ figure = "cells_added"
 min = 514
 max = 514
 
-# The router may wire about four neighbours again for each of the 68 tie nets and
-# 38 clock leaves that the plan wires, where the new cells meet their wires.
+# At most three rewired nets for each of the 68 tie nets and 38 clock leaves
+# that the plan wires: the net itself and two neighbours.
 [[goal]]
 figure = "nets_rerouted"
-max = 530
+max = 318
