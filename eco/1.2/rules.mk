@@ -12,7 +12,7 @@ SPARE_TOP_FINAL := $(SPARE_TOP)/final
 SPARE_LEF = $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram7_64x256.lef
 SPARE_SCRIPTS := scripts/spare_plan.py scripts/layout_def.py scripts/picture_top.py
-SPARE_FLOW_INPUTS = $(FLOW_COMMON) tools/tools.mk $(wildcard tools/hooks/*.tcl) flow/spares/spares.tcl tools/eco_hooks.tcl
+SPARE_FLOW_INPUTS = $(FLOW_COMMON) tools/tools.mk $(wildcard tools/hooks/*.tcl) flow/spares/spares.tcl flow/spares/held_wires.tcl tools/eco_hooks.tcl
 
 .PHONY: spares spares-slice spares-top spares-final spares-checks spares-list spares-picture
 

@@ -163,7 +163,10 @@ foreach inst $spares {
 }
 
 # PLACE AND ROUTE
-# The leaves that gained a spare flop lose their wires and are routed again with the tie nets.
+# The leaves that gained a spare flop lose their wires and are routed again with the tie nets. At
+# the top every other wire is held (flow/spares/held_wires.tcl) but those of the nets over the new
+# cells' pins, and of the nets that a violation names after a route, so that the router moves no
+# other net. The slice's stage routes as in release 1.2.
 set followed [follow_layout_edits]
 puts "spares: [llength $spares] cells placed, [dict size $leaves] clock leaves joined; $followed"
 foreach {inst status} $released {
@@ -174,7 +177,52 @@ foreach inst $spares {
 }
 global_route -end_incremental
 check_placement -verbose
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -or_seed 0 -droute_time_limit 3600 -verbose 1
+proc route_changed {report} {
+  detailed_route -output_drc $report -droute_end_iter 64 -or_seed 0 -droute_time_limit 3600 -verbose 1
+}
+if {$top} {
+  source flow/spares/held_wires.tcl
+  set routed [dict create]
+  foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set routed [$net getName] 1
+      }
+    }
+  }
+  puts "spares: [dict size $routed] nets to route, [hold_wires $routed]"
+  set over_pins 0
+  foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $routed [$net getName]]} {
+        incr over_pins [release_near_pin $iterm 0]
+      }
+    }
+  }
+  puts "spares: $over_pins nets over the new cells' pins let go, [dict size $::held_wires] held"
+  route_changed $reports/drc_1.rpt
+  for {set round 1} {$round <= 3} {incr round} {
+    set names [held_in_report $reports/drc_$round.rpt]
+    puts "spares: route $round left violations on [llength $names] held nets"
+    if {[llength $names] == 0} {
+      break
+    }
+    foreach name $names {
+      release_wire $name
+    }
+    route_changed $reports/drc_[expr {$round + 1}].rpt
+  }
+  puts "spares: [release_all_wires] held wires given back"
+  # The wires as they are now, given back, are checked once more.
+  detailed_route -check_only -output_drc $reports/drc.rpt
+  if {[file size $reports/drc.rpt] > 0} {
+    error "spares: violations after the held wires were given back, in $reports/drc.rpt"
+  }
+} else {
+  route_changed $reports/drc.rpt
+}
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
