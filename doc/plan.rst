@@ -849,11 +849,16 @@ Checks
   1.0 slice's, the 1.4 top's, and in release 1.2 the 1.1 top's) and keeps ports, pins, pin order,
   outline, placement, clock tree and logic, with the spare flops as the only exceptions. Its goals
   are the planned count of spare and tie cells, no cell moved, resized or removed, and at most
-  five rewired nets for each tie net and joined leaf: the net itself and about four neighbours
-  that the router wires again where a new cell's pins meet their wires. The spare report counts
-  the rewired nets by kind. The 1.4 top rewired 452 neighbours for 182 tie nets and leaves, all
-  within 4.4 um of a spare, where the 1.1 top had rewired 111 for 200; the bound of release 1.2,
-  three nets for each, held there and not on 1.4 (634 of 546).
+  three rewired nets for each tie net and joined leaf: the net itself and two neighbours that the
+  router wires again where a new cell's pins meet their wires. The spare report counts the
+  rewired nets by kind.
+* On the 1.4 top the stage holds every other routed wire while it routes: each such net carries its
+  released shapes as fixed wiring, and only the nets with a shape over a new cell's M1 or M2 pins,
+  and those that a violation names after a route, are let go. Afterwards each held net gets its
+  own wire back unchanged, and a check of the whole routing must find no violation. The 1.4 top
+  rewired 159 neighbours for its 182 tie nets and leaves (341 nets of 546), the 1.2 slice 91 for
+  106 (197 of 318) and the 1.1 top 111 for 200 (runs/ldpc_decoder_1v4.rst, sign-off run 3;
+  runs/spares.rst).
 * The own checks of both levels run on the layouts with their spares, with the spare flops as
   allowed off-chain flops in the scan shift.
 
@@ -1044,7 +1049,8 @@ again from the RTL with the top's own flow, constraints and settings:
   swap, placement, scan stitching, the clock tree, routing, the routed repair and fill run as for
   the 1.0 top, on the views of the 1.2 slice, which is unchanged.
 * The spare stage then puts the pool into the new layout's free sites by the rule of the section
-  Spare cells, with every other cell locked. The rule gives 58 groups at the top on this layout
+  Spare cells, with every other cell locked and every wire held that the new cells' pins do not
+  meet. The rule gives 58 groups at the top on this layout
   (878 spare and tie cells, 66 spare flops) where the 1.1 top had 66. The counters now have a spare
   flop within 13.3 um and every spare gate kind within 10.3 um.
 * The chains of the top are stitched again by location. Chains 16 to 19 hold 1,535 flops each, the

@@ -7,7 +7,9 @@ the patches of eco/1.1, eco/1.3 and eco/1.4 to a copy of the sources (build/v14/
 out from that RTL with its own flow on the 1.2 slice's views, puts the spare pool into the layout
 and signs off the 1.2 slice and the 1.4 top. The layout figures below are from the build of commit
 2fa4af1 (final DEF SHA-256 3ce0779c... with the spares, 9f1713d6... before them), which sign-off
-run 2 read. The 1.3 figures come from a build of commit d5f83de, whose final DEF has the released
+run 2 read. From commit bf59094 the spare stage holds the released wires (section Spare cells); the
+build of that commit wrote the same layout before the spares (9f1713d6...) and the final DEF
+b0cde36c..., which sign-off run 3 read. The 1.3 figures come from a build of commit d5f83de, whose final DEF has the released
 sum 93b109d4....
 
 Layouts
@@ -106,6 +108,35 @@ output packer           1,786   18.5 to 19.7      27.1
 parity store            7,233   21.8 to 22.9      31.5
 ======================= ======= ================= =============
 
+Up to commit 2fa4af1 the stage routed the tie nets and joined leaves among the released wires, and
+the router moved 452 neighbouring nets out of their way, each within 4.4 um of a spare or tie cell
+(634 rewired nets in all). From commit bf59094 the stage holds every other routed signal net at the
+top: the net's wire is taken off and kept, and the net carries the same shapes as fixed wiring while
+the 182 changed nets are routed (flow/spares/held_wires.tcl). The 597 held nets with a shape over a
+new cell's M1 or M2 pins are let go first, since the router could not reach those pins past them.
+The first route then left four violations, corner spacing and end-of-line spacing on M2 at two
+spare flops against the held nets net34501 and net23069; both were let go, and the second route
+left none. All 61,227 kept wires went back to their nets unchanged, and a check of the whole routing
+found no violation. The spare stage took 50 s.
+
+=================================== ======================= =======================
+spare stage at the top              commit 2fa4af1          commit bf59094
+=================================== ======================= =======================
+wires held                          none                    61,826, 597 let go
+                                                            before the route, 2 after
+tie nets / nets with new pins       116 / 66                116 / 66
+rewired neighbours                  452                     159
+nets_rerouted (bound 546)           634                     341
+farthest rewired neighbour          4.4 um                  11.6 um
+setup SS / TT / FF (flow)           +51.0 / +236.2 / +295.5 +51.0 / +236.1 / +294.7
+hold FF / SS (flow)                 +13.8 / +42.5           +13.8 / +42.3
+final DEF                           3ce0779c...             b0cde36c...
+=================================== ======================= =======================
+
+Timing is in ps, the flow's after the stage. The neighbours that the new stage rewires are the
+nets that it lets go, so they lie farther out: a let-go net is any held net over a new cell's pin
+area, which the router may then move anywhere along its route.
+
 Sign-off
 --------
 
@@ -116,31 +147,64 @@ layout 4 with ``--record``, passed 30 checks and failed goals alone::
           fail nets_rerouted: 634 (at most 546)
   SIGNOFF FAIL ldpc_decoder-1v4 (not signed off): 30 passed; failed: goals; not applicable: antenna, faults, record
 
-The bound was the plan's three rewired nets for each of the 116 tie nets and 66 joined clock leaves.
-The spare report now splits the 634: 116 new tie nets, 66 nets with new pins and 452 neighbours that
-the router wired again, each within 4.4 um of a spare or tie cell, where the new cells' pins met
-their wires. The 1.1 top had 111 such neighbours for 200 tie nets and leaves. The bound now allows
-about four neighbours for each, 910 at the top and 530 in the slice (plan of record, section Spare
-cells, Checks). Run 2 wrote the 15 figure rows of ldpc_decoder-1v4 to runs/signoff.csv.
+The bound is the plan's three rewired nets for each of the 116 tie nets and 66 joined clock leaves
+(plan of record, section Spare cells, Checks). The spare report splits the 634: 116 new tie nets, 66
+nets with new pins and 452 neighbours. The factor of the spare plan was then raised to five (910 at
+the top, 530 in the slice), and the first build of release 1.4 signed off against that bound
+(runs/release.rst). The factor is three again from commit 9435145. The build of that commit, before
+any change to the stage, wrote the same final DEF as run 2's (3ce0779c...), and the sign-off
+configuration at the restored bound, run with ``--only goals,frozen`` on it, fails::
 
-=========================== ================================================================
-figure (run 2)              value
-=========================== ================================================================
-setup SS / TT / FF          +45.9 / +237.7 / +295.8 ps (SS: parity store to u_slice3 par_in)
-hold                        +13.3 ps at FF, LLR stager write stage to an LLR SRAM's wd_in
-clock slew                  17.5 ps of 50 at TT
-port skew                   9.8 ps of 50 (core_clk), 1.5 ps (apb_clk), at SS
-worst slew, capacitance     86.7 ps of 100, 4.4 fF of 23.0
-static IR drop              1.674% of 2% (VSS), 1.647% (VDD)
-power (workload, TT)        344.1 mW
-wire                        853,850 um
-=========================== ================================================================
+  PASS  frozen       8 of 8 items passed, 167 s
+  FAIL  goals        5 of 9 items passed, 0 s
+          fail nets_rerouted: 634 (at most 546)
+  SIGNOFF FAIL ldpc_decoder-1v4 (not signed off): 1 passed; failed: goals; not run: lock, ...
+
+The three other goal items of that partial run were errors, since it measured no bench or die area
+figure.
+
+Run 2 wrote the 15 figure rows of ldpc_decoder-1v4 to runs/signoff.csv.
+
+Run 3, on the build of commit bf59094 with ``make signoff`` (``--record``, -j 6 on the slice and
+-j 8 on the top), gave ``SIGNOFF PASS`` at both levels::
+
+  SIGNOFF PASS ldpc_slice-1v2: 30 passed; not applicable: antenna, levels, faults, record
+  PASS  frozen       8 of 8 items passed, 252 s
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF PASS ldpc_decoder-1v4: 31 passed; not applicable: antenna, faults, record
+
+The top's goal items in its report.json read ``nets_rerouted: 341 (at most 546)``,
+``cells_added/min`` and ``/max: 878``, and 0 cells removed, moved and resized.
+
+The slice's run read the same final DEF as its earlier releases (01688466...) and its goals passed
+with 197 rewired nets of 318. Run 3 renewed the top's rows in runs/signoff.csv; four of them moved
+in their last digits (setup slack 45.905 to 45.964 ps, wire 853,854 to 853,831 um) and the slice's
+rows are unchanged.
+
+=========================== ================================ ================================
+figure                      run 2 (3ce0779c)                 run 3 (b0cde36c)
+=========================== ================================ ================================
+setup SS / TT / FF          +45.9 / +237.7 / +295.8 ps       +46.0 / +237.7 / +295.8 ps
+                            (SS: parity store to u_slice3    (the same path)
+                            par_in)
+hold                        +13.3 ps at FF, LLR stager write +13.3 ps, the same path
+                            stage to an LLR SRAM's wd_in
+clock slew                  17.5 ps of 50 at TT              17.5 ps
+port skew                   9.8 ps of 50 (core_clk), 1.5 ps  9.8 ps, 1.6 ps
+                            (apb_clk), at SS
+worst slew, capacitance     86.7 ps of 100, 4.4 fF of 23.0   86.7 ps, 4.3 fF
+static IR drop              1.674% of 2% (VSS), 1.647% (VDD) 1.674%, 1.647%
+power (workload, TT)        344.1 mW                         344.1 mW
+wire                        853,850 um                       853,831 um
+=========================== ================================ ================================
 
 Own checks
 ----------
 
-``make spares-checks`` on the same build, with sign-off run 2's netlists and parasitics, passed
-every check:
+``make spares-checks`` on the build of commit bf59094, with sign-off run 3's netlists and
+parasitics, passed every check (on the build of 2fa4af1 with run 2's, flat setup was +44.1 / +295.7
+ps and the insertion at SS 586.1 ps, with the other figures the same). On both builds the core reset
+sweep gave 107 / 31 / 21 of 159 reads and no report on the watched registers:
 
 ============================ ========================================== ======================
 check                        measured                                   limit
@@ -148,9 +212,9 @@ check                        measured                                   limit
 reset simulation             27 control outputs known, RTL and netlist  no unknown
 core reset at serving edge   pass (section above)                       no register window
 scan shift                   21 chains, 6,072 bits; 222 flops off chain spares and synchronizers
-flat timing SS / FF          setup +44.1 / +295.7 ps, hold +37.5 /      WNS >= 0
+flat timing SS / FF          setup +44.2 / +295.6 ps, hold +37.5 /      WNS >= 0
                              +13.6 ps
-insertion SS / FF            586.1 / 360.7 ps                           595 ps
+insertion SS / FF            586.0 / 360.7 ps                           595 ps
 slice clock pins at SS       240.3 to 243.1 ps                          250 ps
 skew SS / FF                 64.0 / 48.3 ps                             100 ps
 SLVT share                   0% at both levels                          25%
