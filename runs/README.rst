@@ -44,6 +44,8 @@ run                   stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow  
 `release`_ 1.4 slice  SIGNOFF PASS      +30.3     0         +14.1     0          0     19,910
 `release`_ 1.4 top    SIGNOFF PASS      +45.9     0         +13.3     0          0     177,888
 `top_1v4`_ run 3      SIGNOFF PASS      +46.0     0         +13.3     0          0     177,888
+`release`_ 1.4 slice  SIGNOFF PASS      +30.3     0         +14.1     0          0     19,910
+`release`_ 1.4 top    SIGNOFF PASS      +46.0     0         +13.3     0          0     177,888
 ===================== ================= ========= ========= ========= ========== ===== ==========
 
 .. _release: release.rst
@@ -58,9 +60,10 @@ The top_1v4 rows are sign-off runs of release 1.4's top (ldpc_decoder-1v4), laid
 the RTL with the reset's registered copy and given its spare pool afterwards. Run 1 failed
 crossings, because the copy then read the reset synchronizer's first stage, and was stopped there.
 Run 2, on the fourth layout, failed only the goal on rerouted nets (634 of 546). The spare plan then
-raised the bound to 910, and the first 1.4 release rows passed against it. With the bound at 546
-again and the spare stage holding the released wires, run 3 passed with 341 rerouted nets on the
-same layout before the spares.
+raised the bound to 910, and the first pair of 1.4 release rows (commit 00ca1a1) passed against it.
+With the bound at 546 again and the spare stage holding the released wires, run 3 passed with 341
+rerouted nets on the same layout before the spares, and the second pair of release rows is the
+release build of commit e2c6d0d.
 
 The top_1v3 rows are sign-off runs of release 1.3's top (ldpc_decoder-1v3), the 1.2 top with the
 error flag and the new ID made in metal only on the 1.2 spares. Run 3 (on an earlier machine, the

@@ -487,8 +487,10 @@ Not run
 Release 1.4
 ===========
 
-Release 1.4 is commit 00ca1a13b34d454f7665a5ac3d4e8fb5b1e7c08c, the 1.4 row of the README's release
-table. It mends the counter read at a core reset with a copy of the core reset taken at core_clk
+Release 1.4 is commit e2c6d0d962cd5035a873844ed50e9ec95bdba7b6, the 1.4 row of the README's release
+table, built a second time after the spare stage's bound was restored (Second build, below). The
+first build, of commit 00ca1a13b34d454f7665a5ac3d4e8fb5b1e7c08c, is recorded here first. Release 1.4
+mends the counter read at a core reset with a copy of the core reset taken at core_clk
 edges, lays the top out again from the RTL with the patches of 1.1, 1.3 and 1.4, and puts the spare
 pool into the new layout (runs/ldpc_decoder_1v4.rst). The slice is the 1.2 slice. ``make release``
 ran in a fresh clone with an empty build folder: the slice from the RTL with its spare stage, the
@@ -514,8 +516,10 @@ Verdicts::
 Both report.json files carry ``"release": true`` and an empty ``not_run`` list. The top's frozen
 check passed against the top's final DEF before the spare stage with ports, pins, pin order,
 outline, placement, clock tree and logic kept and the 66 spare flops as the only new sinks. Its
-goals passed with 878 cells added, none removed, moved or resized, and 634 nets rerouted (bound
-910). crossings, equiv and rtl passed on the 1.4 tree, the levels check read the slice's run of
+goals passed with 878 cells added, none removed, moved or resized, and 634 nets rerouted against a
+bound of 910, which the spare plan had raised from 546 after sign-off run 2 of the top missed it.
+At the restored bound this layout fails the goals check (runs/ldpc_decoder_1v4.rst, section
+Sign-off), so this build no longer stands for release 1.4. crossings, equiv and rtl passed on the 1.4 tree, the levels check read the slice's run of
 the same build, and the record check compared 15 figures with the rows that sign-off run 2 wrote
 and found each equal.
 
@@ -539,3 +543,62 @@ upper nets, none below M6), and its manifest names release 1.4.
 
 Not run: the release build did not rebuild releases 1.0 to 1.3, whose rules stay at commit
 a23cd64; the core reset at a serving edge ran at SS alone.
+
+Second build
+------------
+
+The spare plan's bound is three rewired nets for each tie net and joined leaf again (546 at the top,
+318 in the slice), and from commit bf59094 the top's spare stage holds the released wires while it
+routes (plan of record, section Spare cells, Checks; runs/ldpc_decoder_1v4.rst, section Spare
+cells). Commit e2c6d0d adds sign-off run 3's records to that flow. ``make release`` ran on it in a
+fresh clone with an empty build folder, with the same stages as the first build.
+
+======================= =========================================================
+item                    value
+======================= =========================================================
+commit                  e2c6d0d, tree clean
+start                   2026-12-22 15:44:49 UTC
+sign-off and checks end 2026-12-22 17:21:17 UTC, exit status 0
+hand-off end            2026-12-22 17:27:21 UTC, exit status 0
+sign-off command        version 1.6d, -j 6 on the slice and -j 8 on the top
+======================= =========================================================
+
+Verdicts::
+
+    SIGNOFF PASS ldpc_slice-1v2: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS ldpc_decoder-1v4: 31 passed; not applicable: lock, antenna, faults
+
+Both report.json files carry ``"release": true`` and an empty ``not_run`` list. The lock check was
+not applicable in this clone, which had no copy of the locked limits where the sign-off command
+looks for them, so that nothing was compared; the first build's clone had one and passed it, which
+is why each level counts one check fewer. ``signoff run CONFIG --only lock`` on the same
+commit in a checkout that has the locked limits beside it passed at both levels (``PASS lock 1 of 1
+items passed``), as did the lock check of sign-off run 3 and ``signoff lock`` (0 of 22 locked files
+missing or changed). The top's goals passed with 878 cells added, none removed, moved or resized,
+and 341 nets rerouted (at most 546); the slice's with 514 cells and 197 nets (at most 318). The
+frozen checks passed with the spare flops as the only new sinks (38 in the slice, 66 at the top).
+The record check compared 14 figures of the slice and 15 of the top with the rows that sign-off
+run 3 wrote and found each equal.
+
+======================= =========================================================
+final DEF               SHA-256
+======================= =========================================================
+ldpc_slice 1.0          18e1eb3ab9e1d95cdd3f7e2314ae4c97e1cc09a8240da23fea698c8a71e126a2
+ldpc_slice 1.2 (1.4)    0168846619fe6cab23432ec17e5b1f8fe07081b45e4d2e29b64ce61f989e1f0b
+ldpc_decoder pre-spare  9f1713d623e9dab1d4bfe1206b049f5f4cf75e372e3995b0c9a53a137da969ca
+ldpc_decoder 1.4        b0cde36c33a24d3cc9abb7cd6a224b9b77ea216693b18f57b94b705a3c3fd468
+======================= =========================================================
+
+The slice's DEFs and the top's layout before the spares are those of the first build; the top's
+final DEF is the one that sign-off run 3 read. The own checks passed with the figures of
+runs/ldpc_decoder_1v4.rst, section Own checks (flat setup +44.2 / +295.6 ps, hold +37.5 / +13.6 ps,
+insertion at SS 586.0 ps, IR sum 1.93%). The hand-off passed every check of its 33 files, among them
+both levels' clock layer reports (182 upper nets at the top, none below M6), and its manifest names
+release 1.4.
+
+CI ran separately on commit e2c6d0d in a fresh clone with an empty HOME, beside the release build:
+20 passed, 0 failed, in 805 s.
+
+Not run: the release build did not rebuild releases 1.0 to 1.3, whose rules stay at commit
+a23cd64, nor the first build of 1.4, whose spare stage stays at commit 00ca1a1; the core reset at a
+serving edge ran at SS alone.
