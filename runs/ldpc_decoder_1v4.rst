@@ -137,6 +137,12 @@ Timing is in ps, the flow's after the stage. The neighbours that the new stage r
 nets that it lets go, so they lie farther out: a let-go net is any held net over a new cell's pin
 area, which the router may then move anywhere along its route.
 
+The stage's closing check, a check-only route whose report must be empty, was run on its own on the
+stage's database of the build of bf59094: it found no violation. On the same database with one
+bad input, a fixed 10 um M3 strip of net34501 laid across its neighbours' wires, it reported 90
+violations (86 shorts among them) and stopped with the stage's error. This was a run by hand on
+that database and is not part of CI.
+
 Sign-off
 --------
 
