@@ -652,6 +652,16 @@ The branches to u_slice1 and u_slice2 are padded to match those to the outer sli
 own sinks are balanced to the mean slice sink latency. These budgets close at SS only with LVT
 clock buffers.
 
+The 50 ps slew limit on clock nets holds at every pin of the clock network, the inputs of tree
+buffers and the clock gates' outputs included, not only at register and SRAM clock pins. The tree
+builder judges slew on estimated wires, so each level's routing stage reads its routed clock nets
+again on parasitics from OpenRCX with the platform's via resistances, the extraction that sign-off
+uses, and gives each clock load that lies over 47 ps at SS, with its wire adding 5 ps or more to
+its driver's slew, a BUFx12f repeater where its path from the driver is split most evenly and the
+rows have room. A load whose slew is that of its driver, such as a clock gate's output, is left
+as it is. Wider clock wires are no remedy on this kit: the router keeps the least width on M4 to
+M7 and writes a wide rule's wires as taper.
+
 Port delays at the top count from the mean clock arrival at the port registers, not from the
 edge at the core_clk pin, and sign-off times them that way. The DSP balances its tree to the
 block's insertion delay, which the integration notes give. The 450 ps payload output delay so

@@ -118,6 +118,14 @@ set clock_cluster_size 12
 set clock_cluster_diameter 25
 set clock_balance_share 0.25        ;# of the slice's clock path spread, for the tree builder
 set clock_wire_layers {M6 M7}
+# On the routes (flow/common/clock_slew.tcl): a clock net with a load over the aim on OpenRCX's
+# parasitics at SS gets clock_upsize as its driver, or a repeater for the loads whose wire adds at
+# least routed_clock_wire_ps to the driver's slew.
+set routed_clock_slew_aim 47.0      ;# ps, three under the specification's 50
+set routed_clock_wire_ps 5.0
+set clock_upsize BUFx16f_ASAP7_75t_L
+set clock_repeater BUFx12f_ASAP7_75t_L
+set clock_repeater_layers M6-M7
 set hold_margin 15                  ;# routed metal took up to 12 ps of hold in the slice
 set eco_setup_margin 5
 set eco_hold_margin 5

@@ -116,6 +116,24 @@ detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -or_seed 0 -drou
 # They are repaired here on extracted wires and routed again.
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -min
+
+# CLOCK SLEW
+# Clock nets with a load over the clock slew aim get a larger driver or a repeater
+# (flow/common/clock_slew.tcl), routed before the repair below, so that hold repair sees the
+# latency that they change. The repair reads the layout tool's extraction again.
+source flow/common/clock_slew.tcl
+clock_slew_parasitics $reports before ""
+set clock_slew_over [clock_slew_misses $reports before]
+if {[dict size $clock_slew_over] > 0} {
+  global_route -start_incremental
+  clock_slew_repair $clock_slew_over
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/drc_clock.rpt -droute_end_iter 64 -or_seed 0 -droute_time_limit 1800 -verbose 1
+  clock_slew_parasitics $reports repaired ""
+  clock_slew_misses $reports repaired
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 global_route -start_incremental
 
 # A few clock gates far from their tree buffer came up to 58 ps of clock slew at sign-off, against
@@ -174,3 +192,7 @@ report_clock_latency
 report_clock_skew
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -scenes FF -digits 1 > $reports/hold_paths.rpt
+
+# CLOCK SLEW ON THE ROUTES
+clock_slew_parasitics $reports after ""
+clock_slew_misses $reports after

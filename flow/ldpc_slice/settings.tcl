@@ -77,6 +77,14 @@ set feed_tap_buffer BUFx2_ASAP7_75t_L
 set clock_slew_aim 45
 set clock_slew_fix 40              ;# a clock gate above this gets a buffer of its own
 set clock_fix_buffer BUFx6f_ASAP7_75t_L
+# On the routes (flow/common/clock_slew.tcl): a clock net with a load over the aim on OpenRCX's
+# parasitics at SS gets clock_upsize as its driver, or a repeater for the loads whose wire adds at
+# least routed_clock_wire_ps to the driver's slew.
+set routed_clock_slew_aim 47.0     ;# ps, three under the specification's 50
+set routed_clock_wire_ps 5.0
+set clock_upsize BUFx16f_ASAP7_75t_L
+set clock_repeater BUFx12f_ASAP7_75t_L
+set clock_repeater_layers M5-M6
 set feed_local_cells {HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set feed_gate XNOR2x2_ASAP7_75t_L
 set feed_gate_offset 1.0           ;# XNOR west of the east buffer
