@@ -168,3 +168,42 @@ check-flat-session:
 	  timeout $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/checks/flat_timing.tcl \
 	  > $(FLAT_OUT)/session.log 2>&1; status=$$?; grep -E '^(FAIL|flat timing)' $(FLAT_OUT)/session.log; \
 	  if [ $$status -ne 0 ] || [ ! -s $(FLAT_OUT)/arrivals.txt ]; then echo "FAIL flat timing: see $(FLAT_OUT)/session.log"; exit 1; fi
+
+# CLOCK SLEW
+# Every pin of a clock net of each level, tree buffers' inputs included, on sign-off's netlist and
+# parasitics at every corner in both modes, against the specification's 50 ps on clock nets
+# (scripts/checks/clock_slew.tcl). The top reads the slice views of the same corner.
+CLOCK_SLEW_SLICE_SIGNOFF ?= $(BUILD)/signoff/ldpc_slice
+CLOCK_SLEW_TOP_SIGNOFF ?= $(BUILD)/signoff/ldpc_decoder
+CLOCK_SLEW_SLICE_VIEWS ?= $(BUILD)/ldpc_slice/final
+CLOCK_SLEW_LIMIT_PS := 50
+CLOCK_SLEW_OUT ?= $(CHECKS_DIR)/clock_slew
+
+.PHONY: check-clock-slew clock-slew-run
+
+check-clock-slew:
+	@mkdir -p $(CLOCK_SLEW_OUT); status=0; \
+	for level in ldpc_slice ldpc_decoder; do \
+	  if [ $$level = ldpc_slice ]; then run=$(CLOCK_SLEW_SLICE_SIGNOFF); else run=$(CLOCK_SLEW_TOP_SIGNOFF); fi; \
+	  for corner in SS TT FF; do \
+	    extra=; if [ $$level = ldpc_decoder ]; then extra=$(CLOCK_SLEW_SLICE_VIEWS)/ldpc_slice_$$corner.lib; fi; \
+	    for mode in func shift; do \
+	      $(MAKE) --no-print-directory clock-slew-run CLOCK_SLEW_NETLIST=$$run/layout/final.v CLOCK_SLEW_TOP=$$level \
+	        CLOCK_SLEW_SPEF=$$run/parasitics/$$corner.spef CLOCK_SLEW_SDC=constraints/$$level.sdc \
+	        CLOCK_SLEW_EXTRA_LIB="$$extra" CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_MODE=$$mode \
+	        CLOCK_SLEW_REPORT=$(CLOCK_SLEW_OUT)/$${level}_$${corner}_$$mode || status=1; \
+	    done; \
+	  done; \
+	done; exit $$status
+
+# One level at one corner in one mode; the report and log go to CLOCK_SLEW_REPORT.txt and .log.
+clock-slew-run:
+	@mkdir -p $(dir $(CLOCK_SLEW_REPORT)); \
+	LIB_DIR=$(LIB_DIR) CORNER=$(CLOCK_SLEW_CORNER) MODE=$(CLOCK_SLEW_MODE) NETLIST=$(CLOCK_SLEW_NETLIST) \
+	  TOP=$(CLOCK_SLEW_TOP) SPEF=$(CLOCK_SLEW_SPEF) SDC=$(CLOCK_SLEW_SDC) EXTRA_LIB="$(CLOCK_SLEW_EXTRA_LIB)" \
+	  LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) OUT=$(CLOCK_SLEW_REPORT).txt timeout $(CHECK_TIMEOUT) \
+	  $(PNR) -threads $(CHECK_THREADS) -exit scripts/checks/clock_slew.tcl > $(CLOCK_SLEW_REPORT).log 2>&1; \
+	rc=$$?; line=$$(grep -E '^(PASS|FAIL) clock slew' $(CLOCK_SLEW_REPORT).log | tail -n 1); \
+	if [ $$rc -ne 0 ] || [ "$${line#PASS}" = "$$line" ]; then \
+	  echo "$(CLOCK_SLEW_TOP) $${line:-FAIL clock slew: no verdict, see $(CLOCK_SLEW_REPORT).log}"; exit 1; fi; \
+	echo "$(CLOCK_SLEW_TOP) $$line"
