@@ -221,8 +221,8 @@ KIT_LEF := $(PLATFORM_DIR)/lef
 SLICE_DEF ?= $(BUILD)/ldpc_slice/final/ldpc_slice.def
 TOP_DEF ?= $(BUILD)/ldpc_decoder/final/ldpc_decoder.def
 SLICE_LEF ?= $(BUILD)/ldpc_slice/final/ldpc_slice.lef
-CHECK_TARGETS := check-reset check-counter-reset check-scan-slice check-scan-top check-flat check-slvt check-floorplan-targets \
-  check-ir
+CHECK_TARGETS := check-reset check-counter-reset check-scan-slice check-scan-top check-flat check-clock-slew check-slvt \
+  check-floorplan-targets check-ir
 
 .PHONY: checks checks-early flat-sessions check-flat check-clock check-flat-slack check-slvt \
   check-floorplan-targets check-ir

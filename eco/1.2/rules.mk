@@ -111,7 +111,8 @@ SPARE_CHECK_SETTINGS := SLICE_DEF=$(SPARE_SLICE_FINAL)/ldpc_slice.def TOP_DEF=$(
   FLAT_SLICE_SPEF='$(SPARE_SLICE_SIGNOFF)/parasitics/$$(FLAT_CORNER).spef' FLAT_SDC=$(TOP_SDC) \
   FLAT_TOP_BUILD=$(SPARE_TOP) FLAT_SLICE_VIEWS=$(SPARE_SLICE_FINAL) \
   TOP_SIGNOFF_REPORT=$(SPARE_TOP_SIGNOFF)/report.json SLICE_SIGNOFF_REPORT=$(SPARE_SLICE_SIGNOFF)/report.json \
-  CHECKS_DIR=$(BUILD)/checks_1v4
+  CLOCK_SLEW_SLICE_SIGNOFF=$(SPARE_SLICE_SIGNOFF) CLOCK_SLEW_TOP_SIGNOFF=$(SPARE_TOP_SIGNOFF) \
+  CLOCK_SLEW_SLICE_VIEWS=$(SPARE_SLICE_FINAL) CHECKS_DIR=$(BUILD)/checks_1v4
 
 spares-checks:
 	$(MAKE) --no-print-directory checks $(SPARE_CHECK_SETTINGS)

@@ -124,5 +124,45 @@ expect pass ir_good ir slice_ir top_ir
 expect fail ir_sum ir slice_ir top_high
 expect fail ir_missing ir slice_ir none
 
+# CLOCK SLEW
+# A clock port, two buffers and a register, with the wire between the buffers short or long.
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+mkdir -p "$work/lib/SS"
+gzip -dc "$platform/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" > "$work/lib/SS/invbuf.lib"
+cp "$platform/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" "$work/lib/SS/seq.lib"
+cat > "$work/clock.v" <<'NETLIST'
+module clock_tree (core_clk, d, q);
+  input core_clk;
+  input d;
+  output q;
+  wire n1;
+  wire n2;
+  BUFx4f_ASAP7_75t_R b1 (.A(core_clk), .Y(n1));
+  BUFx4f_ASAP7_75t_R b2 (.A(n1), .Y(n2));
+  DFFHQNx1_ASAP7_75t_R r (.CLK(n2), .D(d), .QN(q));
+endmodule
+NETLIST
+printf '%s\n' 'create_clock -name core_clk -period 1000 [get_ports core_clk]' \
+  'set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [get_ports core_clk]' > "$work/clock.sdc"
+wire() {
+  {
+    printf '*SPEF "IEEE 1481-1998"\n*DESIGN "clock_tree"\n*DATE "0"\n*VENDOR "0"\n*PROGRAM "0"\n*VERSION "0"\n'
+    printf '*DESIGN_FLOW "NAME_SCOPE LOCAL"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER [ ]\n'
+    printf '*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n\n'
+    printf '*D_NET n1 %s\n*CONN\n*I b1:Y O\n*I b2:A I\n*CAP\n1 b1:Y %s\n2 b2:A %s\n*RES\n1 b1:Y b2:A %s\n*END\n' \
+      "$(( 2 * $2 ))" "$2" "$2" "$3"
+  } > "$work/$1.spef"
+}
+wire short_wire 1 20
+wire long_wire 10 3000
+slew() {
+  make --no-print-directory clock-slew-run LIB_DIR="$work/lib" CLOCK_SLEW_CORNER=SS CLOCK_SLEW_MODE=func \
+    CLOCK_SLEW_NETLIST="$work/clock.v" CLOCK_SLEW_TOP=clock_tree CLOCK_SLEW_SPEF="$work/$1.spef" \
+    CLOCK_SLEW_SDC="$work/clock.sdc" CLOCK_SLEW_EXTRA_LIB= CLOCK_SLEW_REPORT="$work/$1"
+}
+expect pass slew_short slew short_wire
+expect fail slew_long slew long_wire
+expect fail slew_missing slew no_wire
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
