@@ -128,13 +128,14 @@ clock-layers: $(B)/finish/finish.odb
 # SIGN-OFF
 # signoff rebuilds both levels from the RTL to GDS and runs the sign-off command on each, the slice
 # first because the top's levels check reads the slice's verdict, then the project's own checks.
-# Release 1.4 signs off the 1.2 slice (the 1.0 slice with its spare cells) and the 1.4 top, laid out
-# from the patched tree with the spare cells put in afterwards. Earlier releases build from their
-# release commits (README, section Release).
+# Release 1.5 signs off the slice and the top of release 1.4 laid out again with the clock slew
+# repair on their routes, each with the spare cells put in afterwards, under the configurations
+# ldpc_slice-1v2 and ldpc_decoder-1v4. Earlier releases build from their release commits (README,
+# section Release).
 # Every step runs even after a failure, so one call lists all misses; the exit status is the worst.
 # SIGNOFF_FLAGS is --record while closing, so that a run renews runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
-RELEASE := 1.4
+RELEASE := 1.5
 
 signoff:
 	@status=0; \

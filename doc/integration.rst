@@ -11,6 +11,25 @@ two on each side of the core region. The DSP carries ten instances of the block.
 The decoding rule, schedule and budgets are in the Junebug-LDPC plan of record. What is seen at
 the ports and registers is specified in the Junebug-LDPC interface.
 
+Release 1.5
+===========
+
+Release 1.5 keeps every pin of a clock net within 50 ps of clock slew, the inputs of clock tree
+buffers included (plan of record, section Clocking). Its RTL, registers, ID (0x4C44_0102) and port
+behaviour are those of 1.4. Both levels are laid out again with a clock slew repair on their
+routes, and each gets its spare pool by the rule of 1.2 (runs/clock_slew.rst). For the chip:
+
+* The outline, the pins and their order, the power grid and the bumps of both levels are those of
+  1.4.
+* Both levels' GDS, timing views, netlists, parasitics and spare lists are new files. The four
+  slices are the new slice. Clock insertion and the port registers' mean arrival, which the
+  port delays count from, are those that the new timing views give.
+* The top's chains are stitched again by location on the new placement, with the same flops in
+  each chain; the hand-off's chain file gives the order and the parity of every link.
+* Release 1.5 has not been built by ``make release``. Its layouts so far miss the 595 ps clock
+  insertion target (610.5 ps at SS, runs/clock_slew.rst), so release 1.4 stays the last hand-off,
+  with the clock slew misses listed in the release record.
+
 Release 1.4
 ===========
 

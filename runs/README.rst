@@ -46,6 +46,8 @@ run                   stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow  
 `top_1v4`_ run 3      SIGNOFF PASS      +46.0     0         +13.3     0          0     177,888
 `release`_ 1.4 slice  SIGNOFF PASS      +30.3     0         +14.1     0          0     19,910
 `release`_ 1.4 top    SIGNOFF PASS      +46.0     0         +13.3     0          0     177,888
+`clock_slew`_ slice   SIGNOFF PASS      +23.5     0         +14.1     0          0     19,916
+`clock_slew`_ top     SIGNOFF PASS      +22.0     0         +13.9     0          0     178,088
 ===================== ================= ========= ========= ========= ========== ===== ==========
 
 .. _release: release.rst
@@ -56,6 +58,8 @@ run                   stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow  
 
 .. _top_1v4: ldpc_decoder_1v4.rst
 
+.. _clock_slew: clock_slew.rst
+
 The top_1v4 rows are sign-off runs of release 1.4's top (ldpc_decoder-1v4), laid out again from
 the RTL with the reset's registered copy and given its spare pool afterwards. Run 1 failed
 crossings, because the copy then read the reset synchronizer's first stage, and was stopped there.
@@ -64,6 +68,10 @@ raised the bound to 910, and the first pair of 1.4 release rows (commit 00ca1a1)
 With the bound at 546 again and the spare stage holding the released wires, run 3 passed with 341
 rerouted nets on the same layout before the spares, and the second pair of release rows is the
 release build of commit e2c6d0d.
+
+The clock_slew rows are the sign-off runs of both levels laid out again with the clock slew repair
+on their routes (build of commit 5f8a1a4). Both passed; the own check of clock insertion then
+failed at 610.5 ps against 595 (runs/clock_slew.rst).
 
 The top_1v3 rows are sign-off runs of release 1.3's top (ldpc_decoder-1v3), the 1.2 top with the
 error flag and the new ID made in metal only on the 1.2 spares. Run 3 (on an earlier machine, the

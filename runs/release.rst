@@ -602,3 +602,22 @@ CI ran separately on commit e2c6d0d in a fresh clone with an empty HOME, beside 
 Not run: the release build did not rebuild releases 1.0 to 1.3, whose rules stay at commit
 a23cd64, nor the first build of 1.4, whose spare stage stays at commit 00ca1a1; the core reset at a
 serving edge ran at SS alone.
+
+Known issue of release 1.4, found after it was built: clock slew over the specification's 50 ps
+on clock nets at buffer inputs at the end of long clock wires, at SS unless noted, which sign-off's
+electrical check did not judge (runs/clock_slew.rst).
+
+============================================ ==============================================
+name                                         figure
+============================================ ==============================================
+ldpc_decoder-1v4:electrical:slew/func/SS     clkbuf_5_2_0_core_clk/A 64.04 ps
+ldpc_decoder-1v4:electrical:slew/func/TT     clkbuf_5_2_0_core_clk/A 59.34 ps
+ldpc_decoder-1v4:electrical:slew/func/FF     clkbuf_5_2_0_core_clk/A 57.23 ps
+ldpc_decoder-1v4:electrical:slew/shift/SS    clkbuf_5_2_0_core_clk/A 64.04 ps, and the same
+                                             pin in shift mode at TT and FF
+ldpc_slice-1v2:electrical:slew/func/SS       clock_fix50023/A 54.87 ps,
+                                             clkbuf_1_0_0_core_clk/A 51.02 ps
+ldpc_slice-1v2:electrical:slew/shift/SS      the same two pins
+============================================ ==============================================
+
+Release 1.5 mends them.

@@ -45,20 +45,20 @@ ldpc_decoder-1v3,synth_cells,18143
 ldpc_decoder-1v3,timed_endpoints,37891
 ldpc_decoder-1v3,wire_length_um,870475
 ldpc_decoder-1v4,bench_frame_cycles,216
-ldpc_decoder-1v4,cell_area_um2,7201.37
+ldpc_decoder-1v4,cell_area_um2,7401.22
 ldpc_decoder-1v4,core_area_um2,221839
 ldpc_decoder-1v4,die_area_um2,224499
 ldpc_decoder-1v4,excepted_endpoints,942
 ldpc_decoder-1v4,exceptions,15
-ldpc_decoder-1v4,hold_slack_ns,0.013272
+ldpc_decoder-1v4,hold_slack_ns,0.013924
 ldpc_decoder-1v4,max_delays_ns,1
 ldpc_decoder-1v4,payload_gbps,53.3333
 ldpc_decoder-1v4,period_ns,1
-ldpc_decoder-1v4,power_mw,344.141
-ldpc_decoder-1v4,setup_slack_ns,0.045964
+ldpc_decoder-1v4,power_mw,345.584
+ldpc_decoder-1v4,setup_slack_ns,0.022017
 ldpc_decoder-1v4,synth_cells,18151
 ldpc_decoder-1v4,timed_endpoints,37889
-ldpc_decoder-1v4,wire_length_um,853831
+ldpc_decoder-1v4,wire_length_um,888171
 ldpc_decoder-eco1,bench_frame_cycles,216
 ldpc_decoder-eco1,cell_area_um2,7064.24
 ldpc_decoder-eco1,core_area_um2,221839
@@ -89,7 +89,7 @@ ldpc_slice,synth_cells,29365
 ldpc_slice,timed_endpoints,30914
 ldpc_slice,wire_length_um,777336
 ldpc_slice-1v2,bench_frame_cycles,216
-ldpc_slice-1v2,cell_area_um2,7461.74
+ldpc_slice-1v2,cell_area_um2,7466.75
 ldpc_slice-1v2,core_area_um2,37935.3
 ldpc_slice-1v2,die_area_um2,38781.4
 ldpc_slice-1v2,excepted_endpoints,1536
@@ -97,8 +97,8 @@ ldpc_slice-1v2,exceptions,3
 ldpc_slice-1v2,hold_slack_ns,0.014127
 ldpc_slice-1v2,max_delays_ns,0.55
 ldpc_slice-1v2,period_ns,1
-ldpc_slice-1v2,power_mw,66.2898
-ldpc_slice-1v2,setup_slack_ns,0.030345
+ldpc_slice-1v2,power_mw,66.3088
+ldpc_slice-1v2,setup_slack_ns,0.023502
 ldpc_slice-1v2,synth_cells,29365
 ldpc_slice-1v2,timed_endpoints,30914
-ldpc_slice-1v2,wire_length_um,777761
+ldpc_slice-1v2,wire_length_um,777839

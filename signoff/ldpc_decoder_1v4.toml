@@ -354,7 +354,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # FROZEN
 # Release 1.4 is a new layout of the top with the changes of releases 1.1, 1.3 and 1.4, with the
 # spare cells of the plan of record (section Spare cells) put into its free sites afterwards, and
-# the 1.2 slices. The planned count of spare and tie cells is in the included file.
+# the slices with their spares; since release 1.5 both levels carry the clock slew repair. The
+# planned count of spare and tie cells is in the included file.
 [frozen]
 start = "build/ldpc_decoder/final/ldpc_decoder.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]

@@ -126,8 +126,9 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # FROZEN
-# Release 1.2 is the released 1.0 slice with the spare cells of the plan of record (section Spare
-# cells) in its free sites. The planned count of spare and tie cells is in the included file.
+# The slice as its flow lays it out, with the clock slew repair on its routes since release 1.5,
+# and the spare cells of the plan of record (section Spare cells) put into its free sites. The
+# planned count of spare and tie cells is in the included file.
 [frozen]
 start = "build/ldpc_slice/final/ldpc_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]

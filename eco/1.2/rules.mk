@@ -1,8 +1,8 @@
 # SPARE CELLS
 # Spare cells in both levels, put into the free sites of the routed layouts by the spare stage of
-# release 1.2: the 1.0 slice and the 1.4 top, each with every other cell fixed. The plan is in the
-# plan of record, section Spare cells, and its figures in eco/1.2/spares.toml. The top stage reads
-# the 1.2 slice's views. The spares join no scan chain.
+# release 1.2: the slice and the top as their flows lay them out, each with every other cell fixed.
+# The plan is in the plan of record, section Spare cells, and its figures in eco/1.2/spares.toml.
+# The top stage reads the views of the slice with its spares. The spares join no scan chain.
 SPARE_DIR := $(BUILD)/spares
 SPARE_PLAN_FILE := eco/1.2/spares.toml
 SPARE_SLICE := $(SPARE_DIR)/ldpc_slice
@@ -97,7 +97,7 @@ spares-report: spares
 	  --list $(SPARE_TOP_FINAL)/ldpc_decoder_spares.tsv
 
 # OWN CHECKS
-# On the 1.2 slice and the 1.4 top with their spare cells, and their sign-off runs. The spare flops are the
+# On the slice and the top with their spare cells, and their sign-off runs. The spare flops are the
 # only registers off the chains besides the reset synchronizers, at the top also under the slices.
 SPARE_SLICE_SIGNOFF := $(BUILD)/signoff/ldpc_slice-1v2
 SPARE_TOP_SIGNOFF := $(BUILD)/signoff/ldpc_decoder-1v4
