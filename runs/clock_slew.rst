@@ -22,30 +22,30 @@ of commit 1db5a29 (final DEF 01688466...), it failed at SS in both modes::
   ldpc_slice PASS clock slew FF func: 6721 clock pins on 506 nets, worst clkbuf_1_0_0_core_clk/A 46.59 ps
 
 These are the figures that were reported against release 1.4 (0.05487 and 0.05102 ns). On the 1.4
-top of the same build (final DEF b0cde36c...), OpenRCX with the platform's via resistances
+top of the same build (its final DEF's sum was not kept), OpenRCX with the platform's via resistances
 (flow/common/rcx.tcl) put clkbuf_5_2_0_core_clk/A at 64.07 ps at SS, against the 0.06404 ns
 reported, on the 122 um wire from clkbuf_4_1_0_core_clk, which runs on M6 and M7.
 
-The layout tool's own extraction read the slice's two pins at 48.53 and 45.51 ps, since it gives
-the cuts no resistance; OpenRCX with the platform's via resistances gave sign-off's figures to the
-hundredth of a picosecond. The repair therefore reads OpenRCX's parasitics.
+The layout tool's own extraction read the slice's two pins at 48.53 and 45.51 ps, with or without
+the platform's via resistances set on the cut layers; OpenRCX with them gave sign-off's figures to
+the hundredth of a picosecond. The repair therefore reads OpenRCX's parasitics.
 
 Remedies tried
 --------------
 
-Each was tried on the final databases of that build, with the clock nets whose pins lay over
-45 ps at SS.
+Each was tried on the final databases of that build, on OpenRCX parasitics at SS.
 
-* Twice the width and spacing on M5 and M6 for the 14 nets of the slice and the 3 of the top. The
-  router kept the least width and wrote every segment as taper (``Wires of wide rules on M4 M5 M6
-  M7 keep the least width and are written as taper``), so the slews did not fall:
-  clkbuf_1_0_0_core_clk/A 51.76 ps and clkbuf_5_2_0_core_clk/A 66.28 ps after. The top's eco
-  stage has the same step for data nets over 85 ps (``wide_late``), whose wires are also written
-  as taper.
-* A repeater at the middle of each long wire. At the top the legalizer moved the first one 39 um
-  back towards the driver, out of the full rows beside the LLR SRAMs, and clkbuf_5_2_0_core_clk/A
-  stayed at 57.26 ps. Placed on the wire's path where a 5 um bin has 30% of its area free, within a
-  quarter of the middle, it went to (410.0, 189.6) and the pin came to 45.24 ps or less.
+* Twice the width and spacing on M5 and M6 for the clock nets with a pin over 45 ps, 14 in the
+  slice and 3 at the top. The router kept the least width and wrote every segment as taper, since
+  on M4 to M7 the cuts under a wide wire would have to be as wide as the metal (tools/README.rst,
+  Notes), so the slews did not fall: clkbuf_1_0_0_core_clk/A 51.76 ps and
+  clkbuf_5_2_0_core_clk/A 66.28 ps after. The top's eco stage has the same step for data nets over
+  85 ps (``wide_late``), whose wires are also written as taper.
+* A repeater at the middle of each long wire with a load over 47 ps. At the top the legalizer
+  moved the first one 39 um back towards the driver, out of the full rows beside the LLR SRAMs,
+  and clkbuf_5_2_0_core_clk/A stayed at 57.26 ps. Placed on the wire's path where a 5 um bin has
+  30% of its area free, within a quarter of the middle, it went to (410.0, 189.6) and the pin came
+  to 45.24 ps or less.
 * Repeaters on every wire-bound load over 47 ps in the slice's routing stage, with the repair
   after them reading unrouted repeater nets: one leaf's registers came 67 ps after a neighbour's
   at FF behind two repeaters, and the spare stage read hold at FF -0.2 ps and setup at SS 7.1 ps.

@@ -620,4 +620,5 @@ ldpc_slice-1v2:electrical:slew/func/SS       clock_fix50023/A 54.87 ps,
 ldpc_slice-1v2:electrical:slew/shift/SS      the same two pins
 ============================================ ==============================================
 
-Release 1.5 mends them.
+The layouts after release 1.4 mend them (runs/clock_slew.rst), but miss the clock insertion
+target, so no release carries that change yet.
