@@ -38,23 +38,14 @@ report_worst_slack -min
 report_tns
 
 # CLOCK SLEW
-# Clock nets with a load over the clock slew aim get a larger driver or a repeater
-# (flow/common/clock_slew.tcl), routed before the repair below, so that the repair sees the
-# latency that they change. The repair reads the layout tool's extraction again.
+# Clock nets with a load over the clock slew aim have their far loads moved to a nearer net of the
+# same clock, or get a larger driver, or where neither serves a repeater (flow/common/clock_slew.tcl).
+# The changes are routed before the repair below, which then sees the latency that they move, on
+# the layout tool's extraction again.
 source flow/common/clock_slew.tcl
 set slice_lef $::env(SLICE_VIEWS)/$slice_master.lef
-clock_slew_parasitics $reports before $slice_lef
-set clock_slew_over [clock_slew_misses $reports before]
-if {[dict size $clock_slew_over] > 0} {
-  global_route -start_incremental
-  clock_slew_repair $clock_slew_over
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $reports/drc_clock.rpt -droute_end_iter 64 -or_seed 0 -droute_time_limit 1800 -verbose 1
-  clock_slew_parasitics $reports repaired $slice_lef
-  clock_slew_misses $reports repaired
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-}
+clock_slew_stage $reports $slice_lef
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # REPAIR
 # Setup with the slow role's derates and hold with the fast role's, as after the tree. Slew is
