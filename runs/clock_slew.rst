@@ -159,3 +159,80 @@ slices' view, so the top's sinks moved with them; the repeater before the far cl
 u_init_stage.g_beat[3].g_buffer[0] adds to that branch, and the top's repeater before
 clkbuf_leaf_54_core_clk adds to its sinks, among them that SRAM. The repair judges slew alone and
 does not weigh insertion; a repair that keeps both is open.
+
+Insertion
+=========
+
+The layouts above met the slew limit but not the insertion target: 610.5 ps at SS from the top
+pin to u_llr_stager.g_slice[2].g_buffer[0].u_sram.u_macro/clk, against 595 ps. Each repeater put a
+buffer's delay in front of every sink behind it. On sign-off's SS parasitics of that build:
+
+* The slice's repeater before the far clock gate of u_init_stage.g_beat[3].g_buffer[0] took its
+  clock pin from 224.9 ps at clkbuf_leaf_6_core_clk/Y to 265.1 ps, against about 230 ps at the
+  gate's neighbours on the same leaf; its 129 registers came at up to 601.9 ps in each slice.
+* The slice's root repeater, before clkbuf_1_0_0_core_clk, took that buffer's input from 41.9 ps
+  at clkbuf_0_core_clk/Y to 77.3 ps.
+* The top's repeater before clkbuf_leaf_54_core_clk, whose only load is that SRAM, took the
+  buffer's input to 573.4 ps and the SRAM to 610.5 ps, against 532.7 ps at the driver
+  clkbuf_14_6__f_core_clk/Y.
+* The top's tree balances its registers to a point a quarter of the way from the slice view's
+  shortest to its longest clock path, so the far clock gate's branch also moved the top's own
+  sinks later (565 to 590 ps, against 545 to 580 ps for most slice sinks).
+
+Repair
+------
+
+Commit 616a0cc makes the repair try, in this order, for each clock net with a load over 47 ps at
+SS: moving a wire-bound far load to a nearer net of the same tree that carries the same clock and
+whose driver switches no later than the load does now; a larger driver; moving a single far load
+that is a buffer along the way to its own loads, where both of its wires get shorter and the whole
+way does not grow; and only then a repeater (flow/common/clock_slew.tcl, with the order and the
+settings in its head). Room for a moved buffer or a repeater counts row area only. In the first
+build of this change the top's repeater for clkbuf_5_2_0_core_clk/A was placed in the 4 um gap
+between u_slice1 and an LLR SRAM, where a 5 um bin looked 30% free but holds a single site, and the
+legalizer moved it 34 um back to its driver; a second round's repeater was moved 38 um, and the pin
+stayed at 51.18 ps after two repeaters in series. That build was not signed off.
+
+The build of commit 616a0cc, in the routing stage of the slice and the eco stage of
+the top, on OpenRCX parasitics at SS:
+
+========================== ======================================================================
+level                      repair
+========================== ======================================================================
+ldpc_slice                 before: 8 pins over 47 ps on 6 nets (the slice's flow up to its routing
+                           stage is that of release 1.4, so these are the pins of the table above).
+                           u_init_stage.g_beat[3].g_buffer[0].u_gate.u_icg/CLK (57.85 ps) moves
+                           from clknet_leaf_6_core_clk to clknet_leaf_7_core_clk, whose driver is
+                           12.9 um away and switches 12.3 ps before the gate did.
+                           clkbuf_1_0_0_core_clk/A (51.05 ps) keeps its repeater: its net's one
+                           load has no other net at its level, and moving the buffer would give
+                           it a 113 um wire to its far load. BUFx16f drivers as before. After the
+                           stage: worst clkbuf_0__07737_/A 48.48 ps (a clock gate's output).
+ldpc_decoder               before: 10 pins over 47 ps on 3 nets, worst clkbuf_5_2_0_core_clk/A
+                           62.07 ps, whose input wire from clkbuf_4_1_0_core_clk ran 102 um to a
+                           buffer with one load 56 um away. The buffer moves to (447.6, 205.6),
+                           in the channel between LLR SRAM columns, with wires of 60 and 61 um.
+                           BUFx16f drivers: clkbuf_14_6__f_core_clk, clkbuf_14_9__f_core_clk.
+                           After the stage: worst clkbuf_0__16670_/A 46.17 ps, none over 47 ps.
+========================== ======================================================================
+
+The top's tree is built again on the new slice views, so its repair meets other nets than the
+first build's. The flow's timing after the spare stages: slice setup +29.2 ps at SS and hold
++14.3 ps at FF; top setup +52.0 ps at SS and hold +14.1 ps at FF. The top's spare plan on the new
+layout gives 59 groups and 896 cells with a bound of 564 rewired nets; the goals file is renewed
+from the build.
+
+Before sign-off, ``make check-clock`` and ``make check-clock-slew`` at SS on OpenRCX parasitics of
+the spare-stage DEFs of that build (flow/common/rcx.tcl, the extraction that sign-off runs)::
+
+  core_clk at SS: 29056 sinks (42 SRAM clock pins, 22840 inside slices)
+    insertion 575.4 ps at u_slice0/g_inverse[4].p1_parity[32]$_DFF_P_/CLK (limit 595)
+    skew 49.3 ps, earliest 526.1 ps at u_counters.count[87]$_DFF_P_/CLK (limit 100)
+    u_slice0 clock pin 241.5 ps (limit 250)
+  PASS clock at SS
+  ldpc_slice PASS clock slew SS func: 6721 clock pins on 506 nets, worst clkbuf_0__07737_/A 48.48 ps
+  ldpc_decoder PASS clock slew SS func: 7781 clock pins on 750 nets, worst clkbuf_0__16670_/A 46.17 ps
+
+The top's sinks now arrive at 525 to 559 ps and the slices' at 533 to 575 ps; the far clock gate's
+registers at 563.1 ps in u_slice0 and the SRAM of the first build's miss at 539.9 ps. Flat setup at
+SS was +51.0 ps and hold +37.5 ps.
