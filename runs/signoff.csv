@@ -89,7 +89,7 @@ ldpc_slice,synth_cells,29365
 ldpc_slice,timed_endpoints,30914
 ldpc_slice,wire_length_um,777336
 ldpc_slice-1v2,bench_frame_cycles,216
-ldpc_slice-1v2,cell_area_um2,7466.75
+ldpc_slice-1v2,cell_area_um2,7451.04
 ldpc_slice-1v2,core_area_um2,37935.3
 ldpc_slice-1v2,die_area_um2,38781.4
 ldpc_slice-1v2,excepted_endpoints,1536
@@ -97,8 +97,8 @@ ldpc_slice-1v2,exceptions,3
 ldpc_slice-1v2,hold_slack_ns,0.014127
 ldpc_slice-1v2,max_delays_ns,0.55
 ldpc_slice-1v2,period_ns,1
-ldpc_slice-1v2,power_mw,66.3088
-ldpc_slice-1v2,setup_slack_ns,0.023502
+ldpc_slice-1v2,power_mw,66.2829
+ldpc_slice-1v2,setup_slack_ns,0.024442
 ldpc_slice-1v2,synth_cells,29365
 ldpc_slice-1v2,timed_endpoints,30914
-ldpc_slice-1v2,wire_length_um,777839
+ldpc_slice-1v2,wire_length_um,777522
