@@ -204,8 +204,9 @@ Clocks and resets
 clock    frequency notes
 ======== ========= ============================================================================
 core_clk 1.0 GHz   LLR and payload ports, decoding, counters. Insertion delay at most 595 ps
-                   from the pin and skew at most 100 ps over all sinks (585.0 ps and 63.1 ps
-                   at SS, 357.2 ps and 42.7 ps at FF, in flat timing of the layout of run D).
+                   from the pin and skew at most 100 ps over all sinks (575.4 ps and 49.3 ps
+                   at SS, 345.2 ps and 36.2 ps at FF, in flat timing of the layouts of
+                   commit 616a0cc, runs/clock_slew.rst, section Insertion).
 apb_clk  100 MHz   APB port and CTRL, asynchronous to core_clk
 ======== ========= ============================================================================
 

@@ -48,6 +48,8 @@ run                   stage reached     WNS (ps)  TNS (ns)  hold (ps) overflow  
 `release`_ 1.4 top    SIGNOFF PASS      +46.0     0         +13.3     0          0     177,888
 `clock_slew`_ slice   SIGNOFF PASS      +23.5     0         +14.1     0          0     19,916
 `clock_slew`_ top     SIGNOFF PASS      +22.0     0         +13.9     0          0     178,088
+`clock_slew`_ slice 2 SIGNOFF PASS      +24.4     0         +14.1     0          0     19,900
+`clock_slew`_ top 2   SIGNOFF PASS      +54.3     0         +13.7     0          0     178,018
 ===================== ================= ========= ========= ========= ========== ===== ==========
 
 .. _release: release.rst
@@ -69,9 +71,11 @@ With the bound at 546 again and the spare stage holding the released wires, run 
 rerouted nets on the same layout before the spares, and the second pair of release rows is the
 release build of commit e2c6d0d.
 
-The clock_slew rows are the sign-off runs of both levels laid out again with the clock slew repair
-on their routes (build of commit 5f8a1a4). Both passed; the own check of clock insertion then
-failed at 610.5 ps against 595 (runs/clock_slew.rst).
+The first clock_slew rows are the sign-off runs of both levels laid out again with the clock slew
+repair on their routes (build of commit 5f8a1a4). Both passed; the own check of clock insertion
+then failed at 610.5 ps against 595. The rows marked 2 are the runs on the build of commit 616a0cc,
+whose repair adds a repeater only where no other remedy serves; the own checks passed on them, with
+575.4 ps of insertion (runs/clock_slew.rst, section Insertion).
 
 The top_1v3 rows are sign-off runs of release 1.3's top (ldpc_decoder-1v3), the 1.2 top with the
 error flag and the new ID made in metal only on the 1.2 spares. Run 3 (on an earlier machine, the

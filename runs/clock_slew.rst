@@ -236,3 +236,50 @@ the spare-stage DEFs of that build (flow/common/rcx.tcl, the extraction that sig
 The top's sinks now arrive at 525 to 559 ps and the slices' at 533 to 575 ps; the far clock gate's
 registers at 563.1 ps in u_slice0 and the SRAM of the first build's miss at 539.9 ps. Flat setup at
 SS was +51.0 ps and hold +37.5 ps.
+
+Sign-off
+--------
+
+``make signoff`` on the build of commit 616a0cc (``signoff run signoff/ldpc_slice_1v2.toml -j 6
+--record``, then ``signoff run signoff/ldpc_decoder_1v4.toml -j 8 --record``, then ``make
+spares-checks``), 15:08 to about 17:55 UTC on 2026-12-24::
+
+  SIGNOFF PASS ldpc_slice-1v2: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS ldpc_decoder-1v4: 31 passed; not applicable: antenna, faults, record
+
+The runs renewed the rows of both configurations in runs/signoff.csv.
+
+=============================== ======================== ========================
+figure                          ldpc_slice-1v2           ldpc_decoder-1v4
+=============================== ======================== ========================
+setup SS / TT / FF (ps)         +24.4 / +102.5 / +134.7  +54.3 / +229.3 / +291.7
+hold, worst corner (ps)         +14.1 (FF)               +13.7 (FF)
+register clock pin slew, TT     25.3 ps                  18.6 ps
+port skew at SS                 13.4 ps of 50            14.1 ps of 50
+frozen, goals                   pass; 514 cells, 195     pass; 896 cells, 309
+                                rerouted nets of 318     rerouted nets of 564
+static IR drop                  0.26%                    1.67%
+=============================== ======================== ========================
+
+The slice's worst setup path at SS runs from scan_in[1] to u_group2.p3_flip[6]$_DFF_P_/SI, the
+top's from pay_ready to u_output_packer.read_word[2]; the top's worst hold at FF is
+u_parity_store.ring[3][541] to parity[397]'s scan input.
+
+Own checks on these runs (``make spares-checks``; the flat and clock slew checks also ran on
+their own beforehand on the same runs, with the same figures):
+
+* check-clock passed at SS and FF: insertion 575.4 ps at SS (u_slice0/g_inverse[4].p1_parity[32])
+  and 345.2 ps at FF; skew 49.3 and 36.2 ps; slice pins 238.5 to 241.5 ps at SS. Each slice's
+  sinks spread over 39.4 ps at SS.
+* check-flat-slack passed: setup +51.0 ps at SS and +291.9 ps at FF, hold +37.5 and +13.7 ps.
+* check-clock-slew passed at SS, TT and FF in both modes: worst at SS clkbuf_0__07737_/A 48.48 ps
+  in the slice and clkbuf_0__16670_/A 46.17 ps at the top; at TT 41.00 and 40.70 ps, at FF 39.59
+  and 39.37 ps.
+* The rest of ``make spares-checks`` passed ("checks passed"): reset simulations, the core reset
+  at a serving edge, scan shift of every chain (21 chains at the top, 6,072 bits compared), SLVT
+  share (0% at both levels), floorplan targets (slice 52.8%, channels 10.8 to 11.7 um) and the IR
+  sum (0.26% + 1.67% = 1.93%, limit 3.0%).
+
+These layouts therefore meet the clock slew limit and the insertion target together, with SIGNOFF
+PASS at both levels and every own check passed on one run. They are not yet a release: ``make
+release`` from a clean checkout has not been run on this commit.

@@ -45,20 +45,20 @@ ldpc_decoder-1v3,synth_cells,18143
 ldpc_decoder-1v3,timed_endpoints,37891
 ldpc_decoder-1v3,wire_length_um,870475
 ldpc_decoder-1v4,bench_frame_cycles,216
-ldpc_decoder-1v4,cell_area_um2,7401.22
+ldpc_decoder-1v4,cell_area_um2,7331.12
 ldpc_decoder-1v4,core_area_um2,221839
 ldpc_decoder-1v4,die_area_um2,224499
 ldpc_decoder-1v4,excepted_endpoints,942
 ldpc_decoder-1v4,exceptions,15
-ldpc_decoder-1v4,hold_slack_ns,0.013924
+ldpc_decoder-1v4,hold_slack_ns,0.013689
 ldpc_decoder-1v4,max_delays_ns,1
 ldpc_decoder-1v4,payload_gbps,53.3333
 ldpc_decoder-1v4,period_ns,1
-ldpc_decoder-1v4,power_mw,345.584
-ldpc_decoder-1v4,setup_slack_ns,0.022017
+ldpc_decoder-1v4,power_mw,344.738
+ldpc_decoder-1v4,setup_slack_ns,0.054343
 ldpc_decoder-1v4,synth_cells,18151
 ldpc_decoder-1v4,timed_endpoints,37889
-ldpc_decoder-1v4,wire_length_um,888171
+ldpc_decoder-1v4,wire_length_um,880694
 ldpc_decoder-eco1,bench_frame_cycles,216
 ldpc_decoder-eco1,cell_area_um2,7064.24
 ldpc_decoder-eco1,core_area_um2,221839
